@@ -1,0 +1,648 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Specification, floorplan and clocking of Steatite-GAP
+.. ------------------------------------------------------------------
+
+##########################
+Steatite-GAP specification
+##########################
+
+=========
+1. Design
+=========
+
+Steatite-GAP measures interframe gaps and frame trains on the eight
+400GBASE-R receive ports of a network test analyzer chip. It is built in ASAP7
+and runs ``clk`` at 1.05 GHz (0.952 ns). Each port is a hardened partition,
+``gap_port``, placed eight times (``u_port0`` to ``u_port7``) in the top level,
+``steatite_gap``.
+
+A partition takes six 66-bit blocks per cycle from its receive PCS. It
+marks starts, terminates and control blocks at all 48 octet positions of the
+cycle, finds up to three frame starts and three frame ends per cycle, and
+measures each gap in octets across cycle edges. Runs of four or more frames
+with short gaps form trains, and each train is written as a 128-bit record into
+a ring of 256 records. Each gap is also binned into a histogram, and twelve
+48-bit port counters complete the partition. The partition has no back-pressure
+toward the PCS, so line rate holds at any bin count.
+
+The top holds the 48-bit timebase, the relay stations and the round-robin
+collector that send all records as one 128-bit valid/ready stream, the register
+port in a separate clock domain with its crossing into ``clk``, and the register
+fabric that reaches the partitions. The ports and registers, with their widths
+and reset values, are given in the interface specification.
+
+The partition pipeline is planned as follows. Stage numbers count ``clk`` edges
+from the PCS pins. The fixed latencies that result are listed in section 9.
+
+======  ==================  =====================================================
+Stage   Unit                Function
+======  ==================  =====================================================
+1       input register      ``pcs_data`` and ``pcs_valid`` at the south edge
+2       lane classifier     start, terminate and control marks per octet position
+3, 4    boundary encoders   first three starts and ends of the cycle
+5       gap pieces          events in line order, distances, frame lengths
+6       train state         gap carry and open train, the loop that cannot be pipelined
+7       record formation    128-bit record, at most one per cycle
+8       ring write          256 x 128 single-port ring
+6, 7    histogram           deviation, three bin decoders, ``BINS`` pre-counters
+beside  port counters       twelve 48-bit counters
+beside  register block      configuration, status, counter and bin reads
+======  ==================  =====================================================
+
+The parameter ``BINS`` sets the histogram size. It is 64 in the shipped design
+and may be 32, 96 or 128. One 64 x 64 register file macro serves each group of
+up to 64 bins.
+
+=====================================
+2. Clocks, resets and cycle numbering
+=====================================
+
+The design has two clocks, which are asynchronous to each other. The following
+table gives their periods in the two modes.
+
+===========  ============  ============  =============================================
+Clock        ``func``      ``shift``     Logic
+===========  ============  ============  =============================================
+``clk``      0.952 ns      10.0 ns       partitions, timebase, fabric, relays, collector
+``reg_clk``  5.0 ns        10.0 ns       register side of the register port
+===========  ============  ============  =============================================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps
+of setup uncertainty and 8 ps of hold uncertainty. In ``shift`` the scan enable
+is timed as a port, and ``test_mode`` at 1 bypasses both reset synchronizers,
+so each reset follows its pin.
+
+The core reset ``rst_n`` passes through a two-flop reset synchronizer, then
+through one register to the top's logic and through one register to the
+``rst_n`` pin of each partition, which registers it once more at its north
+edge. Registers have a synchronous reset or none, because ASAP7 has no
+scan flop with an asynchronous reset.
+
+Cycles are numbered from the release of ``rst_n``. Let E0 be the first rising
+edge of ``clk`` at which the pin ``rst_n`` is sampled high. The synchronizer
+stages load 1 at E0 and E1, the distribution register at E2 and the partition's
+reset flop at E3. All core registers of the top and of the partitions make
+their first update out of reset at E4.
+
+TIMEBASE is 0 while the top is in reset and counts up by one at each edge from
+E4 on, so its value in the cycle from E(k) to E(k+1) is k - 3 for k of 3 or
+more. The partition pin ``timebase[31:0]`` carries TIMEBASE two cycles late,
+through two registers of equal depth to all eight ports, and the partition
+corrects for that delay. The first PCS cycle that a partition processes is the
+one that the input register samples at E4, which is the cycle in which TIMEBASE
+is 0. Earlier cycles are ignored.
+
+============
+3. Floorplan
+============
+
+3.1 Partition outline
+---------------------
+
+The partition outline is set by its area at 46% utilization and by the height
+of the ring memory. Utilization counts standard cells and macros against the
+core area. The following table gives the first estimate at ``BINS`` = 64.
+
+=================================  ============  ======================
+Item                               Area (um2)    Size (um)
+=================================  ============  ======================
+standard cells, estimate           3,500
+``fakeram_256x128`` (ring)         1,404.5       16.72 x 84.00
+``fakeregfile_64x64`` (histogram)  234.1         8.36 x 28.00
+total                              5,138.6
+core at 46%                        11,171
+=================================  ============  ======================
+
+At 2:1 this core would measure 149.5 x 74.7 um, which is lower than the ring.
+ASAP7 macros may be placed only in R0, R180, MX and MY, so the ring must stand
+upright. The core height is the ring's 84.00 um plus a 2.00 um halo below it,
+rounded up to an even number of 0.270 um rows, which is 320 rows or 86.40 um.
+An even count puts the same rail on both core edges, so the mirrored copies in
+the north row of the top match. The width is then 11,171 / 86.40 = 129.3 um,
+or 2,395 sites of 0.054 um (129.33 um), and the ratio is 1.50. At a fixed area
+any taller core lies further from 2:1, so this is the outline nearest 2:1.
+
+At RTL freeze the outline is recomputed from the placed area A of the full RTL
+(cells and macros) as follows.
+
+* The core area is A / 0.46.
+* If that is at least 2 x 86.40 x 86.40 = 14,930 um2, which is the case for
+  5,230 um2 of standard cells or more, the core is 2:1 with a height of
+  sqrt(A / 0.92).
+* Otherwise the height is 86.40 um and the width is A / (0.46 x 86.40).
+* Height and width are rounded up to whole rows and sites.
+
+The final figures go into section 9. The halo of 2 um on the core side of each
+macro leaves about 9,250 um2 for standard cells, a local density of 38% with
+the estimate above.
+
+3.2 Macros
+----------
+
+Both macros carry all their signal pins on M4 along one vertical edge, which is
+the west edge in R0. The following table gives their placement.
+
+===================  ===========  ===========  ====================================
+Macro                Corner       Orientation  Pins face
+===================  ===========  ===========  ====================================
+ring                 north-east   R0           west, toward the train and record logic
+histogram memory     north-west   MY           east, toward the pre-counters
+===================  ===========  ===========  ====================================
+
+Each macro sits flush with the north edge and with the nearer side edge. Its
+outputs are registered in the rows next to its pins. With ``BINS`` of 96 or 128
+the second histogram memory stands directly south of the first, also in MY.
+
+3.3 Pins
+--------
+
+Pins lie on M5, whose track pitch is 0.048 um. The 397 PCS pins
+(``pcs_data[395:0]`` with bit 0 at the west end, then ``pcs_valid``) sit on the
+south edge at a pitch of 0.240 um, one pin per five tracks, which leaves four
+free tracks between pins for the wires to the input registers. The span is
+95.04 um. The ring with its halo takes the east 18.72 um of the core, and only
+0.40 um remains below it, too little for the input registers. The PCS span is
+therefore centred on the 110.6 um of the south edge west of the ring's halo.
+
+The other 189 partition pins sit on the north edge at the same pitch, a span of
+45.1 um between the two macros, with ``clk`` at the centre of the edge. Pins
+keep off the M5 supply straps, which can widen either span by a few pitches.
+
+Data flow from south to north. The input registers and classifiers lie along
+the south edge under their pins, the boundary encoders and the train-state loop
+in the centre, and the histogram, counters, register block and record link near
+the north edge.
+
+3.4 Top
+-------
+
+The top places two rows of four partitions, with the north row mirrored (MX),
+so that each partition has its PCS pins on a die edge and its other pins on
+the spine between the rows. Plain channels are 12 um wide, between partitions
+and along the die edges, where the PCS port buffers stand. The top adds no
+register between a PCS pin and the partition. Each PCS port's top pins lie on
+M5 at 0.240 um directly opposite the partition's pins, so their wires cross
+the channel straight.
+
+The spine is 50 um high. It holds the timebase at its centre, the relay stations
+under each column, and the collector, register port and fabric root at its east
+end. With the outline of section 3.1 the die measures about
+4 x 129.33 + 5 x 12 = 577.3 um by 2 x 86.40 + 50 + 2 x 12 = 246.8 um, to be
+fixed at RTL freeze. Partitions route on M1 to M6. The top routes signals on
+M1 to M7 and uses M8 and M9 for power.
+
+=================
+4. Timing budgets
+=================
+
+4.1 Clock tree
+--------------
+
+The clock insertion and skew limits are shared between the top and the
+partitions as the following table gives.
+
+==================================  ===========  ===========
+Quantity                            Budget       Limit
+==================================  ===========  ===========
+partition tree insertion            230 ps       350 ps
+partition skew                      60 ps        80 ps
+top share, pin to partition pin     330 ps
+spread of partition clock pins      15 ps
+total insertion                     560 ps       590 ps
+skew across the hierarchy           87 ps        100 ps
+==================================  ===========  ===========
+
+The clock pin is at the west end of the spine, and each partition's clock pin
+is at the centre of its edge on the spine. A trunk runs from the pin to the
+spine centre (288.7 um) and an H-tree runs from there to the eight partition
+pins. The farthest pin is about 212 um further east and 25 um off the spine
+centre, so the path is about 526 um long. The platform's default clock wire
+costs 0.75 ps/um at SS, 394 ps on that path, which exceeds the top share. The
+trunk and the H-tree are therefore routed before other signals on M6 and M7
+with double width and double spacing and SLVT repeaters at about 120 um
+spacing. The top's registers hang on branches delayed to the partitions' mean
+internal insertion.
+
+Skew across the hierarchy adds the partition skew (60 ps), the spread of the
+partition pins (15 ps) and the 5% OCV of the partition trees (12 ps), which
+gives 87 ps. A script of the project measures insertion and skew at each corner
+over the registers of the top and of all partitions.
+
+4.2 Port and loop budgets
+-------------------------
+
+The top's port budgets are locked. The following table gives them.
+
+===============================  ======  ======================================
+Ports                            Mode    Budget
+===============================  ======  ======================================
+``pcs*``                         func    0.38 ns input delay (the PCS abuts)
+``rec_valid``, ``rec_data``      func    0.5 ns output delay
+``rec_ready``                    func    0.5 ns input delay
+``reg_*``                        func    2.0 ns each way on ``reg_clk``
+all ports                        shift   3.0 ns each way
+===============================  ======  ======================================
+
+Crossings between the clocks are bounded by a maximum delay of 0.95 ns. The
+partition's port budgets are derived by the flow from the top's by adding the
+top's buffer and wire in front of each partition pin.
+
+The train-state loop keeps at least 10% of the period (95 ps) as slack at SS,
+because ECO A adds a length compare and one term to it. Everything that does
+not depend on the loop state is computed a stage earlier.
+
+4.3 Static IR drop
+------------------
+
+The IR limit of 3% per rail is shared as 1.0% inside a partition, fed at its
+M6 straps, and 2.0% at the top, fed at bumps on a 50 um pitch for each rail.
+The two drops add, so each level is checked against its share. Sign-off
+adds the locked macro power (3 mW for the ring, 1 mW for the histogram memory)
+to the internal power of each macro's timing view, about 2.8 mW for each
+free-running clock pin. The grid of a partition is therefore sized for
+3 + 1 + 3 x 2.8 = 12.4 mW of macro power. The ring's clock is gated when the
+ring is idle. The histogram memory draws about 9 mA in 234 um2, so the
+partition has denser straps over it.
+
+===============================
+5. Function in normal operation
+===============================
+
+5.1 Blocks and octet positions
+------------------------------
+
+In each cycle with ``pcs_valid`` high, ``pcs_data`` carries six blocks. Block b
+(b = 0 to 5) is ``pcs_data[66*b+65:66*b]``, and block 0 is first in time. Bits
+[1:0] of a block are its sync header and bits [9:2] the block type of a control
+block. Octet k (k = 0 to 7) of block b is octet position p = 8b + k of the
+cycle. A cycle with ``pcs_valid`` low carries no blocks, and its ``pcs_data``
+is ignored.
+
+Each block falls into one class, as the following table gives.
+
+=====  ==============  ========================================================
+Class  Sync header     Block type and meaning
+=====  ==============  ========================================================
+D      2'b10           data block
+S      2'b01           0x78, start character at octet 0
+T_k    2'b01           0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF for k = 0 to 7, terminate at octet k
+C      2'b01           0x1E (idle or control) or 0x4B (ordered set)
+E      2'b00, 2'b11    invalid sync header
+E      2'b01           any other block type
+=====  ==============  ========================================================
+
+The octet index A of an event is 48 times the number of valid cycles before it
+since reset, plus its position p. It only defines distances, and no hardware
+holds it.
+
+5.2 Frames and gaps
+-------------------
+
+Each partition processes its events in line order. A line is either in a frame
+or out of frame, and it is out of frame after reset. A gap reference (the
+terminate of the last frame) is either valid or not, and it is not valid after
+reset.
+
+An S out of frame starts a frame. If the gap reference is valid, a gap is
+measured and attached to the frame, with
+
+    gap = A(S) - A(T_last) + 8
+
+saturating at 65535. The 8 counts the preamble and SFD, so the nominal
+minimum gap of 12 octets of IPG (the terminate included) gives 20. A gap runs
+across cycle edges and across cycles with ``pcs_valid`` low, which add no
+octets. Without a valid reference the frame has no gap.
+
+A T in a frame ends the frame, with
+
+    len = A(T) - A(S) - 8
+
+saturating at 65535. This is the frame from destination address to FCS, and 0
+is possible. The terminate becomes the gap reference and the line goes out of
+frame. A D in a frame continues it. A cycle holds at most three frame ends and
+three measured gaps (S, T, S, T, S, T).
+
+5.3 Trains
+----------
+
+The register TRAIN_THRESHOLD sets the largest gap inside a train. A frame joins
+the open train at its terminate if the train is not empty, the frame has a gap,
+and that gap is at most TRAIN_THRESHOLD. Otherwise the open train is closed and
+the frame starts a new open train of one frame.
+
+The open train is also closed, and left empty, by the following events.
+
+* A start whose gap exceeds TRAIN_THRESHOLD closes it in the cycle of that
+  start.
+* The running gap closes it at the end of a cycle in which the line is out of
+  frame, the gap reference is valid and the running gap exceeds
+  TRAIN_THRESHOLD. The running gap is the gap that a start at the first octet
+  of the next valid cycle would have, so it counts the terminate's octet
+  and all later octets of the cycle, plus 8.
+* The idle limit closes it in the cycle in which the count of consecutive
+  cycles with ``pcs_valid`` low reaches the larger of IDLE_LIMIT and 1. This
+  close does not clear the gap reference.
+* An abort closes it (section 6.1).
+
+A train that closes with four frames or more forms a record. A shorter train
+forms nothing. At most one record can form per cycle, because a record needs
+four frame ends and a cycle holds at most three. The close cycle of a train is
+the cycle at the PCS pins that holds its closing event. For a running-gap close
+it is the cycle at whose end the condition first holds.
+
+5.4 Records
+-----------
+
+A record has 128 bits, and all counts in it saturate at the field's maximum.
+The following table gives its fields.
+
+============  =============  ===========================================================
+Bits          Field          Content
+============  =============  ===========================================================
+[127:125]     port           port number, written by the collector (0 in the partition)
+[124:93]      start_cycle    TIMEBASE[31:0] of the cycle with the first frame's S at the pins
+[92:87]       start_pos      octet position 0 to 47 of that S
+[86:63]       duration       A(T of the last frame) - A(S of the first frame), saturating at 2^24 - 1
+[62:48]       frames         frames in the train, saturating at 32767
+[47:24]       octets         sum of len over the train, saturating at 2^24 - 1
+[23:12]       min_gap        smallest gap between frames of the train
+[11:0]        max_gap        largest gap between frames of the train
+============  =============  ===========================================================
+
+Unsaturated, the duration equals the sum of len plus the sum of the train's
+gaps plus 8. The gaps inside a train are at most TRAIN_THRESHOLD, so they fit
+in 12 bits.
+
+5.5 Record path
+---------------
+
+Records are written into the ring in closing order. A write always wins the
+ring's single port, and the ring's reader takes the next record when no write
+is pending. The partition sends each record over its link as two 64-bit beats,
+bits [63:0] first. Relay stations with two entries carry each link along the
+spine. The collector assembles the beats, writes the port number into bits
+[127:125] and grants one complete record per cycle to the output stream,
+round-robin over the ports. Records of one port leave in closing order. The
+order of records from different ports is not specified.
+
+With an empty ring, no contention and ``rec_ready`` high, the latency is fixed.
+If the close cycle is cycle n at the PCS pins, the ring is written at the edge
+that ends cycle n + L_WRITE, with L_WRITE at most 10, and ``rec_valid`` rises at
+the top at the edge that ends cycle n + L_WRITE + L_OUT. Both values are listed
+in section 9.
+
+5.6 Histogram
+-------------
+
+The registers HIST_NOMINAL and HIST_SHIFT set the binning. Each measured gap
+increments one bin. With the signed deviation d = gap - HIST_NOMINAL, the bin
+is 0 if d < 0 and otherwise the smaller of d >> HIST_SHIFT and BINS - 1.
+
+Each bin has an 8-bit pre-counter that takes up to three increments per cycle.
+The 64-bit counts are held in ``BINS``/64 memories (rounded up), and each
+memory holds up to 64 bins. The drain reads one bin of each memory per cycle in
+round-robin order, adds the pre-count taken in that slot, and writes the sum
+back. The pre-counter restarts from the increments of that cycle, so no
+increment is lost. Three increments per cycle fill a pre-counter in 85 cycles.
+A round takes at most 64 cycles, and register reads add at most five slots to
+it, because each access takes at least four ``reg_clk`` cycles (21 ``clk``
+cycles). Each bin is therefore drained well within 85 cycles.
+
+A register read of a bin takes one drain slot of its memory. The bin is read,
+the pre-count is taken in that slot, and the sum is written back and returned.
+The round-robin pointer does not advance in a slot taken by a read. What a read
+returns when it meets the drain or a clear is given in the interface
+specification, section 8. Clears are described in section 6.5.
+
+5.7 Port counters
+-----------------
+
+Each partition has twelve 48-bit counters, which wrap at 2^48. The following
+table lists them by index. Their register addresses follow from the index
+(interface specification, section 6.2).
+
+=====  ====================  ==================================================
+Index  Name                  Counts
+=====  ====================  ==================================================
+0      VALID_CYCLES          cycles with ``pcs_valid`` high
+1      INVALID_CYCLES        cycles with ``pcs_valid`` low
+2      FRAMES                frame ends (T in a frame)
+3      FRAME_OCTETS          sum of len over those frames
+4      SHORT_FRAMES          frames with len < 64
+5      LONG_FRAMES           frames with len > 1518
+6      ABORTED_FRAMES        aborts
+7      ERROR_BLOCKS          E blocks, in or out of frame
+8      STRAY_TERMINATES      T out of frame
+9      GAPS                  measured gaps
+10     TRAINS                trains closed with four frames or more
+11     RING_DROPS            records dropped because the ring was full
+=====  ====================  ==================================================
+
+Counting starts with the first PCS cycle processed after reset (section 2).
+TRAINS counts all records formed, whether written or dropped. A write of 1 to
+CONTROL.COUNTER_CLEAR zeroes all twelve counters of the partition. Counters
+and pre-counters take an event at most 11 cycles after the event's cycle at
+the PCS pins. With the line stopped, the sum of all bins equals GAPS since the
+last core reset.
+
+================
+6. Special cases
+================
+
+6.1 Aborts, stray terminates and errors
+---------------------------------------
+
+A frame that loses its terminate is aborted, so it never holds a train open.
+An abort happens on an S in a frame, and on a C or an E in a frame. The aborted
+frame is discarded, so it is counted in ABORTED_FRAMES but not in FRAMES and
+has no length. The abort closes the open train and clears the gap reference,
+so no gap is measured before the next frame end. After an abort by an S, the
+new frame starts at once without a gap.
+
+A T out of frame is a stray terminate. It is counted and otherwise ignored, so
+it neither ends a frame nor sets the gap reference. After reset no gap is
+measured until the first frame has ended. C, E and D out of frame change
+nothing, but each E block is counted in ERROR_BLOCKS.
+
+6.2 Idle line
+-------------
+
+Cycles with ``pcs_valid`` low add no octets, so the running gap does not grow
+in them. A long stretch of them closes the open train through IDLE_LIMIT
+(section 5.3). The count of such cycles restarts at the next valid cycle, and a
+stretch closes a train at most once.
+
+6.3 Ring overflow
+-----------------
+
+A record that forms while the ring holds 256 records is dropped and counted in
+RING_DROPS. The line never stalls. A record leaves the ring when the reader
+takes it. Which records survive an overflow depends on ``rec_ready`` and on
+the records held in the link, the relay stations and the collector. A test of
+overflow therefore checks that the records received from a port are the
+model's records in order with some left out, and that their number plus
+RING_DROPS equals TRAINS.
+
+6.4 Configuration changes
+-------------------------
+
+A configuration write takes effect at one ``clk`` edge during its access.
+Events in the pipeline at that edge may be processed with the old or the new
+value, and the order is free. Tests that compare with the model write the
+configuration while the line carries no frame.
+
+6.5 Histogram clear
+-------------------
+
+A write of 1 to CONTROL.HIST_CLEAR, and the end of each core reset, start a
+clear round. For one full round the drain writes each bin's pre-count alone
+and ignores the data read, so no drain slot is lost and no increment is
+dropped. STATUS.HIST_CLEAR_BUSY is 1 during the round. A write of HIST_CLEAR
+during a round restarts it.
+
+After the round a bin holds the gaps binned to it since its last drain slot
+before the round, which can include gaps measured up to one drain period
+(64 cycles plus read slots) before the round started. After a software clear,
+the sum of all bins equals GAPS only if both were cleared while no gap was
+measured.
+
+=========
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+A core reset (``rst_n`` low) resets all logic in ``clk``, that is the
+partitions, the timebase, the fabric, the relay stations, the collector and the
+core side of the register port. The assertion reaches the top's registers at
+the second ``clk`` edge and the partitions' registers at the third. The
+release follows the numbering of section 2. After a core reset the
+configuration registers and SCRATCH hold their reset values, the counters and
+TIMEBASE are 0, the ring is empty, records in the link, relays and collector
+are lost, and a clear round of the histogram starts. The register side of the
+register port is not reset and keeps its state. What becomes of a register
+access that meets either reset is given in the interface specification,
+section 8.
+
+7.2 Register port reset
+-----------------------
+
+A register port reset (``reg_rst_n`` low) resets the register side of the
+register port, in ``reg_clk``. It passes through a separate two-flop reset
+synchronizer. The core and all configuration are unaffected.
+
+After the release the register side waits 32 ``reg_clk`` cycles before it takes
+a request. The longest core access is about 100 ``clk`` cycles (95 ns), which
+is a bin read waiting for a clear round. With the request synchronizer
+(3 ``clk`` cycles) and the acknowledge synchronizer (3 ``reg_clk`` cycles) the
+old access has ended after at most 113 ns, within the 160 ns of the wait. The
+core drops the result of an access whose request has fallen, so a new access
+never takes the acknowledge of an old one.
+
+7.3 Both resets and minimum lengths
+-----------------------------------
+
+Both resets may be asserted at any time and in any order, alone or together,
+and both clocks keep running during them. The following table gives the
+minimum lengths.
+
+=============  ======================  ==================================================
+Reset          Minimum low time        Reason
+=============  ======================  ==================================================
+``rst_n``      8 ``clk`` cycles        reaches all core registers in 3 edges and holds them 5 more
+``reg_rst_n``  4 ``reg_clk`` cycles    holds all registers of the register side for at least 3 edges
+=============  ======================  ==================================================
+
+The 8 cycles also keep the core side of the register crossing idle for longer
+than the 3 edges that a dropped internal request takes through its
+synchronizer. A request that the register side dropped when its acknowledge
+arrived has therefore fallen before the core looks at it again.
+
+7.4 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The following
+table gives what each port does then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During core reset
+     - During register port reset
+   * - PCS inputs
+     - ignored, nothing counted
+     - processed as usual
+   * - record stream
+     - ``rec_valid`` 0, ``rec_ready`` ignored
+     - unaffected
+   * - register port
+     - ``reg_ack`` stays 0, the request waits for the core
+     - ``reg_ack`` and ``reg_rdata`` 0, request ignored
+   * - partition register bus
+     - ``csr_rvalid`` 0, ``csr_rdata`` 0, ``csr_valid`` ignored
+     - unaffected
+   * - partition record link
+     - ``rec_valid`` 0, ``rec_ready`` ignored
+     - unaffected
+
+``rec_valid`` at the top is 0 from the second ``clk`` edge after ``rst_n``
+falls, so a stream transfer can still complete at the first edge. The
+partition's ports follow one edge later.
+
+=====================
+8. Revisions and ECOs
+=====================
+
+Two functional ECOs follow netlist freeze. Each is a script on the routed
+partition database, proved equivalent to the patched RTL, with a separate
+sign-off configuration and the same limits. The following table gives the
+revisions.
+
+==========  ==========================================================
+Revision    Content
+==========  ==========================================================
+``base``    the design of this specification
+``eco_a``   ``base`` with ECO A only
+``eco_b``   ``base`` with ECO B only
+``eco_ab``  ``base`` with both, made only if both are to ship together
+==========  ==========================================================
+
+ECO A changes trains. A frame with len < 64 closes the open train, and a
+record forms if that train held four frames or more. The short frame neither
+joins nor starts a train, so the train is left empty. Its terminate still
+becomes the gap reference, and the counters are unchanged.
+
+ECO B changes binning to round to nearest. With r = d + 2^(HIST_SHIFT - 1) when
+HIST_SHIFT is above 0, and r = d otherwise, the bin is 0 if r < 0 and otherwise
+the smaller of r >> HIST_SHIFT and BINS - 1.
+
+Floorplan, pins, macros, power grid and clock tree stay frozen. At most 1.5% of
+the partition's instances, about 390 of 26,000, may be added or moved. New
+flops join existing clock leaves and scan chains. Spare cells with tied inputs
+and spare scan flops on clock leaves and chains are placed near the train-state
+loop and the deviation path. All targets of the base design hold for each
+revision.
+
+======================
+9. Figures fixed later
+======================
+
+The following figures are not known yet. Each is filled in when the step named
+beside it has been done, and until then the row stands open.
+
+======================================  ==========  ==========================================
+Figure                                  Value       Fixed by
+======================================  ==========  ==========================================
+L_WRITE, PCS pins to ring write         (open)      RTL, at most 10 cycles
+L_OUT, ring write to ``rec_valid``      (open)      RTL
+partition core, width x height          (open)      RTL freeze, placed area (section 3.1)
+partition outline, width x height       (open)      RTL freeze, placed area (section 3.1)
+top die, width x height                 (open)      RTL freeze, from the partition outline
+======================================  ==========  ==========================================
+
+All figures in this specification are plans and estimates. No layout has been
+run, and the memory figures rest on typical-only timing views.
