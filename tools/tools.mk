@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------
+# tools.mk
+# Tool commands for synthesis, layout and equivalence
+# ------------------------------------------------------------------
+
+THREADS ?= 8
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT     = laypnr -exit -no_init -no_splash -threads $(THREADS)
