@@ -21,9 +21,10 @@ BINS = 64
 END_MARK_RECORD = "f" * 40
 END_MARK_REGISTER = "f" * 12
 
-# Records that leave the ring for the link buffer, relay stations and
-# collector while rec_ready is held low. The overflow case depends on it.
-HELD_RECORDS = 4
+# Records that leave the ring while rec_ready is held low: three in the
+# partition's link buffer, one in the relay station, and two in the
+# collector's record and output registers. The overflow case depends on it.
+HELD_RECORDS = 6
 
 # Assumed pins-to-ring latency for the contention estimate only.
 WRITE_LATENCY = 10
