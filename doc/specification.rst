@@ -478,11 +478,13 @@ stretch closes a train at most once.
 
 A record that forms while the ring holds 256 records is dropped and counted in
 RING_DROPS. The line never stalls. A record leaves the ring when the reader
-takes it. Which records survive an overflow depends on ``rec_ready`` and on
-the records held in the link, the relay stations and the collector. A test of
-overflow therefore checks that the records received from a port are the
-model's records in order with some left out, and that their number plus
-RING_DROPS equals TRAINS.
+takes it. While ``rec_ready`` stays low, one port can hold 262 records before
+its first drop: 256 in the ring, three in the partition's link buffer, one in
+its relay station, and two in the collector's record and output registers.
+With one port active and ``rec_ready`` low from before the burst, the records
+that survive are therefore exactly the first 262, and their number plus
+RING_DROPS equals TRAINS. With several ports active, which records survive
+depends on the collector's grants, and a test checks order and that sum.
 
 6.4 Configuration changes
 -------------------------
@@ -637,12 +639,16 @@ beside it has been done, and until then the row stands open.
 ======================================  ==========  ==========================================
 Figure                                  Value       Fixed by
 ======================================  ==========  ==========================================
-L_WRITE, PCS pins to ring write         (open)      RTL, at most 10 cycles
-L_OUT, ring write to ``rec_valid``      (open)      RTL
+L_WRITE, PCS pins to ring write         8 cycles    RTL, at most 10 cycles
+L_OUT, ring write to ``rec_valid``      8 cycles    RTL
+records held past a full ring           6           RTL (link buffer 3, relay 1, collector 2)
 partition core, width x height          (open)      RTL freeze, placed area (section 3.1)
 partition outline, width x height       (open)      RTL freeze, placed area (section 3.1)
 top die, width x height                 (open)      RTL freeze, from the partition outline
 ======================================  ==========  ==========================================
 
-All figures in this specification are plans and estimates. No layout has been
-run, and the memory figures rest on typical-only timing views.
+L_WRITE and L_OUT are those of the RTL as the testbench measures them. Every
+record of the testbench that met no contention showed both values. The first
+placement of the partition has a core of 112.158 x 86.130 um and an outline of
+114.318 x 88.290 um, which stand as estimates until RTL freeze. The memory
+figures rest on typical-only timing views and are estimates.
