@@ -57,3 +57,55 @@ SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
 
 PLACE_DENSITY = 0.60
 CELL_PAD      = 0
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+# Repair from the clock tree on sees both corners at once.
+TIMING_CORNERS = slow fast
+
+# The tree is routed on M5 (19 ohm/um), and its estimate follows.
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW     = 40
+CTS_MAX_SLEW     = 55
+
+# Clock gate or buffer of a memory, beside its clock pin. The buffer
+# is fed from this many levels above the memory's nearest leaf.
+MEMORY_CLOCK_GATE      = ICGx4_ASAP7_75t_L
+MEMORY_CLOCK_BUFFER    = BUFx12_ASAP7_75t_L
+MEMORY_CLOCK_TAP_LEVEL = 2
+
+# Buffer between an input port and its logic
+INPUT_BUFFER         = BUFx2_ASAP7_75t_L
+INPUT_BUFFER_PATTERN = BUF*
+
+# Hold margin at the fast corner, for the top's flat timing
+SETUP_SLACK_MARGIN = 0
+HOLD_SLACK_MARGIN  = 10
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+# Pairs of layer and derated share. Global routes used at most 14% of
+# a layer, with the tightest gcell at 75%, so none is derated.
+CLOCK_MIN_ROUTING_LAYER  = M4
+ROUTING_LAYER_ADJUSTMENT =
+DETAIL_ROUTE_ITERATIONS  = 64
+
+# ==================================================================
+# Fill and final reports
+# ==================================================================
+
+FILL_CELLS    = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*
+FINAL_CORNERS = slow fast typical
+
+# Memories without a layout of their own stay empty in the GDS.
+GDS_ALLOW_EMPTY = fake.*
+
+# Static IR drop at typical, with the locked memory power in mW
+IR_CORNER      = typical
+MACRO_POWER_MW = fakeram_256x128 3.0 fakeregfile_64x64 1.0

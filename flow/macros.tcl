@@ -37,7 +37,9 @@ proc place_memory {master_name side} {
 
         set width  [expr {double([$master getWidth]) / $dbu}]
         set height [expr {double([$master getHeight]) / $dbu}]
-        set y [expr {$top - $height}]
+        # Snap down to the M4 track pitch: the memories' pins lie on M4, and
+        # off-track pins leave the router with no access point (DRT-0073).
+        set y [expr {floor(($top - $height) / 0.048) * 0.048}]
         set top [expr {$y - 2 * $halo}]
         if {$side eq "east"} {
             set x [expr {double([$core xMax]) / $dbu - $width}]

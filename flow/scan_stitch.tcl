@@ -114,4 +114,7 @@ for {set column 0} {$column < $chains} {incr column} {
     puts "scan chain $chain: [llength $order] flops, from $in_name to $::env(SCAN_OUT_PORT)\[$chain\]"
 }
 
+# The output buffers are new instances
+global_connect
+
 write_db $::env(OUTPUT_DB)
