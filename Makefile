@@ -8,6 +8,7 @@ BUILD  ?= build
 
 include tools/tools.mk
 include flow/$(DESIGN).mk
+include ci.mk
 
 # ==================================================================
 # Common settings
@@ -145,3 +146,156 @@ $(WORK)/reports/place_slack.rpt: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/report
 
 # Clock tree, routing and sign-off views follow the placement stages
 # in the same pattern.
+
+# ==================================================================
+# Clock tree, routing and hand-off views
+# ==================================================================
+
+.PHONY: cts global_route detail_route fill final abstract
+
+export TIMING_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW
+export MEMORY_CLOCK_GATE MEMORY_CLOCK_BUFFER MEMORY_CLOCK_TAP_LEVEL INPUT_BUFFER INPUT_BUFFER_PATTERN
+export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export REPORT_DIR = $(WORK)/reports
+
+cts: $(WORK)/4_1_cts.odb
+
+$(WORK)/4_1_cts.stamp: $(WORK)/3_4_detail_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/cts.tcl FORCE
+	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(MEMORY_CLOCK_GATE) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_TAP_LEVEL) $(INPUT_BUFFER) $(INPUT_BUFFER_PATTERN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(WORK)/4_1_cts.odb: $(WORK)/4_1_cts.stamp
+	$(call layout_stage,cts,$(WORK)/3_4_detail_place.odb)
+
+export CLOCK_MIN_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
+
+global_route: $(WORK)/5_1_global_route.odb
+
+$(WORK)/5_1_global_route.stamp: $(WORK)/4_1_cts.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_global.tcl FORCE
+	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+
+$(WORK)/5_1_global_route.odb: $(WORK)/5_1_global_route.stamp
+	$(call layout_stage,route_global,$(WORK)/4_1_cts.odb)
+
+export DETAIL_ROUTE_ITERATIONS
+
+detail_route: $(WORK)/5_2_detail_route.odb
+
+$(WORK)/5_2_detail_route.stamp: $(WORK)/5_1_global_route.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_detail.tcl FORCE
+	$(call stamp,$(TIMING_CORNERS) $(DETAIL_ROUTE_ITERATIONS))
+
+$(WORK)/5_2_detail_route.odb: $(WORK)/5_2_detail_route.stamp
+	$(call layout_stage,route_detail,$(WORK)/5_1_global_route.odb)
+
+export FILL_CELLS FINAL_CORNERS IR_CORNER MACRO_POWER_MW
+export FINAL_DEF     = $(WORK)/final.def
+export FINAL_NETLIST = $(WORK)/final.v
+
+fill: $(WORK)/5_3_fill.odb
+
+$(WORK)/5_3_fill.stamp: $(WORK)/5_2_detail_route.odb $(FLOW_DIR)/fill.tcl flow/$(DESIGN).mk FORCE
+	$(call stamp,$(FILL_CELLS))
+
+$(WORK)/5_3_fill.odb: $(WORK)/5_3_fill.stamp
+	$(call layout_stage,fill,$(WORK)/5_2_detail_route.odb)
+
+final: $(WORK)/6_final.odb $(WORK)/final.gds
+
+$(WORK)/6_final.stamp: $(WORK)/5_3_fill.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/final.tcl FORCE
+	$(call stamp,$(FINAL_CORNERS) $(IR_CORNER) $(MACRO_POWER_MW))
+
+$(WORK)/6_final.odb: $(WORK)/6_final.stamp
+	$(call layout_stage,final,$(WORK)/5_3_fill.odb)
+
+# GDS from the final DEF, with the platform's layer map
+GDS_LEF_FILES  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELL_FILES = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(WORK)/final.gds: $(WORK)/6_final.odb $(FLOW_DIR)/gds.py
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_CELL_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd out_file=$@ > $(WORK)/logs/gds.log 2>&1 || { tail -30 $(WORK)/logs/gds.log; exit 1; }
+
+# Views come from the latest layout stage that exists, unless a stage
+# is named.
+LAYOUT_STAGES    = 3_4_detail_place 4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill 6_final
+ABSTRACT_SOURCE ?= $(lastword 3_4_detail_place $(sort $(basename $(notdir \
+                       $(wildcard $(addprefix $(WORK)/,$(addsuffix .odb,$(LAYOUT_STAGES))))))))
+ABSTRACT_VIEWS   = $(WORK)/$(DESIGN).lef $(addprefix $(WORK)/$(DESIGN)_,slow.lib fast.lib typical.lib)
+
+abstract: $(ABSTRACT_VIEWS)
+
+# One session for each corner's view
+define abstract_view
+	@mkdir -p $(WORK)/logs
+	INPUT_DB=$(WORK)/$(ABSTRACT_SOURCE).odb ABSTRACT_CORNER=$(1) OUTPUT_LIB=$(WORK)/$(DESIGN)_$(1).lib $(2) \
+	    $(LAYOUT) $(FLOW_DIR)/abstract.tcl > $(WORK)/logs/abstract_$(1).log 2>&1 \
+	    || { tail -30 $(WORK)/logs/abstract_$(1).log; exit 1; }
+endef
+
+$(WORK)/abstract.stamp: $(WORK)/$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/abstract.tcl $(SDC_FILE) flow/$(DESIGN).mk FORCE
+	$(call stamp,$(ABSTRACT_SOURCE) $(CLOCK_PORT) $(LAYOUT_FREE_PORTS) $(LAYOUT_FREE_DELAY))
+
+$(WORK)/$(DESIGN)_slow.lib: $(WORK)/abstract.stamp
+	$(call abstract_view,slow)
+
+$(WORK)/$(DESIGN)_fast.lib: $(WORK)/abstract.stamp
+	$(call abstract_view,fast)
+
+$(WORK)/$(DESIGN).lef $(WORK)/$(DESIGN)_typical.lib &: $(WORK)/abstract.stamp
+	$(call abstract_view,typical,OUTPUT_LEF=$(WORK)/$(DESIGN).lef)
+
+# Equivalence of the last placed netlist with the RTL
+include tools/equiv.mk
+
+# ==================================================================
+# Top level floorplan and placement
+# ==================================================================
+
+# The top level runs its own floorplan, partition placement, pin, grid
+# and scan stitch scripts in place of the partition's, in the same
+# stages and databases. Synthesis, scan swap, placement and repair are
+# shared. The partition views are inputs of every stage from the
+# floorplan on.
+ifeq ($(DESIGN),steatite_gap)
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+place: $(WORK)/3_4_detail_place.png
+
+# Top settings that the shared stamps do not list
+$(WORK)/top_settings.stamp: flow/$(DESIGN).mk FORCE
+	$(call stamp,$(PARTITIONS) $(PARTITION_DIR) $(PARTITION_COLUMNS) $(CHANNEL_WIDTH) $(EDGE_CHANNEL) \
+	    $(SPINE_HEIGHT) $(PARTITION_HALO) $(PARTITION_GRID) $(WEST_PORTS) $(EAST_PORTS) $(PORT_BUFFER) \
+	    $(SPINE_CENTRE_UNITS) $(SPINE_EAST_UNITS) $(SPINE_REGION_DENSITY) $(SPINE_REGION_MIN_WIDTH) \
+	    $(TAP_DISTANCE) $(ROW_MIN_WIDTH) $(STRAP_M7) $(STRAP_M8) $(STRAP_M9) $(BUMP_PITCH) $(SCAN_CLOCKS))
+
+$(WORK)/2_1_floorplan.stamp: $(WORK)/top_settings.stamp $(FLOW_DIR)/top_floorplan.tcl $(PARTITION_VIEWS)
+$(WORK)/2_3_macros.stamp: $(FLOW_DIR)/top_partitions.tcl
+$(WORK)/2_4_pins.stamp: $(FLOW_DIR)/top_pins.tcl
+$(WORK)/2_5_power.stamp: $(FLOW_DIR)/top_power.tcl
+$(WORK)/3_2_scan_stitch.stamp: $(FLOW_DIR)/top_scan_stitch.tcl
+
+$(WORK)/2_1_floorplan.odb: $(WORK)/2_1_floorplan.stamp
+	@mkdir -p $(WORK)/logs
+	NETLIST=$(WORK)/1_synth.v OUTPUT_DB=$@ $(LAYOUT) $(FLOW_DIR)/top_floorplan.tcl > $(WORK)/logs/2_1_floorplan.log 2>&1 \
+	    || { tail -30 $(WORK)/logs/2_1_floorplan.log; exit 1; }
+
+$(WORK)/2_3_macros.odb: $(WORK)/2_3_macros.stamp
+	$(call layout_stage,top_partitions,$(WORK)/2_2_scan_swap.odb)
+
+$(WORK)/2_4_pins.odb: $(WORK)/2_4_pins.stamp
+	$(call layout_stage,top_pins,$(WORK)/2_3_macros.odb)
+
+$(WORK)/2_5_power.odb: $(WORK)/2_5_power.stamp
+	$(call layout_stage,top_power,$(WORK)/2_4_pins.odb)
+
+$(WORK)/3_2_scan_stitch.odb: $(WORK)/3_2_scan_stitch.stamp
+	$(call layout_stage,top_scan_stitch,$(WORK)/3_1_global_place.odb)
+
+$(WORK)/3_4_detail_place.png: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/top_image.tcl
+	DEF_FILE=$(WORK)/3_4_detail_place.def IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_image.tcl > $(WORK)/logs/image.log 2>&1 \
+	    || { tail -30 $(WORK)/logs/image.log; exit 1; }
+
+endif

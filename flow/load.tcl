@@ -23,6 +23,17 @@ if {[info exists ::env(INPUT_DB)]} {
     }
 }
 
+# Hardened partitions of a top level
+set partitions {}
+if {[info exists ::env(PARTITIONS)]} {
+    set partitions $::env(PARTITIONS)
+}
+if {![info exists ::env(INPUT_DB)]} {
+    foreach partition $partitions {
+        read_lef $::env(PARTITION_DIR)/$partition.lef
+    }
+}
+
 # Slow corner only until the clock tree
 foreach flavor {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -31,6 +42,9 @@ foreach flavor {LVT RVT SLVT} {
 }
 foreach macro $::env(MACROS) {
     read_liberty $lib_dir/$macro.lib
+}
+foreach partition $partitions {
+    read_liberty $::env(PARTITION_DIR)/${partition}_slow.lib
 }
 
 if {![info exists ::env(INPUT_DB)]} {

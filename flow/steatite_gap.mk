@@ -15,12 +15,66 @@ MACROS       = fakeram_256x128 fakeregfile_64x64
 RESET_INPUTS = rst_n reg_rst_n
 BLACKBOXES   = gap_port
 
+# Abstract and slow timing view of each partition
+PARTITIONS     = gap_port
+PARTITION_DIR ?= $(BUILD)/gap_port
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),\
+                    $(PARTITION_DIR)/$(partition).lef $(PARTITION_DIR)/$(partition)_slow.lib)
+
 # ==================================================================
 # Floorplan
 # ==================================================================
 
+# Partitions stand in PARTITION_COLUMNS columns, the south row upright
+# and the north row mirrored. The spine carries the record links and
+# register buses of all eight partitions to its east end, and about
+# 1,000 nets cross it just west of the collector. At 60% of the M4 and
+# M6 tracks they take 46 um, so the spine is 50 um with the halos. The
+# channels between columns hold no rows, and the edge channels hold the
+# PCS port buffers. Channels are widened to the placement grid, so
+# these are the least widths.
+PARTITION_COLUMNS = 4
+CHANNEL_WIDTH     = 4.32
+EDGE_CHANNEL      = 5.40
+SPINE_HEIGHT      = 50.22
+CORE_MARGIN       = 1.08
+PARTITION_HALO    = 1.08
+PARTITION_GRID    = 0.432
+
+# Spine units that are not held to a column, by instance name
+SPINE_CENTRE_UNITS     = ^u_timebase\.
+SPINE_EAST_UNITS       = ^u_record_collector\. ^u_reg_port\. ^u_reg_fabric\.
+SPINE_REGION_DENSITY   = 0.40
+SPINE_REGION_MIN_WIDTH = 10.0
+
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+CLOCK_PORT           = clk
+WEST_PORTS           = clk rst_n test_mode scan_en scan_in* scan_out*
+EAST_PORTS           = rec_* reg_*
+PIN_LAYER            = M5
+PIN_LAYER_HORIZONTAL = M4
+PORT_BUFFER          = BUFx2_ASAP7_75t_L
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+# M7 straps cross the partitions' M6 supply pins and reach the rails
+# of the top's own rows. M8 and M9 form the mesh under the bumps, each
+# rail's bumps on a 50 um pitch, so every bump lands on an M9 strap of
+# its own rail.
+TAP_DISTANCE    = 25
+ROW_MIN_WIDTH   = 14.0
+STRAP_M7        = 0.544 10.8
+STRAP_M8        = 1.6 25.0
+STRAP_M9        = 1.6 25.0
+BUMP_PITCH      = 50.0
 
 # ==================================================================
 # Scan
@@ -29,3 +83,80 @@ MAX_ROUTING_LAYER = M7
 SCAN_ENABLE_PORT  = scan_en
 LAYOUT_FREE_PORTS = scan_en test_mode
 LAYOUT_FREE_DELAY = 200
+# One chain for each clock, on the scan port bit after the colon
+SCAN_IN_PORT      = scan_in
+SCAN_OUT_PORT     = scan_out
+SCAN_CLOCKS       = clk:32 reg_clk:33
+SCAN_ROW_BAND     = 1.08
+SCAN_OUT_BUFFER   = BUFx2_ASAP7_75t_L
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+PLACE_DENSITY = 0.50
+CELL_PAD      = 0
+
+export PARTITIONS PARTITION_DIR PARTITION_COLUMNS CHANNEL_WIDTH EDGE_CHANNEL SPINE_HEIGHT
+export PARTITION_HALO PARTITION_GRID WEST_PORTS EAST_PORTS PORT_BUFFER
+export SPINE_CENTRE_UNITS SPINE_EAST_UNITS SPINE_REGION_DENSITY SPINE_REGION_MIN_WIDTH
+export TAP_DISTANCE ROW_MIN_WIDTH STRAP_M7 STRAP_M8 STRAP_M9 BUMP_PITCH SCAN_CLOCKS
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+TIMING_CORNERS = slow fast
+
+# The trunk from the west pin and the H-tree from the spine centre to
+# the partition clock pins are placed by script, with a repeater at
+# least every CLOCK_TRUNK_SPACING um. Their nets get a rule of twice
+# the width and spacing and are routed first on the trunk layers.
+CLOCK_TRUNK_BUFFER  = BUFx16f_ASAP7_75t_SL
+CLOCK_TRUNK_SPACING = 120
+CLOCK_TRUNK_LAYERS  = M6-M7
+CLOCK_TRUNK_RULE    = *2
+
+# The top's own registers hang on taps that are delayed to the mean
+# internal insertion of the partitions, by chains of the partitions'
+# own tree buffers. The taps stand at each column and at the east end.
+CLOCK_TAP_BUFFER  = BUFx8_ASAP7_75t_L
+CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
+
+# Leaf trees below the taps and the register clock
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW     = 30
+CTS_MAX_SLEW     = 55
+
+# Hold margin at the fast corner. Paths into a partition read a few ps
+# better on its view than in flat timing, so the top keeps more than
+# the partition does.
+SETUP_SLACK_MARGIN = 0
+HOLD_SLACK_MARGIN  = 15
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+CLOCK_MIN_ROUTING_LAYER  = M4
+ROUTING_LAYER_ADJUSTMENT =
+DETAIL_ROUTE_ITERATIONS  = 64
+
+# ==================================================================
+# Fill and final reports
+# ==================================================================
+
+FILL_CELLS      = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*
+FINAL_CORNERS   = slow fast typical
+GDS_ALLOW_EMPTY = fake.*
+
+# Static IR drop at typical, fed at the bumps. Each partition draws its
+# own run's power at typical with its locked memory power.
+IR_CORNER      = typical
+MACRO_POWER_MW = gap_port 34.0
+BUMP_PAD_SIZE  = 16.0
+
+export CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TRUNK_LAYERS CLOCK_TRUNK_RULE
+export CLOCK_TAP_BUFFER CLOCK_DELAY_CELL BUMP_PAD_SIZE
