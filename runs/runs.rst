@@ -1,0 +1,27 @@
+.. ------------------------------------------------------------------
+.. runs.rst
+.. Table of the implementation runs
+.. ------------------------------------------------------------------
+
+####
+Runs
+####
+
+Each row is one run that decided something. Slack is in ps at the slow
+corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with
+30 ps and 8 ps of uncertainty and 5% OCV. Placement figures use ideal clocks
+and estimated wires. The record of each run is the file named in the first
+column.
+
+=================================  =========  ============  =======  =======  ========  ====  ================
+Run                                Level      Stage         WNS      TNS      Hold      Ovf   Area (um2), DRC
+=================================  =========  ============  =======  =======  ========  ====  ================
+r01_synthesis_size (BINS 64)       gap_port   synthesis     -2 est.  n/a      n/a       n/a   4,080 cells only
+r01_synthesis_size (BINS 128)      gap_port   synthesis     -8 est.  n/a      n/a       n/a   4,841 cells only
+r02_partition_place                gap_port   placement     +14.6    0        -7.4 id.  n/a   45.9% util.
+r03_partition_route (first)        gap_port   det. route    stopped  n/a      n/a       0     475 pins no access
+r03_partition_route (final)        gap_port   final         +14.0    0        +8.3      0     4,743, DRC 0
+r04_top_place                      top        placement     +10.3    0        -7.6 id.  n/a   479.52 x 237.60 die
+=================================  =========  ============  =======  =======  ========  ====  ================
+
+The sign-off runs are listed in signoff.rst.
