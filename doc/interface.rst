@@ -180,11 +180,11 @@ north edge of the partition faces the spine in both rows of the top.
      - 12
      - north
      - word address inside the partition
-   * - ``csr_wdata[31:0]``
+   * - ``csr_wdata[15:0]``
      - in
-     - 32
+     - 16
      - north
-     - write data
+     - write data (bits [15:0] of ``reg_wdata``; no partition register is wider)
    * - ``csr_rvalid``
      - out
      - 1

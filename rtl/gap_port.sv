@@ -14,7 +14,7 @@ module gap_port #(
   input  logic         csr_valid,
   input  logic         csr_write,
   input  logic [11:0]  csr_addr,
-  input  logic [31:0]  csr_wdata,
+  input  logic [15:0]  csr_wdata,
   output logic         csr_rvalid,
   output logic [31:0]  csr_rdata,
   output logic         rec_valid,

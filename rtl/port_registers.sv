@@ -14,7 +14,7 @@ module port_registers #(
   input  logic [11:0] csr_addr,
   // Every register is 16 bits or less
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] csr_wdata,
+  input  logic [15:0] csr_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        csr_rvalid,
   output logic [31:0] csr_rdata,
@@ -62,7 +62,7 @@ module port_registers #(
   always_ff @(posedge request_clk) begin
     request_write   <= csr_write;
     request_address <= csr_addr;
-    request_data    <= csr_wdata[15:0];
+    request_data    <= csr_wdata;
   end
 
   // ----------------------------------------------------------------

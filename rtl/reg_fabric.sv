@@ -22,7 +22,7 @@ module reg_fabric #(
   output logic [7:0]       csr_valid,
   output logic [7:0]       csr_write,
   output logic [7:0][11:0] csr_addr,
-  output logic [7:0][31:0] csr_wdata,
+  output logic [7:0][15:0] csr_wdata,
   input  logic [7:0]       csr_rvalid,
   input  logic [7:0][31:0] csr_rdata
 );
@@ -122,7 +122,7 @@ module reg_fabric #(
 
   logic [3:0]       column_write;
   logic [3:0][11:0] column_address;
-  logic [3:0][31:0] column_wdata;
+  logic [3:0][15:0] column_wdata;
   logic [3:0]       column_rvalid;
   logic [3:0][31:0] column_rdata;
 
@@ -152,7 +152,7 @@ module reg_fabric #(
     always_ff @(posedge column_clk) begin
       column_write[column]   <= access_write;
       column_address[column] <= access_address;
-      column_wdata[column]   <= access_wdata;
+      column_wdata[column]   <= access_wdata[15:0];
     end
 
     assign csr_write[column]     = column_write[column];

@@ -128,7 +128,7 @@ module steatite_gap #(
   logic [7:0]       csr_valid;
   logic [7:0]       csr_write;
   logic [7:0][11:0] csr_addr;
-  logic [7:0][31:0] csr_wdata;
+  logic [7:0][15:0] csr_wdata;
   logic [7:0]       csr_rvalid;
   logic [7:0][31:0] csr_rdata;
 
