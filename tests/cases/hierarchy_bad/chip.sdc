@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# chip.sdc
+# Constraints of the small two-level design
+# ------------------------------------------------------------------
+
+create_clock -name clk -period 300 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_input_delay -clock clk 0 [get_ports in_data]
+set_output_delay -clock clk 0 [get_ports out_data]

@@ -1,0 +1,26 @@
+// ------------------------------------------------------------------
+// sync_cell.sv
+// Faulty synchronizer that never leaves the unknown state
+// ------------------------------------------------------------------
+
+// Each stage toggles on its input instead of copying it, and neither
+// has a reset, so an unknown start value is kept for good.
+module sync_cell #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= stage1 ^ d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
