@@ -114,10 +114,11 @@ specification.
        allows macros only in R0, R180, MX and MY, so the ring could not be
        placed.
      - high
-     - The core is 86.40 um (320 rows) high at 46%, its width follows from the
-       placed area, and its ratio of 1.50 is the nearest to 2:1. The ring is
-       R0 in the north-east corner and the histogram memory MY in the
-       north-west corner (section 3).
+     - The core is 86.13 um (319 rows) high at 46%, its width follows from the
+       placed area, and its ratio of 1.30 is the nearest to 2:1 that the
+       upright ring allows. The ring is R0 in the north-east corner with its
+       pins facing west, and the histogram memory MY in the north-west corner
+       (specification, section 3). The 2:1 target stays missed.
      - floorplan check in CI (orientation, utilization), illegal-macro check
        of the flow
    * - P2

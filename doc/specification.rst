@@ -116,12 +116,19 @@ core at 46%                        11,171
 
 At 2:1 this core would measure 149.5 x 74.7 um, which is lower than the ring.
 ASAP7 macros may be placed only in R0, R180, MX and MY, so the ring must stand
-upright. The core height is the ring's 84.00 um plus a 2.00 um halo below it,
-rounded up to an even number of 0.270 um rows, which is 320 rows or 86.40 um.
-An even count puts the same rail on both core edges, so the mirrored copies in
-the north row of the top match. The width is then 11,171 / 86.40 = 129.3 um,
-or 2,395 sites of 0.054 um (129.33 um), and the ratio is 1.50. At a fixed area
-any taller core lies further from 2:1, so this is the outline nearest 2:1.
+upright, and the core height is the ring's 84.00 um plus its halo, rounded up
+to whole 0.270 um rows. At a fixed area any taller core lies further from 2:1,
+so the least height that holds the ring gives the outline nearest 2:1, and the
+width follows from the area at 46%.
+
+The layout of run r03 holds 3,055 um2 of standard cells after placement and
+repair, less than the first estimate. Its core is 319 rows high (86.13 um)
+and 112.10 um wide, the outline is 114.26 x 88.29 um, and the ratio is 1.30.
+This is the nearest to 2:1 that the upright ring allows at 46%. The requirement
+of a partition near 2:1 is therefore not met, and the miss is listed with the
+sign-off figures. The partition's M1 rails meet no row of the top, because the
+top's rows stop at the channels, so an odd row count does no harm in the
+mirrored copies.
 
 At RTL freeze the outline is recomputed from the placed area A of the full RTL
 (cells and macros) as follows.
