@@ -119,7 +119,7 @@ eight PCS ports, 0 to 7. The PCS ports and the record stream are timed on
      - out
      - 32
      - east, spine
-     - read data, valid while ``reg_ack`` is 1, 0 for a write
+     - read data, valid while ``reg_ack`` is 1, 0 for a write and 0 while ``reg_ack`` is 0
 
 The clock periods are given in the specification, section 2, and the port
 timing budgets in section 4.2.

@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -149,6 +150,26 @@ def errors(seed):
     for _ in range(20):
         train(line, rng.randrange(2, 8), rng.randrange(0, 64), rng.randrange(20, 33))
         line.idle(rng.randrange(5, 12))
+
+    # port 1: every class in block 4 after every run of S, T, C and D before it
+    line.fill_cycle()
+    pick = random.Random(seed * 100 + 11)
+    classes = {
+        "S": lambda: traffic.start_block(line.rng),
+        "T": lambda: traffic.terminate_block(pick.randrange(8), line.rng),
+        "C": lambda: traffic.idle_block(),
+        "E": lambda: pick.choice((traffic.invalid_sync_block, traffic.unknown_type_block))(line.rng),
+        "D": lambda: traffic.data_block(line.rng),
+    }
+    for prefix in itertools.product("STCD", repeat=4):
+        for last in "STCED":
+            for name in prefix:
+                line.add(classes["E" if name == "C" and pick.random() < 0.3 else name]())
+            line.add(classes[last]())
+            line.add(classes[pick.choice("STCED")]())
+    line.idle(12)
+    train(line, 4)
+    line.idle(12)
 
     # port 2: gap over 65535 octets, then fragments
     line = lines[2]

@@ -741,6 +741,8 @@ module steatite_gap_tb;
         fail("reg_rdata changed while reg_ack high");
       if (reg_ack === 1'b1 && reg_write === 1'b1 && reg_req === 1'b1 && reg_rdata !== 32'd0)
         fail("reg_rdata not zero for a write");
+      if (reg_ack === 1'b0 && reg_rdata !== 32'd0)
+        fail("reg_rdata not zero while reg_ack low");
       if (reg_ack === 1'b0 && previous_ack && previous_req)
         fail("reg_ack lowered while reg_req high");
       if (reg_ack === 1'b1 && !previous_ack && !rst_n && $realtime - core_reset_fall > 30.0)
@@ -1370,7 +1372,7 @@ module steatite_gap_tb;
     longint clear_acknowledge;
     logic [127:0] wanted;
 
-    // from the end of reset
+    // from the end of reset, one train past the frame count's saturation
     start_bursts();
     @(negedge clk);
     rst_n = 1'b0;
@@ -1378,7 +1380,14 @@ module steatite_gap_tb;
     wait_core_edges(10);
     @(negedge clk);
     rst_n = 1'b1;
-    wait_core_edges(400);
+    wait_core_edges(11100);
+
+    // pcs_valid has stayed high since before the release
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(p, INVALID_CYCLES, value);
+      if (value != 0)
+        fail($sformatf("port %0d after reset: INVALID_CYCLES %0d with pcs_valid held high", p, value));
+    end
     stop_traffic(1);
     wait_core_edges(100);
     for (int p = 0; p < PORTS; p += 3) begin
@@ -1386,7 +1395,7 @@ module steatite_gap_tb;
       read_counter(p, FRAMES, frames_read);
       read_counter(p, GAPS, gaps_read);
       cycles = valid_read - 1;
-      if (cycles < 390 || frames_read != 3 * cycles || gaps_read != frames_read - 1)
+      if (cycles < 11000 || frames_read != 3 * cycles || gaps_read != frames_read - 1)
         fail($sformatf("port %0d after reset: %0d valid, %0d frames, %0d gaps", p, valid_read, frames_read, gaps_read));
       read_bin(p, 0, value);
       if (value != gaps_read)
@@ -1398,7 +1407,7 @@ module steatite_gap_tb;
       wanted[124:93] = burst_last_timebase - 32'(cycles) + 32'd1;
       wanted[92:87] = 6'd0;
       wanted[86:63] = 24'(48 * cycles - 1);
-      wanted[62:48] = 15'(3 * cycles);
+      wanted[62:48] = (3 * cycles > 32767) ? 15'h7FFF : 15'(3 * cycles);
       wanted[47:24] = 24'(21 * cycles);
       wanted[23:12] = 12'd9;
       wanted[11:0] = 12'd9;
@@ -1554,6 +1563,17 @@ module steatite_gap_tb;
       reg_expect(port_address(p, 12'h028), 32'd0, "partition after counters");
       reg_expect(port_address(p, BIN_BASE + 12'(2 * bin_total)), 32'd0, "partition after the bins");
       reg_expect(port_address(p, 12'hFFF), 32'd0, "partition top address");
+    end
+
+    // a write to a counter answers zero and changes nothing
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_word(port_address(p, COUNTER_BASE + 2 * INVALID_CYCLES), low);
+      if (low === 32'd0)
+        fail($sformatf("port %0d: INVALID_CYCLES zero after idle cycles", p));
+      reg_write_word(port_address(p, COUNTER_BASE + 2 * INVALID_CYCLES), 32'd0);
+      reg_read_word(port_address(p, COUNTER_BASE + 2 * INVALID_CYCLES), value);
+      if (value < low)
+        fail($sformatf("port %0d: INVALID_CYCLES fell from %0d to %0d after a write", p, low, value));
     end
 
     // timebase lies between request and acknowledge
