@@ -248,6 +248,7 @@ $(WORK)/$(DESIGN).lef $(WORK)/$(DESIGN)_typical.lib &: $(WORK)/abstract.stamp
 
 # Equivalence of the last placed netlist with the RTL
 include tools/equiv.mk
+include tools/checks.mk
 
 # ==================================================================
 # Top level floorplan and placement
@@ -297,5 +298,71 @@ $(WORK)/3_2_scan_stitch.odb: $(WORK)/3_2_scan_stitch.stamp
 $(WORK)/3_4_detail_place.png: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/top_image.tcl
 	DEF_FILE=$(WORK)/3_4_detail_place.def IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_image.tcl > $(WORK)/logs/image.log 2>&1 \
 	    || { tail -30 $(WORK)/logs/image.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Top level clock tree, routing and hand-off views
+# ------------------------------------------------------------------
+
+# The top runs its own tree, trunk route, global route and final
+# scripts in place of the partition's. Detailed route and fill are
+# shared. Every stage that times reads the partitions' view of each
+# corner.
+PARTITION_LEFS         = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef)
+PARTITION_TIMING_VIEWS = $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,\
+                           $(PARTITION_DIR)/$(partition)_$(corner).lib))
+PARTITION_GDS          = $(PARTITION_DIR)/final.gds
+TOP_SCRIPTS            = $(FLOW_DIR)/top_route_setup.tcl $(PARTITION_TIMING_VIEWS)
+
+final: $(WORK)/final.png $(PARTITION_DIR)/final.png
+
+$(WORK)/top_clock.stamp: flow/$(DESIGN).mk FORCE
+	$(call stamp,$(CLOCK_TRUNK_BUFFER) $(CLOCK_REPEATER_DISTANCE) $(CLOCK_TRUNK_LAYERS) $(CLOCK_TRUNK_RULE_WIDTH) \
+	    $(CLOCK_TRUNK_RULE_SPACING) $(CLOCK_TAP_BUFFER) $(CLOCK_DELAY_CELL) $(BUMP_PAD_SIZE) $(SUPPLY_VOLTAGE))
+
+$(WORK)/4_1_cts.stamp: $(WORK)/top_clock.stamp $(FLOW_DIR)/top_cts.tcl $(TOP_SCRIPTS)
+
+$(WORK)/4_1_cts.odb: $(WORK)/4_1_cts.stamp
+	$(call layout_stage,top_cts,$(WORK)/3_4_detail_place.odb)
+
+# Trunk and H-tree are routed in a stage of their own, ahead of all
+# other nets.
+$(WORK)/5_0_trunk_route.stamp: $(WORK)/4_1_cts.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl \
+                               $(FLOW_DIR)/top_route_trunk.tcl $(WORK)/top_clock.stamp FORCE
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DETAIL_ROUTE_ITERATIONS))
+
+$(WORK)/5_0_trunk_route.odb: $(WORK)/5_0_trunk_route.stamp
+	$(call layout_stage,top_route_trunk,$(WORK)/4_1_cts.odb)
+
+$(WORK)/5_1_global_route.stamp: $(WORK)/5_0_trunk_route.odb $(FLOW_DIR)/top_route_global.tcl $(TOP_SCRIPTS)
+
+$(WORK)/5_1_global_route.odb: $(WORK)/5_1_global_route.stamp
+	$(call layout_stage,top_route_global,$(WORK)/5_0_trunk_route.odb)
+
+$(WORK)/6_final.stamp: $(WORK)/top_clock.stamp $(FLOW_DIR)/top_final.tcl $(TOP_SCRIPTS)
+
+$(WORK)/6_final.odb: $(WORK)/6_final.stamp
+	$(call layout_stage,top_final,$(WORK)/5_3_fill.odb)
+
+# The GDS takes each partition's layout from its own GDS, merged with
+# the platform's cells into one library first.
+$(WORK)/cells.gds: $(GDS_CELL_FILES) $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py
+	@mkdir -p $(WORK)/logs
+	klayout -zz -r $(FLOW_DIR)/top_gds.py -rd gds_files="$(GDS_CELL_FILES)" -rd partition_files="$(PARTITION_GDS)" \
+	    -rd out_file=$@ > $(WORK)/logs/cells_gds.log 2>&1 || { tail -30 $(WORK)/logs/cells_gds.log; exit 1; }
+
+$(WORK)/final.gds: $(WORK)/6_final.odb $(FLOW_DIR)/gds.py $(WORK)/cells.gds
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(GDS_LEF_FILES) $(abspath $(PARTITION_LEFS))" -rd gds_files="$(WORK)/cells.gds" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ > $(WORK)/logs/gds.log 2>&1 \
+	    || { tail -30 $(WORK)/logs/gds.log; exit 1; }
+
+# Pictures of the routed top and of the routed partition
+$(WORK)/final.png: $(WORK)/6_final.odb $(FLOW_DIR)/top_route_image.tcl
+	DEF_FILE=$(FINAL_DEF) IMAGE_LEFS="$(PARTITION_LEFS)" IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_route_image.tcl \
+	    > $(WORK)/logs/final_image.log 2>&1 || { tail -30 $(WORK)/logs/final_image.log; exit 1; }
+
+$(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.def $(FLOW_DIR)/top_route_image.tcl
+	DEF_FILE=$< IMAGE_LEFS= IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_route_image.tcl \
+	    > $(WORK)/logs/partition_image.log 2>&1 || { tail -30 $(WORK)/logs/partition_image.log; exit 1; }
 
 endif

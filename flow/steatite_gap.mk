@@ -110,12 +110,16 @@ TIMING_CORNERS = slow fast
 
 # The trunk from the west pin and the H-tree from the spine centre to
 # the partition clock pins are placed by script, with a repeater at
-# least every CLOCK_TRUNK_SPACING um. Their nets get a rule of twice
-# the width and spacing and are routed first on the trunk layers.
-CLOCK_TRUNK_BUFFER  = BUFx16f_ASAP7_75t_SL
-CLOCK_TRUNK_SPACING = 120
-CLOCK_TRUNK_LAYERS  = M6-M7
-CLOCK_TRUNK_RULE    = *2
+# least every CLOCK_REPEATER_DISTANCE um. Their nets get a rule of
+# wide, widely spaced wire and are routed first on the trunk layers.
+# Twice the width (64 nm) is not in the width table of M6 and M7, so
+# the router would draw it at the least width: the rule takes the
+# next width that the table allows.
+CLOCK_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
+CLOCK_REPEATER_DISTANCE  = 120
+CLOCK_TRUNK_LAYERS       = M6-M7
+CLOCK_TRUNK_RULE_WIDTH   = 0.16
+CLOCK_TRUNK_RULE_SPACING = *2
 
 # The top's own registers hang on taps that are delayed to the mean
 # internal insertion of the partitions, by chains of the partitions'
@@ -157,6 +161,7 @@ GDS_ALLOW_EMPTY = fake.*
 IR_CORNER      = typical
 MACRO_POWER_MW = gap_port 34.0
 BUMP_PAD_SIZE  = 16.0
+SUPPLY_VOLTAGE = 0.70
 
-export CLOCK_TRUNK_BUFFER CLOCK_TRUNK_SPACING CLOCK_TRUNK_LAYERS CLOCK_TRUNK_RULE
-export CLOCK_TAP_BUFFER CLOCK_DELAY_CELL BUMP_PAD_SIZE
+export CLOCK_TRUNK_BUFFER CLOCK_REPEATER_DISTANCE CLOCK_TRUNK_LAYERS CLOCK_TRUNK_RULE_WIDTH CLOCK_TRUNK_RULE_SPACING
+export CLOCK_TAP_BUFFER CLOCK_DELAY_CELL BUMP_PAD_SIZE SUPPLY_VOLTAGE
