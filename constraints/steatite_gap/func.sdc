@@ -61,10 +61,17 @@ set_output_delay {*}$core -max 500 [get_ports {rec_valid rec_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {rec_valid rec_data[*]}]
 
 # Scan chains
-set_input_delay {*}$core -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 33 belongs to the register port's domain and is timed there.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 33} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 200 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 200 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # Core reset
 # The pin is asynchronous and enters through the reset synchronizer, so
@@ -84,6 +91,12 @@ set_input_delay {*}$register -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# Scan chain of the register port's domain
+set_input_delay {*}$register -max 200 [get_ports {scan_in[33]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$register -max 200 [get_ports {scan_out[33]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[33]}]
 
 # Register port reset
 # The pin is asynchronous and enters through its own synchronizer.

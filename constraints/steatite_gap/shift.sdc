@@ -49,10 +49,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Scan chains of the partitions and of the top's core logic
-set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 33 belongs to the register port's domain and is timed there.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 33} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # Functional ports of the core clock
 set core_inputs [get_ports {rst_n pcs*_data[*] pcs*_valid rec_ready}]
@@ -67,12 +74,24 @@ set_output_delay {*}$core -min 0 [get_ports {rec_valid rec_data[*]}]
 
 set register [at_mean_arrival reg_clk]
 
-set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$register -max 3000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -max 3000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# Register port reset
+# The pin is asynchronous and reaches the domain's resets directly while
+# test mode bypasses its synchronizer, so its path is bounded instead.
+set_max_delay 950 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Scan chain of the register port's domain
+set_input_delay {*}$register -max 3000 [get_ports {scan_in[33]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$register -max 3000 [get_ports {scan_out[33]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[33]}]
 
 # ==================================================================
 # Clock crossings
