@@ -87,15 +87,15 @@ check-parasitics-partition:
 SCAN_NAME     = $(PARTITION_LEVEL)
 SCAN_TOP      = $(PARTITION_LEVEL)
 SCAN_NETLISTS = $(PARTITION_FINAL)/final.v
-SCAN_CHAINS   = 4
-SCAN_CLOCKS   = clk
+CHECK_SCAN_CHAINS   = 4
+CHECK_SCAN_CLOCKS   = clk
 SCAN_HIGH     = rst_n
 
 define scan_shift
 	$(call require,$(SCAN_NETLISTS))
 	@mkdir -p $(CHECK_DIR)/scan/$(SCAN_NAME)
-	python3 checks/scan_chains.py --netlist $(SCAN_NETLISTS) --top $(SCAN_TOP) --chains $(SCAN_CHAINS) \
-	    --clocks $(SCAN_CLOCKS) --high $(SCAN_HIGH) --out $(CHECK_DIR)/scan/$(SCAN_NAME) \
+	python3 checks/scan_chains.py --netlist $(SCAN_NETLISTS) --top $(SCAN_TOP) --chains $(CHECK_SCAN_CHAINS) \
+	    --clocks $(CHECK_SCAN_CLOCKS) --high $(SCAN_HIGH) --out $(CHECK_DIR)/scan/$(SCAN_NAME) \
 	    > $(CHECK_DIR)/scan/$(SCAN_NAME)/trace.log || { cat $(CHECK_DIR)/scan/$(SCAN_NAME)/trace.log; exit 1; }
 	@cd $(CHECK_DIR)/scan/$(SCAN_NAME) && $(CHECK_SIMULATOR) -v $(abspath $(CHECK_MODELS)) $(abspath $(MEMORY_MODELS) $(SCAN_NETLISTS)) \
 	    scan_shift_tb.sv --top scan_shift_tb -nospecify > sim.log 2>&1; status=$$?; \
@@ -111,8 +111,8 @@ check-scan-partition: check-models
 check-scan-top: SCAN_NAME     = $(TOP_LEVEL)
 check-scan-top: SCAN_TOP      = $(TOP_LEVEL)
 check-scan-top: SCAN_NETLISTS = $(PARTITION_FINAL)/final.v $(TOP_FINAL)/final.v
-check-scan-top: SCAN_CHAINS   = 34
-check-scan-top: SCAN_CLOCKS   = clk reg_clk
+check-scan-top: CHECK_SCAN_CHAINS   = 34
+check-scan-top: CHECK_SCAN_CLOCKS   = clk reg_clk
 check-scan-top: SCAN_HIGH     = rst_n reg_rst_n
 check-scan-top: check-models
 	$(scan_shift)
