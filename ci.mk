@@ -61,3 +61,17 @@ ci-early:
 	signoff run signoff/gap_port.toml --early $(BUILD)/gap_port/3_4_detail_place.def --out $(CI_DIR)/gap_port_early -j 4
 	$(MAKE) synth DESIGN=steatite_gap
 	signoff run signoff/steatite_gap.toml --early $(BUILD)/steatite_gap/1_synth.v --out $(CI_DIR)/steatite_gap_early -j 4
+
+# ==================================================================
+# Full sign-off, outside CI
+# ==================================================================
+
+# Every level from a clean checkout to GDS, then the sign-off command on
+# each level, the partition first, and the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) final abstract DESIGN=gap_port
+	$(MAKE) final DESIGN=steatite_gap
+	signoff run signoff/gap_port.toml -j $(THREADS)
+	signoff run signoff/steatite_gap.toml -j $(THREADS)
+	$(MAKE) checks

@@ -3,7 +3,7 @@
 # Sign-off configuration of the steatite_gap top level
 # ------------------------------------------------------------------
 
-include = "signoff/steatite_gap.limits.toml"
+include = ["signoff/steatite_gap.limits.toml", "signoff/steatite_gap.power.toml"]
 design  = "design.json"
 
 [files]
@@ -70,3 +70,12 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# ------------------------------------------------------------------
+# Views rebuilt by the flow
+# ------------------------------------------------------------------
+
+# The bump feed points follow the top's grid and bump plan.
+[[rebuilt]]
+committed = "signoff/steatite_gap.power.toml"
+built     = "build/steatite_gap/power_sources.toml"
