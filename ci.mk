@@ -19,8 +19,8 @@ ci-model:
 
 ci-function:
 	signoff lock
-	signoff run signoff/gap_port.toml --only lock,design,bench,mutants --out $(CI_DIR)/gap_port_function -j 4
-	signoff run signoff/steatite_gap.toml --only lock,design,bench,mutants --out $(CI_DIR)/steatite_gap_function -j 4
+	signoff run signoff/gap_port.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/gap_port_function -j 4
+	signoff run signoff/steatite_gap.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/steatite_gap_function -j 4
 
 # ==================================================================
 # Partition through placement

@@ -85,7 +85,9 @@ specification.
        0x70, and the high word then reads 1, an error of 2^32.
      - medium
      - A low-word read loads a snapshot that the high-word read returns.
-     - |snapshot_carry|
+     - |snapshot_carry| checks which value the high word returns, with
+       upper words of zero. No run reaches a carry out of bit 31, which
+       needs 2^32 events, so the carry itself stays untested.
    * - R8
      - With frames joining at their start, a fifth frame of 63 octets has
        already changed the train when ECO A learns its length, which costs
@@ -248,11 +250,12 @@ Run                Traffic and checks
                    either order
 |reset_sweep|      each reset at each cycle of a register transfer between the
                    clocks, from a random start state
-|snapshot_carry|   low and high words of a count read across a carry of the low
-                   word
+|snapshot_carry|   register map, widths and reset values, low and high word order
+                   and the snapshot's source, writes to counters
 |hist_clear|       S, T, S, T, S, T from reset and across a software clear
 |hist_read|        bin reads against drain slots, bins in flight and clear rounds
 =================  ==============================================================
 
-No run has been made yet. Sign-off steps named in the table are runs of the
-sign-off command at partition and top level.
+All twelve runs pass at both levels (run records r05 and later). Sign-off
+steps named in the table are runs of the sign-off command at partition and
+top level.
