@@ -636,12 +636,11 @@ and spare scan flops on clock leaves and chains are placed near the train-state
 loop and the deviation path. All targets of the base design hold for each
 revision.
 
-======================
-9. Figures fixed later
-======================
+================
+9. Fixed figures
+================
 
-The following figures are not known yet. Each is filled in when the step named
-beside it has been done, and until then the row stands open.
+The following table gives the figures that the RTL and the RTL freeze fixed.
 
 ======================================  ==========  ==========================================
 Figure                                  Value       Fixed by
@@ -649,13 +648,21 @@ Figure                                  Value       Fixed by
 L_WRITE, PCS pins to ring write         8 cycles    RTL, at most 10 cycles
 L_OUT, ring write to ``rec_valid``      8 cycles    RTL
 records held past a full ring           6           RTL (link buffer 3, relay 1, collector 2)
-partition core, width x height          (open)      RTL freeze, placed area (section 3.1)
-partition outline, width x height       (open)      RTL freeze, placed area (section 3.1)
-top die, width x height                 (open)      RTL freeze, from the partition outline
+partition core, width x height          112.104 x   RTL freeze, placed area (section 3.1)
+                                        86.130 um
+partition outline, width x height       114.264 x   RTL freeze, placed area (section 3.1)
+                                        88.290 um
+top die, width x height                 479.52 x    RTL freeze, from the partition outline
+                                        237.60 um
 ======================================  ==========  ==========================================
 
 L_WRITE and L_OUT are those of the RTL as the testbench measures them. Every
-record of the testbench that met no contention showed both values. The first
-placement of the partition has a core of 112.158 x 86.130 um and an outline of
-114.318 x 88.290 um, which stand as estimates until RTL freeze. The memory
+record of the testbench that met no contention showed both values.
+
+The RTL is frozen. The partition outline is fixed at 319 rows by 2,076 sites,
+which is the core that 46% utilization gives for the placed area of the full
+RTL, and the flow keeps it whatever the area of a later netlist. The partition
+covers 10,088 um2 and the top die 113,934 um2. From RTL freeze on, a change of
+the RTL needs a reason from a report, a review or a failing test, and the
+functional changes ECO A and ECO B are made on the routed database. The memory
 figures rest on typical-only timing views and are estimates.

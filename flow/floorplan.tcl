@@ -52,6 +52,14 @@ set site_width  [expr {double([$site getWidth]) / $dbu}]
 set rows        [expr {int(ceil($height / $row_height))}]
 set sites       [expr {int(ceil($width / $site_width))}]
 
+# A frozen outline replaces the one derived from the area
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+    puts [format "floorplan: outline frozen at %d rows and %d sites, derived %d and %d" \
+        $::env(CORE_ROWS) $::env(CORE_SITES) $rows $sites]
+    set rows  $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+}
+
 # The margin is a whole number of rows and sites, so the platform's
 # tracks from the die origin stay in step with the rows.
 set margin_x    [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]

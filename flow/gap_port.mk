@@ -24,6 +24,11 @@ CORE_UTILIZATION = 0.46
 CORE_ASPECT      = 2.0
 CORE_MIN_HEIGHT  = 86.0
 CORE_MARGIN      = 1.08
+
+# Outline frozen at RTL freeze: 319 rows (86.13 um) by 2,076 sites
+# (112.104 um), the core that 46% gave for the placed area of run r05.
+CORE_ROWS        = 319
+CORE_SITES       = 2076
 MACRO_HALO       = 2.0
 
 MIN_ROUTING_LAYER = M2
