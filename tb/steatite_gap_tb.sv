@@ -886,6 +886,10 @@ module steatite_gap_tb;
     reg_wdata = 32'h5A5A_5A5A;
   end
 
+  // Time of the last rise of reg_ack, which the reset sweep compares
+  // with the reset, since the handshake ends some reg_clk cycles later
+  realtime acknowledge_time;
+
   // Address, data and direction change on the same edge that raises the
   // request, and take the inverted values once it falls.
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
@@ -907,8 +911,10 @@ module steatite_gap_tb;
         reg_req <= 1'b0;
         return;
       end
-      if (reg_ack === 1'b1)
+      if (reg_ack === 1'b1) begin
+        acknowledge_time = $realtime;
         break;
+      end
       waited++;
       if (waited > ACCESS_LIMIT) begin
         fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
@@ -1661,7 +1667,7 @@ module steatite_gap_tb;
       begin
         wait_core_edges(2);
         reg_access(0, TOP_ID, 32'd0, value, done);
-        acknowledged = $realtime;
+        acknowledged = acknowledge_time;
         if (!done || value !== 32'h5347_0000 + 32'(bin_total))
           fail($sformatf("ID %h read across a long core reset", value));
       end
@@ -1686,7 +1692,7 @@ module steatite_gap_tb;
       end
     join
     reg_access(1, TOP_SCRATCH, 32'(offset) + 32'hA000_0000, value, done);
-    acknowledged = $realtime;
+    acknowledged = acknowledge_time;
     if (!done)
       fail($sformatf("write after register reset at %0d not done", offset));
     if (acknowledged < released + 30.0 * 5.0)
@@ -1803,7 +1809,7 @@ module steatite_gap_tb;
       fork
         begin
           reg_access(1, TOP_SCRATCH, 32'(offset + 1), value, done);
-          acknowledged = $realtime;
+          acknowledged = acknowledge_time;
         end
         begin
           wait_core_edges(offset);
