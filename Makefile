@@ -154,13 +154,13 @@ $(WORK)/reports/place_slack.rpt: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/report
 .PHONY: cts global_route detail_route fill final abstract
 
 export TIMING_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW
-export MEMORY_CLOCK_GATE MEMORY_CLOCK_BUFFER MEMORY_CLOCK_TAP_LEVEL INPUT_BUFFER INPUT_BUFFER_PATTERN
+export MEMORY_CLOCK_GATE MEMORY_CLOCK_BUFFER MEMORY_CLOCK_TAP_LEVEL INPUT_BUFFER INPUT_BUFFER_PATTERN UNBUFFERED_PORTS
 export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 export REPORT_DIR = $(WORK)/reports
 
 cts: $(WORK)/4_1_cts.odb
 
-$(WORK)/4_1_cts.stamp: $(WORK)/3_4_detail_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/cts.tcl FORCE
+$(WORK)/4_1_cts.stamp: $(WORK)/3_4_detail_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_buffers.tcl FORCE
 	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(MEMORY_CLOCK_GATE) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_TAP_LEVEL) $(INPUT_BUFFER) $(INPUT_BUFFER_PATTERN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 
 $(WORK)/4_1_cts.odb: $(WORK)/4_1_cts.stamp
@@ -311,7 +311,7 @@ PARTITION_LEFS         = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(pa
 PARTITION_TIMING_VIEWS = $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast typical,\
                            $(PARTITION_DIR)/$(partition)_$(corner).lib))
 PARTITION_GDS          = $(PARTITION_DIR)/final.gds
-TOP_SCRIPTS            = $(FLOW_DIR)/top_route_setup.tcl $(PARTITION_TIMING_VIEWS)
+TOP_SCRIPTS            = $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/port_buffers.tcl $(PARTITION_TIMING_VIEWS)
 
 final: $(WORK)/final.png $(PARTITION_DIR)/final.png
 

@@ -9,30 +9,7 @@ source $::env(FLOW_DIR)/route_setup.tcl
 # Port buffers
 # ==================================================================
 
-# Every port that switches meets a buffer first. Synthesis and repair
-# left some inputs wired straight to logic (csr_valid, pcs_valid and
-# rec_ready).
-proc is_buffer {iterm} {
-    string match $::env(INPUT_BUFFER_PATTERN) [[[$iterm getInst] getMaster] getName]
-}
-
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq $::env(CLOCK_PORT)} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![is_buffer $iterm]} {
-            set bare 1
-        }
-    }
-    if {!$bare} continue
-    lassign [$bterm getFirstPinLocation] found x y
-    set name port_buffer_[incr port_buffers]
-    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $::env(INPUT_BUFFER) \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-    puts "port buffer on [$bterm getName]"
-}
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # ==================================================================
 # Memory clock pins

@@ -5,6 +5,12 @@
 
 source $::env(FLOW_DIR)/top_route_setup.tcl
 
+# ==================================================================
+# Port buffers
+# ==================================================================
+
+source $::env(FLOW_DIR)/port_buffers.tcl
+
 set db [ord::get_db]
 set core_box [$block getCoreArea]
 
