@@ -7,6 +7,15 @@
 set ::env(TIMING_CORNERS) $::env(FINAL_CORNERS)
 source $::env(FLOW_DIR)/top_route_setup.tcl
 
+# The spine's placement regions have served their purpose. Left in the
+# database they stop check_placement with a range error.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # The database and DEF are written ahead of extraction, which drops
 # the router's patches.
 write_db $::env(OUTPUT_DB)
