@@ -46,7 +46,9 @@ add_straps M7 $::env(STRAP_M7)
 add_straps M8 $::env(STRAP_M8)
 add_straps M9 $::env(STRAP_M9)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The V6 cuts of the M2 to M7 stacks need the same wider pitch as the
+# partition grid's, or they break the 45 nm V6 spacing.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Default M8 to M9 cuts stand too close for the wire rules.
@@ -68,10 +70,11 @@ pdngen
 # Bumps
 # ==================================================================
 
-# Each rail's bumps stand on a square pitch, on every other M9 strap
-# of their own rail, so each sits on a strap's centre line. VSS bumps
-# take the next VSS strap east of a VDD bump and half a bump pitch
-# north of it. The list goes to the IR analysis of the top.
+# Each rail's bumps stand on a square pitch, on the M9 straps of their
+# own rail that lie one bump pitch apart, so each sits on a strap's
+# centre line. VSS bumps take the next VSS strap east of a VDD bump and
+# half a bump pitch north of it. The list goes to the IR analysis of
+# the top.
 proc strap_centres {net_name layer} {
     global block dbu
     set centres {}
@@ -97,7 +100,13 @@ set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
 set bumps [open [file dirname $::env(OUTPUT_DB)]/bumps.csv w]
 puts $bumps "net,x,y"
 foreach net {VDD VSS} centres [list $vdd_x $vss_x] first_y [list [expr {$bump_pitch / 4}] [expr {$bump_pitch * 3 / 4}]] {
-    foreach x [lmap {even odd} $centres {set even}] {
+    set columns {}
+    foreach x $centres {
+        if {$columns eq {} || $x - [lindex $columns end] >= $bump_pitch - $dbu} {
+            lappend columns $x
+        }
+    }
+    foreach x $columns {
         for {set y [expr {[$core yMin] + $first_y}]} {$y < [$core yMax]} {incr y $bump_pitch} {
             puts $bumps [format "%s,%.3f,%.3f" $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
