@@ -79,3 +79,47 @@ load_ff = 4
 [[rebuilt]]
 committed = "signoff/steatite_gap.power.toml"
 built     = "build/steatite_gap/power_sources.toml"
+
+# ------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.xreq", "u_reg_fabric.xack"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_write", "u_reg_port.hold_wdata", "u_reg_port.hold_address"]
+reason = "held in reg_clk flops while the internal request is high; the core captures them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_fabric.read_hold"]
+reason = "held in clk flops while the internal acknowledge is high; reg_rdata loads only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+modes  = ["func"]
+reason = "asynchronous register port reset pin into its reset synchronizer"
+
+# Synthesis maps the synchronizer's test bypass (test_mode ? rst_n : stage2)
+# to one OA222 gate whose consensus term (rst_n | stage2) keeps the pin in
+# the cone of core_reset_dist. With test_mode at 0 the output equals stage2
+# for every value of rst_n, because stage2 = 1 absorbs that term.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["core_reset_dist"]
+modes  = ["func"]
+reason = "the test bypass of the core reset synchronizer, held off by test_mode = 0; the pin reaches core_reset_dist only through a redundant consensus term"
