@@ -24,6 +24,7 @@ r03_partition_route (final)        gap_port   final         +14.0    0        +8
 r04_top_place                      top        placement     +10.3    0        -7.6 id.  n/a   479.52 x 237.60 die
 r05_partition_signoff              gap_port   sign-off      +21.7    0        +7.8      0     3,072, DRC 0
 r06_top_route                      top        final         +80.4    0        +8.1      0     DRC 0
+r07_top_signoff                    top        sign-off      +78.2    0        +8.2      0     V6 30,566
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
