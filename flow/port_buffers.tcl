@@ -11,7 +11,7 @@ proc is_buffer {iterm} {
 }
 
 set unbuffered $::env(CLOCK_PORT)
-if {[info exists ::env(UNBUFFERED_PORTS)]} {
+if {[info exists ::env(UNBUFFERED_PORTS)] && $::env(UNBUFFERED_PORTS) ne ""} {
     set unbuffered $::env(UNBUFFERED_PORTS)
 }
 
