@@ -10,6 +10,17 @@ proc is_buffer {iterm} {
     string match $::env(INPUT_BUFFER_PATTERN) [[[$iterm getInst] getMaster] getName]
 }
 
+# At the top, a port that feeds only register data pins takes no buffer,
+# since the 51 register port inputs at the spine's east end are already
+# registered at the pin.
+proc is_register_data {iterm} {
+    if {![info exists ::env(PORT_BUFFER_REGISTERS)] || $::env(PORT_BUFFER_REGISTERS) ne "0"} {
+        return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}
+}
+
 set unbuffered $::env(CLOCK_PORT)
 if {[info exists ::env(UNBUFFERED_PORTS)] && $::env(UNBUFFERED_PORTS) ne ""} {
     set unbuffered $::env(UNBUFFERED_PORTS)
@@ -21,7 +32,7 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $unbuffered} continue
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![is_buffer $iterm]} {
+        if {![is_buffer $iterm] && ![is_register_data $iterm]} {
             set bare 1
         }
     }

@@ -68,16 +68,14 @@ PORT_BUFFER          = BUFx2_ASAP7_75t_L
 # M7 straps cross the partitions' M6 supply pins and reach the rails
 # of the top's own rows. M8 and M9 form the mesh under the bumps, each
 # rail's bumps on a 50 um pitch, so every bump lands on an M9 strap of
-# its own rail. With 1.6 um M8 and M9 straps at 25 um sign-off read
-# 2.04% (VDD) and 2.34% (VSS) at the partitions' supply pins, above the
-# top's 2.0%, so the mesh takes straps of the widest legal 2.0 um at half
-# the pitch. M7 at half its pitch doubled the via stacks in the spine,
-# and detailed routing stalled at 190 violations there.
+# its own rail. This grid reads 2.04% (VDD) and 2.34% (VSS) in sign-off,
+# above the top's 2.0%. Denser M7 straps and a wider, denser M8 and M9
+# mesh each left the detailed router short of closing (run r08).
 TAP_DISTANCE    = 25
 ROW_MIN_WIDTH   = 14.0
 STRAP_M7        = 0.544 10.8
-STRAP_M8        = 2.0 12.5
-STRAP_M9        = 2.0 12.5
+STRAP_M8        = 1.6 25.0
+STRAP_M9        = 1.6 25.0
 BUMP_PITCH      = 50.0
 
 # ==================================================================
@@ -174,3 +172,4 @@ export CLOCK_TAP_BUFFER CLOCK_DELAY_CELL BUMP_PAD_SIZE SUPPLY_VOLTAGE
 INPUT_BUFFER         = BUFx2_ASAP7_75t_L
 INPUT_BUFFER_PATTERN = BUF*
 UNBUFFERED_PORTS     = clk reg_clk
+PORT_BUFFER_REGISTERS = 0

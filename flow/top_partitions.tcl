@@ -236,7 +236,10 @@ foreach inst [array names region_of] {
 # ==================================================================
 
 # Each region is as wide as its cells need at the region density, and
-# at least the least region width, over the height of the spine. The
+# at least the least region width, over the height of the spine. Other
+# cells may enter a region. As exclusive fences they kept repair buffers
+# out, which then piled up along the east region's west edge, where the
+# router left over a thousand violations in a 0.1 um band (run r08). The
 # east region stands at the east end of the core, the centre region at
 # its middle, and each column region under the middle of its column,
 # clear of the other two.
@@ -276,7 +279,7 @@ for {set column 0} {$column < $columns} {incr column} {
 dict for {name insts} $members {
     lassign [dict get $boxes $name] x_min x_max
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x_min $spine_south $x_max $spine_north
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {

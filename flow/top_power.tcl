@@ -46,9 +46,10 @@ add_straps M7 $::env(STRAP_M7)
 add_straps M8 $::env(STRAP_M8)
 add_straps M9 $::env(STRAP_M9)
 add_pdn_connect -grid core -layers {M1 M2}
-# The V6 cuts of the M2 to M7 stacks need the same wider pitch as the
-# partition grid's, or they break the 45 nm V6 spacing.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# These stacks keep the default cut arrays, whose V6 cuts break the 45 nm
+# spacing of the deck. With the 0.078 um cut pitch of the partition grid
+# the detailed router stalled near 150 violations in the spine (run r08).
+add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Default M8 to M9 cuts stand too close for the wire rules.

@@ -48,13 +48,12 @@ Causes and fixes, in the order of the report:
   now takes the rise of ``reg_ack``, and the final netlist's simulation of
   that run passed from seeds 1 and 2.
 * The partitions draw their whole current at one node of the top's grid, and
-  the drop there exceeded 2.0%. The M8 and M9 mesh went from 1.6 um straps at
-  25 um to 2.0 um straps (the widest legal) at 12.5 um. A first try that also
-  halved the M7 pitch doubled the M2 to M7 via stacks in the spine, and the
-  detailed router stalled at 190 violations near the collector, so M7 kept
-  its pitch.
-* The M2 to M7 via stacks of the top's own rows used the default V6 pitch.
-  They now take the same 0.078 um cut pitch as the partition grid.
+  the drop there exceeded 2.0%. Denser grids were tried in r08 and left the
+  router short of closing, so this miss stays open.
+* The M2 to M7 via stacks of the top's own rows use the default V6 arrays,
+  whose cuts stand 34 nm apart against the deck's 45 nm. The wider cut pitch
+  of the partition grid was tried in r08 and left the router short of
+  closing, so this miss stays open too.
 
 =====================================  ==============
 Figure                                 Value

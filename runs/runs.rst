@@ -25,6 +25,8 @@ r04_top_place                      top        placement     +10.3    0        -7
 r05_partition_signoff              gap_port   sign-off      +21.7    0        +7.8      0     3,072, DRC 0
 r06_top_route                      top        final         +80.4    0        +8.1      0     DRC 0
 r07_top_signoff                    top        sign-off      +78.2    0        +8.2      0     V6 30,566
+r08_top_grid_trials                top        det. route    n/a      n/a      n/a       0     8,257 at worst
+r09_partition_signoff_pass         gap_port   sign-off      +40.9    0        +9.1      0     3,055, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
