@@ -273,10 +273,10 @@ ring is idle. The histogram memory draws about 9 mA in 234 um2, so the
 partition has denser straps over it.
 
 The following table gives the grids as built. The partition's M5 straps were
-halved in pitch after a first drop of 1.10% (run r03). The top's grid reads
-2.04% and 2.34% at the partitions' supply pins in sign-off (run r07), above
-its 2.0%, and the denser grids that were tried left the router short of
-closing (run r08), so that miss stays open. At the top, each partition draws its
+halved in pitch after a first drop of 1.10% (run r03). The top's first grid
+read 2.04% and 2.34% at the partitions' supply pins in sign-off (run r07).
+Its M8 and M9 straps were then widened to 2.0 um, the widest legal, at half
+the pitch, and sign-off read 1.57% (run r11). At the top, each partition draws its
 current at one node of the grid, so its drop is read at that node.
 
 =========  ======================  ===================================
@@ -287,7 +287,7 @@ partition  M5                      0.12 um, 2.7 um (1.08 um over the histogram m
 partition  M6 (supply pins)        0.288 um, 5.4 um
 top        M1, M2                  rails under the top's own rows
 top        M7                      0.544 um, 10.8 um
-top        M8, M9 (bumps on M9)    1.6 um, 25 um
+top        M8, M9 (bumps on M9)    2.0 um, 12.5 um
 =========  ======================  ===================================
 
 ===============================
