@@ -10,38 +10,45 @@ eight hardened `gap_port` partitions, each with a 256x128 record ring and a
 
 ![steatite_gap after routing](doc/images/steatite_gap.png)
 
-The design is **not signed off yet**. The open items are listed in
-`signoff/pending` and below.
+The partition `gap_port` is signed off (SIGNOFF PASS, run r09). The top
+level `steatite_gap` is **not signed off**: the V6 spacing of the via
+stacks in its own grid is open, as listed in `signoff/pending` and below,
+and every other check of its last sign-off run passed (run r11). The RTL is frozen (specification, section 9).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured, with the run that gave it. Sign-off runs are those of the
-`signoff` command; flow runs are recorded in `runs/`.
+figure measured and the run that gave it. Runs are recorded in `runs/`.
+"Sign-off" figures come from the `signoff` command, "own check" figures from
+`make checks`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (0.952 ns) | met at SS, both levels | sign-off, `gap_port`; flow, `steatite_gap` |
-| Partition setup slack, SS, 5% OCV | >= 0 | +18.2 ps | sign-off `gap_port` (r05) |
-| Partition hold slack, FF | >= 0 | +8.1 ps | sign-off `gap_port` (r05) |
-| Top setup / hold slack (own paths) | >= 0 | +80.0 / +11.0 ps | flow final report (r06) |
-| Flat setup / hold across the hierarchy | >= 0 | +15.1 / +1.8 ps | own check, flat timing (r06) |
-| Insertion delay, top pin to registers | <= 590 ps | 357 ps (SS) | own check, clock tree (r06) |
-| Skew across the hierarchy | <= 100 ps | 44 ps (SS) | own check, clock tree (r06) |
-| Insertion, skew within a partition | <= 350 ps, <= 80 ps | 168 ps, 19 ps (SS) | own check, clock tree (r05) |
+| Core clock, partition setup slack (SS, 5% OCV) | >= 0 at 0.952 ns | +40.9 ps | sign-off, r09 |
+| Partition hold slack (FF) | >= 0 | +9.1 ps | sign-off, r09 |
+| Top setup / hold slack (own paths) | >= 0 | +62.5 / +7.9 ps | sign-off, r11 |
+| Flat setup / hold across the hierarchy | >= 0 | +38.9 / +7.1 ps | own check, r11 |
+| Insertion delay, top clock pin to registers | <= 590 ps | 369 ps (SS) | own check, r11 |
+| Skew across the hierarchy | <= 100 ps | 37 ps (SS) | own check, r11 |
+| Insertion, skew within a partition | <= 350 ps, <= 80 ps | 178 ps, 21 ps (SS) | own check, r11 |
 | Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | testbench, workload |
 | PCS pins to ring write | <= 10 cycles | 8 cycles | testbench, workload |
-| Partition utilization | 46% | 45.9% floorplan, 48.6% routed | r02, own layout check |
-| Partition outline | near 2:1 | 1.30:1 (nearest with an upright ring) | r03 |
-| Top channels | <= 12 um | 4.32 to 5.40 um | own layout check (r06) |
-| SLVT share of cells | <= 35% | 5.7% partition, 7.9% top | own layout check |
-| Partition static IR drop | <= 1.0% | 0.62% | flow report (r05); sign-off `ir` passed |
-| Top static IR drop | <= 2.0% | not measured by sign-off yet | open |
-| Routing overflow, router violations | 0 | 0, 0 at both levels | r05, r06 |
+| Partition utilization | 46% | 45.9% floorplan, 48.6% routed | r02, own check |
+| Partition outline | near 2:1 | 1.29:1, the nearest that the upright ring allows | r03, specification 3.1 |
+| Top channels | <= 12 um | 4.32 to 5.40 um | own check, r11 |
+| SLVT share of cells | <= 35% | 5.7% partition, 12.2% top, 6.7% in all | own check, r11 |
+| Partition static IR drop | <= 1.0% | 0.36% | sign-off, r09 |
+| Top static IR drop | <= 2.0% | 1.57% | sign-off, r11 |
+| Routing overflow, router violations | 0 | 0 and 0 at both levels | r09, r11 |
+| DRC | no marker beyond a stock block's | partition 0; top 29,929 V6 spacing markers (open) | sign-off, r09, r11 |
 | ECO A and ECO B added or moved cells | <= 1.5% | not started | open |
 
 Memory timing views are typical only, so every figure that rests on a
-memory path is an estimate.
+memory path is an estimate. The partitions hold about 21,000 placed
+instances each (19,818 cells and 1,120 taps) against an estimate of 26,000,
+because the bin count stays at 64 to keep 16 memories (run r01). The top
+holds 26,376 cells of its own against an estimate of 12,000, most of them
+buffers (runs r06, r11).
 
 ## Status
 
@@ -50,18 +57,17 @@ Closed:
 - Specification, interface and review table (`doc/`), reference models
   (`model/`), full-size RTL of both levels (`rtl/`), and the self-checking
   testbench (`tb/`), whose twelve runs pass at both levels.
-- Synthesis, floorplan, placement, clock tree, routing, GDS and timing
-  views of `gap_port`, and the same through GDS for `steatite_gap`.
-- A full sign-off run of `gap_port` passed every check but `structure`
-  (since mended), `mutants` (since raised to 27 of 30) and `record`.
+- Synthesis, floorplan, placement, clock tree, routing, GDS and timing views
+  of `gap_port`, signed off; the same through GDS for `steatite_gap`.
+- RTL freeze, with the partition outline fixed at 114.264 x 88.290 um and the
+  top die at 479.52 x 237.60 um.
 
-Open:
+Open (also in `signoff/pending`):
 
-- Full sign-off of `steatite_gap`, and a clean full run of `gap_port` after
-  the last changes.
-- RTL freeze, ECO A and ECO B.
-- The partition outline misses the 2:1 target (see the specification,
-  section 3.1).
+- The V6 spacing of the default via arrays in the top's M2 to M7 stacks
+  (runs r07, r08, r11).
+- ECO A and ECO B.
+- The partition outline misses 2:1 (specification, section 3.1).
 
 ## Building and testing
 
@@ -70,10 +76,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, the sign-off command's `lock`, `design`,
-`bench` and `mutants` checks at both levels, the partition's flow through
-detailed placement with its constraint, memory and supply checks, the
-floorplan and scan target check (and its failing case), equivalence of the
-placed netlist with the RTL, and the early sign-off of both levels.
+`bench`, `coverage` and `mutants` checks at both levels, the partition's
+flow through detailed placement with its constraint, memory and supply
+checks, the floorplan and scan target check (and its failing case),
+equivalence of the placed netlist with the RTL, and the early sign-off of
+both levels. It takes about 25 minutes.
 
 Other targets:
 
@@ -84,16 +91,20 @@ Other targets:
 | `make final DESIGN=steatite_gap` | top level to GDS, from the partition's views |
 | `make checks` | the project's own checks on both levels' final databases |
 | `make checks-bad` | each own check on its failing input |
+| `make signoff` | both levels from a clean checkout, the sign-off command on each, and the own checks |
 
-Build output goes to `build/`, which may be a link to a scratch folder.
+Runs use eight threads (`THREADS`); results repeat exactly only at the same
+thread count. Build output goes to `build/`, which may be a link to a
+scratch folder.
 
 ## Tools
 
 The sign-off command `signoff` (1.6d) judges the design and is needed for
-`make ci`. Synthesis, layout, simulation and equivalence tools, their
-versions and the step each one runs are given in `tools/README.rst`. Yosys,
-OpenROAD, OpenSTA, Verilator, KLayout and Python 3.11 are used as installed
-with the ASAP7 platform of OpenROAD-flow-scripts.
+`make ci` and `make signoff`. Synthesis, layout, simulation and equivalence
+tools, their versions and the step each one runs are given in
+`tools/README.rst`. Yosys, OpenROAD, OpenSTA, Verilator, KLayout and
+Python 3.11 are used as installed, with the ASAP7 platform of
+OpenROAD-flow-scripts.
 
 ## Repository
 
@@ -109,4 +120,4 @@ with the ASAP7 platform of OpenROAD-flow-scripts.
 | `checks/` | the project's own checks beside sign-off |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and recorded sign-off figures |
