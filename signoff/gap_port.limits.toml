@@ -40,3 +40,8 @@ min = 400.04
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 10
+
+# Outline at RTL freeze, 114.264 x 88.290 um
+[[goal]]
+figure = "die_area_um2"
+max = 10088.4

@@ -119,3 +119,8 @@ min = 400.04
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 10
+
+# Die at RTL freeze, 479.52 x 237.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 113934
