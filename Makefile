@@ -9,6 +9,7 @@ BUILD  ?= build
 include tools/tools.mk
 include flow/$(DESIGN).mk
 include ci.mk
+include flow/handoff.mk
 
 # ==================================================================
 # Common settings
