@@ -140,10 +140,11 @@ CTS_MAX_SKEW     = 30
 CTS_MAX_SLEW     = 40
 
 # Hold margin at the fast corner. Paths into a partition read a few ps
-# better on its view than in flat timing, so the top keeps more than
-# the partition does.
+# better on its view than in flat timing, and flat timing counts the
+# port budgets from the mean arrival over all registers, about 15 ps
+# ahead of the top's own. With 15 ps, flat hold missed by 2.4 ps.
 SETUP_SLACK_MARGIN = 0
-HOLD_SLACK_MARGIN  = 15
+HOLD_SLACK_MARGIN  = 22
 
 # ==================================================================
 # Routing
