@@ -19,8 +19,8 @@ foreach lef $::env(PARTITION_LEFS) {
 read_def $::env(FINAL_DEF)
 
 # The platform has one set of extraction rules, so every corner reads
-# the same file.
-source $platform/setRC.tcl
+# the same file. The platform's wire settings are not read here, because
+# they lower the via resistance that the rules give.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set out_dir $::env(SPEF_DIR)
