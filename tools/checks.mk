@@ -3,7 +3,16 @@
 # Project checks beyond sign-off, on the final layouts
 # ------------------------------------------------------------------
 
+# A revision other than base takes its own partition and the base top
+# layout, and writes its results into a folder of its own.
+REVISION ?= base
+ifeq ($(REVISION),base)
+REVISION_SUFFIX =
 CHECK_DIR       = $(BUILD)/checks
+else
+REVISION_SUFFIX = _$(REVISION)
+CHECK_DIR       = $(BUILD)/checks/$(REVISION)
+endif
 CHECK_THREADS   = 4
 CHECK_TIMER     = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_SIMULATOR = poppy sim --threads $(CHECK_THREADS)
@@ -15,8 +24,11 @@ BAD_CASES       = tests/cases
 
 PARTITION_LEVEL = gap_port
 TOP_LEVEL       = steatite_gap
-PARTITION_FINAL = $(BUILD)/$(PARTITION_LEVEL)
+PARTITION_FINAL = $(BUILD)/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
 TOP_FINAL       = $(BUILD)/$(TOP_LEVEL)
+PARTITION_SIGNOFF = $(BUILD)/signoff/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
+TOP_SIGNOFF       = $(BUILD)/signoff/$(TOP_LEVEL)$(REVISION_SUFFIX)
+DESIGN_SOURCES    = $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
 
 .PHONY: checks checks-bad check-models check-parasitics check-parasitics-partition
 .PHONY: check-scan check-scan-partition check-scan-top check-scan-bad
@@ -52,16 +64,17 @@ check-models:
 
 # Sign-off's parasitics serve when they are newer than the final DEF;
 # otherwise the DEF is extracted here with the platform's rules.
+# Arguments: level, its final folder, its sign-off folder, partition LEFs
 define parasitics
 	@mkdir -p $(CHECK_DIR)/parasitics/$(1)
-	@if [ $(BUILD)/signoff/$(1)/parasitics/slow.spef -nt $(BUILD)/$(1)/final.def ]; then \
-	    for corner in $(CHECK_CORNERS); do \
-	        ln -sfn $(abspath $(BUILD))/signoff/$(1)/parasitics/$$corner.spef $(CHECK_DIR)/parasitics/$(1)/$$corner.spef; \
+	@if [ $(3)/parasitics/SS.spef -nt $(2)/final.def ]; then \
+	    for pair in slow:SS fast:FF typical:TT; do \
+	        ln -sfn $(abspath $(3))/parasitics/$${pair#*:}.spef $(CHECK_DIR)/parasitics/$(1)/$${pair%:*}.spef; \
 	    done; \
 	    echo "parasitics of $(1): sign-off's"; \
-	elif [ ! $(CHECK_DIR)/parasitics/$(1)/slow.spef -nt $(BUILD)/$(1)/final.def ]; then \
+	elif [ ! $(CHECK_DIR)/parasitics/$(1)/slow.spef -nt $(2)/final.def ]; then \
 	    rm -f $(CHECK_DIR)/parasitics/$(1)/*.spef; \
-	    FINAL_DEF=$(BUILD)/$(1)/final.def SPEF_DIR=$(CHECK_DIR)/parasitics/$(1) PARTITION_LEFS="$(2)" \
+	    FINAL_DEF=$(2)/final.def SPEF_DIR=$(CHECK_DIR)/parasitics/$(1) PARTITION_LEFS="$(4)" \
 	        $(CHECK_TIMER) checks/extract.tcl > $(CHECK_DIR)/parasitics/$(1).log 2>&1 \
 	        || { tail -5 $(CHECK_DIR)/parasitics/$(1).log; echo "FAIL  parasitics of $(1)"; exit 1; }; \
 	    echo "parasitics of $(1): extracted from its final DEF"; \
@@ -70,12 +83,12 @@ endef
 
 check-parasitics:
 	$(call require,$(PARTITION_FINAL)/final.def $(TOP_FINAL)/final.def $(PARTITION_FINAL)/$(PARTITION_LEVEL).lef)
-	$(call parasitics,$(PARTITION_LEVEL),)
-	$(call parasitics,$(TOP_LEVEL),$(PARTITION_FINAL)/$(PARTITION_LEVEL).lef)
+	$(call parasitics,$(PARTITION_LEVEL),$(PARTITION_FINAL),$(PARTITION_SIGNOFF),)
+	$(call parasitics,$(TOP_LEVEL),$(TOP_FINAL),$(TOP_SIGNOFF),$(PARTITION_FINAL)/$(PARTITION_LEVEL).lef)
 
 check-parasitics-partition:
 	$(call require,$(PARTITION_FINAL)/final.def)
-	$(call parasitics,$(PARTITION_LEVEL),)
+	$(call parasitics,$(PARTITION_LEVEL),$(PARTITION_FINAL),$(PARTITION_SIGNOFF),)
 
 # ==================================================================
 # 1. Scan shift through every chain
@@ -123,7 +136,7 @@ check-scan-top: check-models
 
 RESET_NAME    = rtl
 RESET_OPTIONS =
-RESET_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_SOURCES = $(shell test -f $(DESIGN_SOURCES) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_SOURCES)"))["files"]))')
 
 define reset_check
 	@mkdir -p $(CHECK_DIR)/reset/$(RESET_NAME)
@@ -137,6 +150,7 @@ endef
 check-reset: check-reset-rtl check-reset-netlist
 
 check-reset-rtl: check-models
+	$(call require,$(DESIGN_SOURCES))
 	$(reset_check)
 
 # The same bench on both levels' final netlists, without timing
