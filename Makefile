@@ -363,7 +363,12 @@ $(WORK)/final.png: $(WORK)/6_final.odb $(FLOW_DIR)/top_route_image.tcl
 	    > $(WORK)/logs/final_image.log 2>&1 || { tail -30 $(WORK)/logs/final_image.log; exit 1; }
 
 $(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.def $(FLOW_DIR)/top_route_image.tcl
-	DEF_FILE=$< IMAGE_LEFS= IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_route_image.tcl \
+	DEF_FILE=$< IMAGE_LEFS= IMAGE_PIXELS=1000 IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_route_image.tcl \
 	    > $(WORK)/logs/partition_image.log 2>&1 || { tail -30 $(WORK)/logs/partition_image.log; exit 1; }
+
+# The partition's picture in the specification, cut to 64 colours so
+# that the file stays under 400 kB
+doc/images/$(PARTITIONS).png: $(PARTITION_DIR)/final.png
+	magick $< -colors 64 -strip $@
 
 endif
