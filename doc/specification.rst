@@ -54,6 +54,17 @@ The parameter ``BINS`` sets the histogram size. It is 64 in the shipped design
 and may be 32, 96 or 128. One 64 x 64 register file macro serves each group of
 up to 64 bins.
 
+At ``BINS`` = 64 each partition holds its ring and one histogram memory, 16
+memories in the eight partitions, and about 21,000 placed instances. Synthesis
+gives 16,834 cells, and the routed partition holds 19,818 cells, 1,120 taps
+and end caps and the two memories. The top's own logic is about 7,600 cells
+after synthesis. After routing the top holds about 27,300 cells and 2,400 taps
+and end caps of its own, 29,600 placed instances besides the partitions, and
+most of them are buffers that layout adds (section 3.5). These sizes replace
+the first estimates of 26,000 instances for a partition and 12,000 for the
+top. A bin count of 128 would have come nearest to 26,000 (run r01), but it
+needs two histogram memories in each partition, 24 memories in all.
+
 =====================================
 2. Clocks, resets and cycle numbering
 =====================================
@@ -121,28 +132,34 @@ to whole 0.270 um rows. At a fixed area any taller core lies further from 2:1,
 so the least height that holds the ring gives the outline nearest 2:1, and the
 width follows from the area at 46%.
 
-The layout of run r03 holds 3,055 um2 of standard cells after placement and
-repair, less than the first estimate. Its core is 319 rows high (86.13 um)
-and 112.10 um wide, the outline is 114.26 x 88.29 um, and the ratio is 1.30.
+The signed-off layout (run r09) holds 3,055 um2 of standard cells after
+placement and repair, less than the first estimate. Its core is 319 rows
+(86.13 um) high and 2,076 sites (112.10 um) wide, a ratio of 1.30, and the
+outline with its 1.08 um margin measures 114.26 x 88.29 um, a ratio of 1.29.
 This is the nearest to 2:1 that the upright ring allows at 46%. The requirement
-of a partition near 2:1 is therefore not met, and the miss is listed with the
-sign-off figures. The partition's M1 rails meet no row of the top, because the
-top's rows stop at the channels, so an odd row count does no harm in the
-mirrored copies.
+of a partition near 2:1 is therefore not met, and the miss stays listed with
+the open sign-off items at 1.29:1. The partition's M1 rails meet no row of the
+top, because the top's rows stop at the channels, so an odd row count does no
+harm in the mirrored copies.
 
 At RTL freeze the outline is recomputed from the placed area A of the full RTL
 (cells and macros) as follows.
 
 * The core area is A / 0.46.
-* If that is at least 2 x 86.40 x 86.40 = 14,930 um2, which is the case for
-  5,230 um2 of standard cells or more, the core is 2:1 with a height of
+* If that is at least 2 x 86.13 x 86.13 = 14,837 um2, which is the case for
+  5,186 um2 of standard cells or more, the core is 2:1 with a height of
   sqrt(A / 0.92).
-* Otherwise the height is 86.40 um and the width is A / (0.46 x 86.40).
+* Otherwise the height is 86.13 um (319 rows) and the width is
+  A / (0.46 x 86.13).
 * Height and width are rounded up to whole rows and sites.
 
-The final figures go into section 9. The halo of 2 um on the core side of each
-macro leaves about 9,250 um2 for standard cells, a local density of 38% with
-the estimate above.
+The placed area at RTL freeze was below that bound, so the core kept the least
+height. Its 2,076 sites give a core of 9,655.5 um2, the least that holds the
+placed cells and macros of that netlist (about 4,440 um2) at 46%. The final
+figures are given in section 9. The macros and their 2 um halos on the core
+side take 1,923 um2 of the core and leave 7,732 um2 for standard cells, which
+the 3,055 um2 of the signed-off layout fill to 39.5%. Cells and macros
+together fill 48.6% of the core.
 
 3.2 Macros
 ----------
@@ -164,40 +181,188 @@ the second histogram memory stands directly south of the first, also in MY.
 3.3 Pins
 --------
 
-Pins lie on M5, whose track pitch is 0.048 um. The 397 PCS pins
-(``pcs_data[395:0]`` with bit 0 at the west end, then ``pcs_valid``) sit on the
-south edge at a pitch of 0.240 um, one pin per five tracks, which leaves four
-free tracks between pins for the wires to the input registers. The span is
-95.04 um. The ring with its halo takes the east 18.72 um of the core, and only
-0.40 um remains below it, too little for the input registers. The PCS span is
-therefore centred on the 110.6 um of the south edge west of the ring's halo.
+Pins lie on M5, whose track pitch is 0.048 um. The ring with its halo takes
+the east 18.72 um of the core and reaches within 0.09 um of its south edge,
+which leaves no room for input registers below it. The 397 PCS pins
+(``pcs_data[395:0]`` with bit 0 at the west end, then ``pcs_valid``) are
+therefore spread evenly over the south edge from the west end of the core to
+the ring's halo (1.08 to 94.46 um). On the M5 tracks they stand 0.240 or
+0.192 um apart (five or four tracks, 0.235 um on average), and their span is
+93.12 um.
 
-The other 189 partition pins sit on the north edge at the same pitch, a span of
-45.1 um between the two macros, with ``clk`` at the centre of the edge. Pins
-keep off the M5 supply straps, which can widen either span by a few pitches.
+The other 173 partition pins sit on the north edge between the halos of the
+two macros (11.44 to 94.46 um), with ``clk`` at the centre of the edge
+(57.13 um). They form three groups opposite the logic that uses them, as the
+following table gives.
 
-Data flow from south to north. The input registers and classifiers lie along
-the south edge under their pins, the boundary encoders and the train-state loop
-in the centre, and the histogram, counters, register block and record link near
-the north edge.
+==============  ===========  ====  ====================================================
+Group           x (um)       Pins  Ports
+==============  ===========  ====  ====================================================
+west            11.6 - 28.7    68  ``scan_in``, register bus, ``rst_n``
+middle          51.4 - 63.9    38  ``scan_en``, ``timebase``, ``clk``, ``scan_out``
+east            88.0 - 94.4    67  record link, beside the ring
+==============  ===========  ====  ====================================================
+
+Data flow from the south edge toward the north and the east. Figure 1 shows the
+routed partition with its cells coloured by unit. The PCS pins line the south
+edge, and the wires of each block's sync header and block type rise to the
+input registers (orange) and the lane classifier (dark blue) in the small
+clusters above them. The frame tracker (crimson), the boundary encoders (green)
+and the gap arithmetic (sky blue) fill the centre, and the train tracker
+(salmon) and record former (magenta) lead east to the ring's write and read
+logic (blue) and the ring memory on the east edge, whose record link leaves at
+the north-east pins. The histogram's decoders and pre-counters (cyan) fill the
+north-west beside their memory in the corner, the port counters (yellow-green)
+fill the west, and the register block (pink) lies between the histogram memory
+and the register bus pins.
+
+.. figure:: images/gap_port.png
+   :width: 100%
+
+   Figure 1. Routed partition ``gap_port`` (run r09): memories, pins, cells
+   coloured by unit, and signal wires, with the supply grid, fill and taps
+   hidden.
 
 3.4 Top
 -------
 
 The top places two rows of four partitions, with the north row mirrored (MX),
 so that each partition has its PCS pins on a die edge and its other pins on
-the spine between the rows. Plain channels are 12 um wide, between partitions
-and along the die edges, where the PCS port buffers stand. The top adds no
-register between a PCS pin and the partition. Each PCS port's top pins lie on
-M5 at 0.240 um directly opposite the partition's pins, so their wires cross
-the channel straight.
+the spine between the rows. The top adds no register between a PCS pin and the
+partition. Each PCS port's top pins lie on M5 directly opposite the partition's
+pins, so their wires cross the edge channel straight, through one port buffer
+each.
 
-The spine is 50 um high. It holds the timebase at its centre, the relay stations
-under each column, and the collector, register port and fabric root at its east
-end. With the outline of section 3.1 the die measures about
-4 x 129.33 + 5 x 12 = 577.3 um by 2 x 86.40 + 50 + 2 x 12 = 246.8 um, to be
-fixed at RTL freeze. Partitions route on M1 to M6. The top routes signals on
-M1 to M7 and uses M8 and M9 for power.
+The spine holds the timebase at its centre, the relay stations and the column
+stages of the timebase and register fabric under each column, and the
+collector, register port and fabric root at its east end. The spine and the
+channels are as wide as the wires that cross them need, plus a partition halo
+of 1.08 um on each side. The following table counts those wires by kind where
+each carries the most, with the routing tracks of the layers that they use.
+
+=================  =====================  ==============  =================
+Wires              Spine at x = 430 um    Column channel  Edge channel
+=================  =====================  ==============  =================
+record links       670                    0               0
+register fabric    169                    0               0
+timebase           48                     0               0
+clock              1                      0               0
+reset              1                      0               0
+scan and test      3                      0               0
+PCS ports          0                      0               397 a partition
+sum                892                    0               397 a partition
+layers             M4, M6                 none            M5
+tracks per um      20.83 + 15.63 = 36.46                  20.83
+=================  =====================  ==============  =================
+
+The spine carries the most just west of the east-end units. Every record link
+crosses there between its relay station and the collector (8 x 67 wires:
+valid, last, 64 data bits and ready), and the links of the east column's two
+partitions, whose pins lie east of that line, cross it once more on the way to
+their relay stations (2 x 67). The register fabric sends a valid to each
+partition (8) and one write, address and data bus to all four columns (29),
+and takes back the four column returns (4 x 33). The timebase sends its 48 bits
+to the register fabric. The clock trunk, the core reset, ``scan_en``,
+``test_mode`` and the register clock's scan input add one wire each. At 60% of
+the M4 and M6 tracks the 892 wires take 892 / (0.60 x 36.46) = 40.8 um, or
+42.9 um with the two halos. The spine is built at 50.22 um (186 rows), where
+they take 51% of the tracks between the halos, and the rest serves the wiring
+of the spine's own cells. The routed top has 895 nets across that line,
+local nets of the east-end units included.
+
+No wire crosses a column channel or runs along it, because every partition pin
+faces either the spine or a die edge, and the routed top has no signal wire
+there. A channel between columns therefore needs no more than the two halos
+(2.16 um), and a channel at the west or east edge no more than the core margin
+and one halo (2.16 um). Each is built at the flow's least channel of 4.32 um,
+and the column pitch is rounded up to the 0.432 um placement grid (118.80 um),
+so the channels between columns and at the east edge are 4.536 um wide and the
+west channel 4.32 um. Rows there would be shorter than the least row of 14 um,
+so these channels hold no cells.
+
+Each edge channel carries the PCS wires of four partitions across on M5, 397 a
+partition at 4.3 wires per um of edge against 20.83 tracks per um, so the wires
+do not set its depth. The port buffers do. A buffer (0.27 um) is wider than
+the pin pitch, so the 397 buffers of a partition stand staggered over the
+channel's 12 rows (3.24 um), each within 0.2 um of its pin. With the core
+margin (1.08 um) and the halo (1.08 um) the edge channel is 5.40 um deep.
+
+The die is therefore 4.32 + 3 x 118.80 + 114.264 + 4.536 = 479.52 um wide and
+5.40 + 88.29 + 50.22 + 88.29 + 5.40 = 237.60 um high. Partitions route on M1 to
+M6. The top routes signals on M1 to M7 and uses M8 and M9 for power.
+
+3.5 Instances
+-------------
+
+The following tables were written by ``flow/count_cells.py build/gap_port
+build/steatite_gap --signals steatite_gap`` from the routed DEF and the
+synthesized netlist of each level. The partition is the layout of run r09, and
+the top is the layout of run r17, rebuilt with a hold margin of 22 ps.
+Cells that keep a name of the synthesized netlist count as logic. Layout's own cells are told apart by the names that
+their steps give them: ``port_buffer_`` (port buffers), ``clkbuf_`` and
+``clock_`` (clock tree), ``hold`` (hold repair), ``rebuffer``, ``load_slew``,
+``max_length`` and ``wire`` (repair of slew, length and setup from placement
+on) and ``remap`` (logic that setup repair rebuilt). Placed instances leave out
+fill.
+
+================================  ========  ============
+Kind                              gap_port  steatite_gap
+================================  ========  ============
+logic from synthesis                16,511         7,557
+tie cells added by repair              101            25
+port buffers                           130         3,186
+clock buffers                          168           348
+hold buffers                         1,974         4,809
+repair buffers                         608        11,263
+scan output buffers                      4             2
+logic rebuilt by repair                322            68
+cells                               19,818        27,258
+taps and end caps                    1,120         2,380
+fakeram_256x128                          1             0
+fakeregfile_64x64                        1             0
+gap_port                                 0             8
+placed instances                    20,940        29,646
+fill                               162,319       782,997
+cells in the synthesized netlist    16,834         7,607
+================================  ========  ============
+
+Buffers make up most of the top. Its port buffers are the 3,176 PCS buffers of
+the edge channels and ten buffers on switching inputs. The following table
+gives the top's repair and hold buffers by the signal that carries them, with
+the number of nets that carry them. A signal counts under the partition pins or
+ports that it reaches, and otherwise under the unit whose registers it joins.
+
+===============================  ==============  =======  ============  =======
+steatite_gap signal              repair buffers  on nets  hold buffers  on nets
+===============================  ==============  =======  ============  =======
+partition reset                              13        1             0        0
+partition PCS inputs                          0        0            11       11
+partition record links                    2,491      536             8        8
+partition register bus                      933      386             0        0
+partition timebase                          242      128             0        0
+partition scan enable                       923        1             1        1
+partition scan chains                       415       56             0        0
+reset ports                                  32        2             0        0
+record ports                                143      112             0        0
+register port                                27       24           196       55
+scan enable and test mode ports              11        1             0        0
+scan ports                                   17        2             3        1
+within u_record_collector                 2,170      482         2,664    1,695
+within gen_link                           1,583      453           929      877
+within u_reg_fabric                       1,116      232           458      396
+within u_timebase                           577       72           175      169
+within u_reg_port                            18        3           196      152
+within steatite_gap                           1        1             0        0
+within u_reg_reset_sync                       0        0             1        1
+between units                               187       48           167      136
+unnamed logic                               364      109             0        0
+all                                      11,263    2,649         4,809    3,502
+===============================  ==============  =======  ============  =======
+
+Every one of the 536 record link nets into the partitions carries repair
+buffers, 2,491 in all, and ``scan_en`` carries 923 on its way to the
+partitions. The collector and the relay stations (``gen_link``) hold most of
+the other repair buffers and most of the hold buffers.
 
 =================
 4. Timing budgets
@@ -638,21 +803,224 @@ Revision    Content
 ``eco_ab``  ``base`` with both, made only if both are to ship together
 ==========  ==========================================================
 
-ECO A changes trains. A frame with len < 64 closes the open train, and a
-record forms if that train held four frames or more. The short frame neither
-joins nor starts a train, so the train is left empty. Its terminate still
-becomes the gap reference, and the counters are unchanged.
-
-ECO B changes binning to round to nearest. With r = d + 2^(HIST_SHIFT - 1) when
-HIST_SHIFT is above 0, and r = d otherwise, the bin is 0 if r < 0 and otherwise
-the smaller of r >> HIST_SHIFT and BINS - 1.
-
 Floorplan, pins, macros, power grid and clock tree stay frozen. At most 1.5% of
-the partition's instances, about 390 of 26,000, may be added or moved. New
-flops join existing clock leaves and scan chains. Spare cells with tied inputs
-and spare scan flops on clock leaves and chains are placed near the train-state
-loop and the deviation path. All targets of the base design hold for each
-revision.
+the partition's instances, about 310 of the 21,000 of section 1, may be added
+or moved. The base layout places no spare cells, so the ECO scripts add the
+cells that a change needs within that count. New flops join existing clock
+leaves and scan chains. All targets of the base design hold for each revision.
+
+Each revision is tested with the base testbench on its patched RTL. The
+expected results of its cases come from the models with the revision's rule,
+and the port model inside the testbench follows the same rule in the runs that
+read no case files. A directed case for each revision checks the rule itself.
+On the base design the same stimulus passes with the base design's expected
+results and fails with the revision's.
+
+8.1 ECO A, short frames end trains
+----------------------------------
+
+A frame with len < 64 closes the open train at its terminate, and a record
+forms if that train held four frames or more. The short frame neither joins
+nor starts a train, so the train is left empty and the next frame starts a new
+one. The short frame's terminate still becomes the gap reference, so the next
+frame has a gap, and all counters count as in the base design. A start whose
+gap exceeds TRAIN_THRESHOLD still closes the train at that start, and the short
+frame behind it then closes nothing more.
+
+A frame that starts and ends in one cycle is at most 39 octets long, so only
+the first frame end of a cycle can belong to a frame of 64 octets or more. The
+second and third frame ends of a cycle always end short frames. The base
+sustained workload has three frame ends in every cycle, with frames of 0 to 7
+octets, and forms no record under ECO A. The workload of ECO A therefore alternates trains of two to
+eight frames of 64 to 127 octets with runs of 3 to 59 short frames at three
+frame ends per cycle, and it forms 694 records in 3,002 cycles.
+
+The directed case of ECO A uses TRAIN_THRESHOLD 32 and frames of 70 octets
+with gaps of 9 to 16 unless a row says otherwise. Scenarios are separated by
+at least 96 octets of idle blocks. In the slot scenarios of ports 3 to 5 the
+train ahead of the short frame holds the given number of frames, the last of
+them 70 octets or longer. On ports 4 and 5 that frame ends in slot 0 of the
+cycle under test. The following table gives the scenarios and the frame counts
+of the records that each revision forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 18 18
+
+   * - Port
+     - Scenario
+     - ``base``
+     - ``eco_a``
+   * - 0
+     - nine frames of 100 with gaps of 20, the fifth of 60, 63 or 64
+     - 9
+     - 4, 4 (60 and 63), 9 (64)
+   * - 0
+     - nine frames of 64 to 300, the fifth of 60
+     - 9
+     - 4, 4
+   * - 1
+     - four of 64, one of 63, four of 64
+     - 9
+     - 4, 4
+   * - 1
+     - five of 64
+     - 5
+     - 5
+   * - 1
+     - one of 63, then four of 64
+     - 5
+     - 4
+   * - 1
+     - three of 64, one of 63, one of 64
+     - 5
+     - none
+   * - 1
+     - four of 65, one of 62
+     - 5
+     - 4
+   * - 1
+     - four of 64, one of 63, four of 64, with 5 and 3 cycles of ``pcs_valid``
+       low inside the third frame and inside the 63
+     - 9
+     - 4, 4
+   * - 2
+     - first frame after reset of 40, then four
+     - 5
+     - 4
+   * - 2
+     - one of 10, then four
+     - 5
+     - 4
+   * - 2
+     - one of 0 and one of 39, then four
+     - 6
+     - 4
+   * - 2
+     - one of 63, then three
+     - 4
+     - none
+   * - 2
+     - four, then a frame of 3 whose gap of 34 closes the train at its start,
+       then four
+     - 4, 5
+     - 4, 4
+   * - 3
+     - short frame in slot 0 (start in block 5, T3 in block 0) after a train
+       of four, then three
+     - 8
+     - 4
+   * - 3
+     - the same, then four
+     - 9
+     - 4, 4
+   * - 3
+     - the same after a train of three, then four
+     - 8
+     - 4
+   * - 3
+     - short frames in slots 0, 1 and 2 of one cycle after a train of four,
+       then four
+     - 11
+     - 4, 4
+   * - 4
+     - short frame in slot 1 after a train of four, then three
+     - 8
+     - 4
+   * - 4
+     - the same, then four
+     - 9
+     - 4, 4
+   * - 4
+     - the same after a train of three, then four
+     - 8
+     - 4
+   * - 5
+     - short frames in slots 1 and 2 after a train of four, then three
+     - 9
+     - 4
+   * - 5
+     - the same, then four
+     - 10
+     - 4, 4
+   * - 5
+     - the same after a train of three, then four
+     - 9
+     - 4
+   * - 5
+     - short frames in slots 1 and 2 after a train of four, a frame that starts
+       in block 5 of the same cycle, then three
+     - 10
+     - 4, 4
+   * - 6
+     - four, one of 20, a gap of 28 from its terminate, one frame
+     - 6
+     - 4
+   * - 6
+     - four, a running-gap close, one of 20, then four
+     - 4, 5
+     - 4, 4
+   * - 6
+     - four, an idle-limit close, one of 20, then four
+     - 4, 5
+     - 4, 4
+   * - 6
+     - four, an aborted frame, one of 20, then four
+     - 4, 5
+     - 4, 4
+   * - 7
+     - 700 cycles of trains of 2 to 9 frames, a quarter of them 0 to 63 octets
+       long and the rest 64 to 400, with gaps of 9 to 32 inside trains and
+       short stretches of ``pcs_valid`` low
+     - 24 records
+     - 18 records
+
+Port 6 runs with TRAIN_THRESHOLD 60, IDLE_LIMIT 4 and HIST_NOMINAL 10, so the
+gap of 28 from the short frame's terminate falls into bin 18 in both
+revisions. The counters of every port agree between the revisions except
+TRAINS.
+
+8.2 ECO B, rounded deviation
+----------------------------
+
+With the signed deviation d = gap - HIST_NOMINAL, the rounded deviation is
+r = d + 2^(HIST_SHIFT - 1) when HIST_SHIFT is above 0, and r = d otherwise. The
+bin is 0 if r < 0 and otherwise the smaller of r >> HIST_SHIFT and BINS - 1.
+With s = HIST_SHIFT above 0, the edge between bins k - 1 and k lies between
+d = k x 2^s - 2^(s-1) - 1 and d = k x 2^s - 2^(s-1).
+
+Note that r can exceed 65535 by up to 64, so it needs 17 bits and a sign. A
+gap of 65535 with HIST_NOMINAL below 64 belongs in bin BINS - 1, and a 17-bit
+signed sum would put it into bin 0.
+
+The directed case of ECO B gives each port one HIST_SHIFT and places one gap
+on each side of every bin edge k in its range. Further gaps have d of
+-2^(s-1) - 1, -2^(s-1), -1 and 0, and the smallest gap of 9 adds d = -91 where
+HIST_NOMINAL is 100. Shift 7 is split over two ports to keep the case short.
+The following table gives the ports and the bins that ECO B fills.
+
+====  ==========  ============  ========  =====================  =====  ======================  ======
+Port  HIST_SHIFT  HIST_NOMINAL  Edges k   Further d              Bin 0  Bins 1 to 62            Bin 63
+====  ==========  ============  ========  =====================  =====  ======================  ======
+0     1           100           1 to 63   -91, -2, -1, 0         4      2 each                  1
+1     2           100           1 to 63   -91, -3, -2, -1, 0     6      2 each                  1
+2     3           100           1 to 63   -91, -5, -4, -1, 0     6      2 each                  1
+3     4           100           1 to 63   -91, -9, -8, -1, 0     6      2 each                  1
+4     5           10            1 to 63   -1, 0, 65525           3      2 each                  2
+5     6           100           1 to 63   -91, -33, -32, -1, 0   6      2 each                  1
+6     7           100           1 to 44   -91, -65, -64, -1, 0   6      2 in 1 to 43, 1 in 44   0
+7     7           100           45 to 63  -91, -65, -64, -1, 0,  5      1 in 44, 2 in 45 to 62  2
+                                          8192
+====  ==========  ============  ========  =====================  =====  ======================  ======
+
+On port 4 the deviation of 65525 comes from a saturated gap, whose r of 65541
+checks the width of the sum. The base design truncates, so it puts both gaps
+of edge k into bin k - 1. Its bins then differ from the table at the two ends
+of each port's range of edges: the lowest bin holds one gap more and the
+highest one gap fewer, for example 5 and 0 in place of 4 and 1 on port 0.
+Bins that the table does not name hold no gap.
+HIST_SHIFT 0 is left out of the directed case, because its rule is that of
+the base design. The workload of ECO B runs it on seven of its eight ports.
 
 ================
 9. Fixed figures
@@ -672,6 +1040,10 @@ partition outline, width x height       114.264 x   RTL freeze, placed area (sec
                                         88.290 um
 top die, width x height                 479.52 x    RTL freeze, from the partition outline
                                         237.60 um
+spine between the partition rows        50.22 um    RTL freeze, wires across it (section 3.4)
+channels between columns, east channel  4.536 um    RTL freeze, halos and grid (section 3.4)
+west channel                            4.32 um     RTL freeze, halos and grid (section 3.4)
+south and north edge channels           5.40 um     RTL freeze, port buffer rows (section 3.4)
 ======================================  ==========  ==========================================
 
 L_WRITE and L_OUT are those of the RTL as the testbench measures them. Every
