@@ -27,9 +27,10 @@ PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),\
 
 # Partitions stand in PARTITION_COLUMNS columns, the south row upright
 # and the north row mirrored. The spine carries the record links and
-# register buses of all eight partitions to its east end, and about
-# 1,000 nets cross it just west of the collector. At 60% of the M4 and
-# M6 tracks they take 46 um, so the spine is 50 um with the halos. The
+# register buses of all eight partitions to its east end, and 892
+# wires cross it just west of the collector. At 60% of the M4 and M6
+# tracks they take 41 um, so the spine is 50 um with the halos and the
+# spine's own cells. The
 # channels between columns hold no rows, and the edge channels hold the
 # PCS port buffers. Channels are widened to the placement grid, so
 # these are the least widths.

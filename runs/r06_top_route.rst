@@ -35,7 +35,8 @@ Crosstalk repair was then turned off in a trial. The top's functional paths
 were not read, but the layout-only budget of the free ``scan_en`` pin failed
 by 62.7 ps into five partitions, because the enable's long nets lost their
 repeaters, so the setting went back. The buffers stay, and the count above
-the estimate is listed as an open item.
+the estimate was then listed as an open item, until the specification's
+sizes were taken from the routed layouts (section 1).
 
 The flow's own static drop analysis at typical, fed at the bumps, read 1.65%
 on VDD and 4.38% on VSS against the top's 2.0%. VSS has 36 bumps against
