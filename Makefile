@@ -252,6 +252,35 @@ include tools/equiv.mk
 include tools/checks.mk
 
 # ==================================================================
+# Proof of wide reads
+# ==================================================================
+
+# Counter and bin reads across a carry out of bit 31, proved on the RTL
+# from any start state. The bad case reads high words live and must fail
+# both proofs.
+READ_SNAPSHOT_DIR = $(CHECK_DIR)/read_snapshot
+READ_SNAPSHOT_BAD = $(BAD_CASES)/snapshot_bad/port_registers.sv
+
+.PHONY: check-read-snapshot check-read-snapshot-bad
+
+checks: check-read-snapshot
+checks-bad: check-read-snapshot-bad
+
+check-read-snapshot:
+	python3 checks/read_snapshot.py --out $(READ_SNAPSHOT_DIR)/rtl
+
+check-read-snapshot-bad:
+	@mkdir -p $(READ_SNAPSHOT_DIR)
+	@if python3 checks/read_snapshot.py --out $(READ_SNAPSHOT_DIR)/bad --registers $(READ_SNAPSHOT_BAD) \
+	    > $(READ_SNAPSHOT_DIR)/bad.log 2>&1; then \
+	    cat $(READ_SNAPSHOT_DIR)/bad.log; echo "FAIL  $@: its bad input passed"; exit 1; \
+	fi
+	@grep -q "^FAIL  snapshot/counters/proof: counterexample" $(READ_SNAPSHOT_DIR)/bad.log \
+	    && grep -q "^FAIL  snapshot/bins/proof: counterexample" $(READ_SNAPSHOT_DIR)/bad.log \
+	    || { cat $(READ_SNAPSHOT_DIR)/bad.log; echo "FAIL  $@: failed, but not on its target"; exit 1; }
+	@echo "pass  $@: fails on its bad input, as it must"
+
+# ==================================================================
 # Top level floorplan and placement
 # ==================================================================
 

@@ -86,8 +86,8 @@ specification.
      - medium
      - A low-word read loads a snapshot that the high-word read returns.
      - |snapshot_carry| checks which value the high word returns, with
-       upper words of zero. No run reaches a carry out of bit 31, which
-       needs 2^32 events, so the carry itself stays untested.
+       upper words of zero. The carry out of bit 31, which no run reaches,
+       is proved by the check ``check-read-snapshot`` (section 3).
    * - R8
      - With frames joining at their start, a fifth frame of 63 octets has
        already changed the train when ECO A learns its length, which costs
@@ -160,12 +160,12 @@ specification.
        at least 8 ``clk`` cycles (section 7).
      - |core_reset|, |reset_min|, |reset_sweep|
    * - S1
-     - With the core 86.40 um high, the upright ring and its halo leave
-       0.40 um below them, so PCS pins under the ring's 18.72 um would reach
+     - With the core 86.13 um high, the upright ring and its halo leave
+       0.09 um below them, so PCS pins under the ring's 18.72 um would reach
        their input registers only around it.
      - medium
-     - The 397 PCS pins lie at a pitch of 0.240 um over 95.04 um, west of the
-       ring's halo (section 3.3).
+     - The 397 PCS pins lie 0.240 or 0.192 um apart over 93.12 um, west of
+       the ring's halo (section 3.3).
      - floorplan check in CI (pin sides), partition timing sign-off
    * - S2
      - The running gap was given as the octets since the last terminate plus
@@ -238,14 +238,18 @@ Run                Traffic and checks
 |mixed|            random frames, gaps, idle stretches and register reads during
                    traffic, address and data changed at the request edge
 |errors|           lost and stray terminates, invalid sync headers and block
-                   types, aborts by S, C and E
+                   types, aborts by S, C and E, and trains with frames of 8,000
+                   octets and more
 |overflow|         ``rec_ready`` held low until the ring overflows
 |idle_close|       long stretches of ``pcs_valid`` low in mid-train, IDLE_LIMIT
                    of 0, 1 and its reset value
 |reg_reset|        ``reg_rst_n`` alone in mid-access and mid-traffic, then an
-                   access in the first ``reg_clk`` cycle after it
+                   access in the first ``reg_clk`` cycle after it, the wait of
+                   a request held through it, timed to the cycle, and top
+                   accesses timed at four phases of ``clk``
 |core_reset|       ``rst_n`` alone in mid-access and mid-traffic, then an access
-                   in the first ``reg_clk`` cycle after it
+                   in the first ``reg_clk`` cycle after it, and both clears and
+                   ``rst_n`` while bins 0 to 47 have increments pending
 |reset_min|        both resets at their minimum lengths, alone and together, in
                    either order
 |reset_sweep|      each reset at each cycle of a register transfer between the
@@ -259,3 +263,117 @@ Run                Traffic and checks
 All twelve runs pass at both levels (run records r05 and later). Sign-off
 steps named in the table are runs of the sign-off command at partition and
 top level.
+
+======================
+3. Proof of wide reads
+======================
+
+The check ``check-read-snapshot``, run by ``make checks``, proves the snapshot
+rule of finding R7 on the RTL of the register block, the port counters and the
+histogram. The proof starts with the register block just reset and the drain
+outside a clear round, and with any values in the counters, bins and
+pre-counts. Reads of any counter or bin follow in any order, with any events
+and gaps in between. Each counter takes any value in every cycle, which
+includes every carry. The engine is property directed reachability, so each
+result holds for every cycle and not only to a depth. The following table
+gives the two proofs and the case that each must be seen to reach, since a
+proof that never meets a carry between the two reads would hold vacuously.
+
+========  ============================================  ===============================================
+Proof     Property                                      Case reached
+========  ============================================  ===============================================
+counters  the high word and the low word before it      the counter's upper word changes between the
+          form the counter as it stood at one edge of   two reads
+          the low word's access, and bits [31:16] of
+          the high word are 0
+bins      the high word and the low word before it      the drain carries into the upper word of that
+          form the count that the bin's read slot       bin between the two reads
+          wrote back
+========  ============================================  ===============================================
+
+A register block that reads high words live, as in the failing case of R7,
+fails both proofs (``check-read-snapshot-bad`` under ``make checks-bad``).
+Neither proof checks the sums that the counters and the drain form, which the
+testbench checks at small counts.
+
+==============================
+4. Mutants that no run catches
+==============================
+
+The sign-off command draws mutants of the RTL and counts each one that no run
+fails as a survivor, unless its own proof shows the mutant equivalent in the
+time that it allows. The following table gives the survivors of the draws of
+seeds 1 and 2 at both levels, with the reason why no run catches them. An
+equivalent mutant changes no output of the top under the resets of the
+specification, section 7. The others show only after more events than a run
+can hold, or at a port and bin that no run tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Place
+     - Change
+     - Reason
+   * - ``bin_decoder.sv:23``, third decoder
+     - bit 13 of the deviation stuck at 0
+     - Equivalent. The third gap of a cycle follows a terminate in the same
+       cycle, so it is at most 48 octets, and a deviation is never larger than
+       its gap.
+   * - ``gap_histogram.sv:238``
+     - ``s2_valid`` set by the reset
+     - Equivalent. Its one extra write, in the first cycle after the reset,
+       comes before the clear round that the reset starts, which rewrites every
+       word.
+   * - ``gap_histogram.sv:207``
+     - ``s0_valid`` held at 1 in the reset
+     - Equivalent. It adds a write of a word's own value, also before the clear
+       round.
+   * - ``port_registers.sv:193``
+     - ``read_request`` left out of the reset
+     - Equivalent. ``read_pending`` takes the reset ahead of ``read_request``,
+       and the partition's reset lasts three edges or more, so a request cut by
+       the reset never reaches the drain.
+   * - ``frame_tracker.sv:351``
+     - bit 15 of the reset value of ``since_start``
+     - Equivalent. ``since_start`` is read only for a terminate in frame, and
+       every frame after a reset begins with a start that reloads it.
+   * - ``boundary_encoder.sv:182``
+     - ``slot_valid`` left out of the reset
+     - Equivalent. ``frame_end`` is reset at the first edge of the reset, so
+       ``slot_valid`` is 0 from the second, and the registers that it feeds are
+       reset or reloaded before the reset ends.
+   * - ``record_ring.sv:177``
+     - ``rec_last`` set by the reset
+     - Equivalent at the top. ``rec_last`` is wrong only while ``rec_valid`` is
+       0, and the relay station takes it only with ``rec_valid``.
+   * - ``clock_gate.sv:13`` and ``port_counters.sv:65``, counter gates
+     - gate of one counter always open
+     - Equivalent. In a cycle in which the gate would stay shut, the counter
+       loads its own value.
+   * - ``gap_histogram.sv:237``
+     - ``s3_clear`` stuck at 0
+     - HIST_CLEAR_BUSY falls one cycle early, and a bin read can then take the
+       slot behind the round's last write, which it still sees. No run reads
+       STATUS in that one cycle.
+   * - ``record_former.sv:93``
+     - bit 3 of the saturated duration inverted
+     - Not reached. A saturated duration needs a train of 2^24 octets, which
+       takes 349,526 cycles, over 10 s of simulation.
+   * - ``hist_sram.sv:31``
+     - bit 19 or 41 of the read data stuck at 0
+     - Not reached. Bit 19 of a bin is set after 174,763 cycles of three gaps,
+       and bit 41 never in a run.
+   * - ``port_registers.sv:102``
+     - a write also taken as a read
+     - Not reached. The fabric drops its second answer, and the snapshot that
+       it reloads holds 0 until a count passes 2^32.
+   * - ``reg_fabric.sv:233``
+     - reset inverted in the gate of the top's snapshot
+     - Not reached. The snapshot then follows TIMEBASE[47:32] in every cycle,
+       which stays 0 for 2^32 cycles.
+   * - ``gap_histogram.sv:79`` and ``:89``
+     - one bin's increment or pre-count kept through a clear
+     - Not reached. Each changes one bin of one port, and only for gaps binned
+       just before a clear. |core_reset| holds an increment at a clear for bin
+       6p + r of port p in round r, 48 of the 384 pairs of port and bin.

@@ -193,6 +193,21 @@ def errors(seed):
             line.stray_terminate()
         line.idle(rng.randrange(0, 6))
 
+    # port 3: trains with a frame of 8,000 octets or more, its terminate in
+    # each block and two frames of length 0 right behind it, so that every
+    # block of that cycle holds a wide span. A generator of its own leaves
+    # the other ports as they were.
+    long_pick = random.Random(seed * 100 + 31)
+    for data_blocks in [996 + (end_block - 1) % 6 for end_block in range(6)] + [8151]:
+        line.idle(long_pick.randrange(4, 8))
+        line.fill_cycle()
+        line.frame(8 * data_blocks + long_pick.randrange(8))
+        for _ in range(2):
+            line.gap(9)
+            line.frame(0)
+        train(line, 2)
+        line.idle(12)
+
     # port 4: starts inside frames
     line = lines[4]
     for _ in range(20):

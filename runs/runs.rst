@@ -29,6 +29,7 @@ r08_top_grid_trials                top        det. route    n/a      n/a      n/
 r09_partition_signoff_pass         gap_port   sign-off      +40.9    0        +9.1      0     3,055, DRC 0
 r10_top_signoff                    top        sign-off      +65.7    0        +9.8      0     V6 30,636
 r11_top_signoff                    top        sign-off      +62.5    0        +7.9      0     V6 29,929
+r12_tests                          both       function      n/a      n/a      n/a       n/a   mutants 28, 27 of 30
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

@@ -56,6 +56,7 @@ module steatite_gap_tb;
   localparam int TRAFFIC_RANDOM = 2;
   localparam int TRAFFIC_BURST  = 3;
   localparam int TRAFFIC_QUIET  = 4;
+  localparam int TRAFFIC_STEADY = 5;
 
   // ------------------------------------------------------------------
   // Block coding
@@ -833,6 +834,13 @@ module steatite_gap_tb;
         TRAFFIC_QUIET: begin
           valid = 1;
           for (int b = 0; b < 6; b++)
+            data[66*b +: 66] = {56'd0, TYPE_IDLE, 2'b01};
+        end
+        TRAFFIC_STEADY: begin
+          valid = 1;
+          data[65:0] = {56'd0, TYPE_START, 2'b01};
+          data[131:66] = {56'd0, terminate_type(0), 2'b01};
+          for (int b = 2; b < 6; b++)
             data[66*b +: 66] = {56'd0, TYPE_IDLE, 2'b01};
         end
         default: begin
@@ -1627,6 +1635,51 @@ module steatite_gap_tb;
     end
   endtask
 
+  // Every port bins its gaps of 48 octets into a bin of its own. Both clears
+  // are written while each of those bins has an increment pending, and the
+  // bin must then equal GAPS, since a clear cuts both at the same gap. A core
+  // reset in the same traffic must leave the bin empty. Six rounds cover bins
+  // 0 to 47, and counts this small need only their low words.
+  task automatic increments_across_clear_and_reset();
+    logic [31:0] gaps;
+    logic [31:0] value;
+    int bin;
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        reg_write_word(port_address(p, HIST_NOMINAL), 32'(48 - 6 * p - round));
+
+      // both clears in traffic
+      @(negedge clk);
+      traffic_mode = TRAFFIC_STEADY;
+      wait_core_edges(20);
+      for (int p = 0; p < PORTS; p++)
+        reg_write_word(port_address(p, CONTROL), 32'd3);
+      @(negedge clk);
+      traffic_mode = TRAFFIC_IDLE;
+      wait_core_edges(PIPE_SLACK);
+      for (int p = 0; p < PORTS; p++) begin
+        bin = 6 * p + round;
+        reg_read_word(port_address(p, COUNTER_BASE + 12'(2 * GAPS)), gaps);
+        reg_read_word(port_address(p, BIN_BASE + 12'(2 * bin)), value);
+        if (value !== gaps)
+          fail($sformatf("port %0d bin %0d holds %0d after both clears in traffic, GAPS %0d", p, bin, value, gaps));
+      end
+
+      // core reset in traffic
+      @(negedge clk);
+      traffic_mode = TRAFFIC_STEADY;
+      wait_core_edges(20);
+      core_reset_pulse(8);
+      wait_core_free();
+      for (int p = 0; p < PORTS; p++) begin
+        bin = 6 * p + round;
+        reg_read_word(port_address(p, BIN_BASE + 12'(2 * bin)), value);
+        if (value !== 32'd0)
+          fail($sformatf("port %0d bin %0d holds %0d after a core reset in traffic", p, bin, value));
+      end
+    end
+  endtask
+
   // Core reset alone in traffic, an access right after, then a long reset
   task automatic run_core_reset();
     logic [31:0] value;
@@ -1674,6 +1727,8 @@ module steatite_gap_tb;
     join
     if (acknowledged < core_reset_rise)
       fail("access completed while the core was in reset");
+
+    increments_across_clear_and_reset();
   endtask
 
   // A slow read cut by a register reset, then a write at once
@@ -1701,10 +1756,35 @@ module steatite_gap_tb;
     reg_expect(TOP_ID, 32'h5347_0000 + 32'(bin_total), "ID after register reset");
   endtask
 
-  // Register reset alone in traffic and in accesses, and an access right after
+  // An access raised and watched on the falling edge of reg_clk, which
+  // races no rising edge on either side, and its length
+  task automatic falling_edge_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                     output realtime length);
+    realtime raised;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    raised = $realtime;
+    while (reg_ack !== 1'b1)
+      @(negedge reg_clk);
+    length = $realtime - raised;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(negedge reg_clk);
+  endtask
+
+  // Register reset alone in traffic and in accesses, and an access right after.
+  // The register side leaves reset at the second reg_clk edge after the pin
+  // and counts 32 more edges before it takes a request, so a request that
+  // waits through the reset is acknowledged no sooner than an ordinary
+  // access raised 33 cycles after the pin. Half a cycle is left for rounding.
   task automatic run_reg_reset();
     int length;
     realtime released;
+    realtime ordinary;
+    realtime repeated;
 
     setup_sources(4, 4);
     start_model();
@@ -1715,25 +1795,38 @@ module steatite_gap_tb;
     cut_by_register_reset(length / 10);
     cut_by_register_reset(length / 5);
 
+    // An access to a top register finishes in the core within one reg_clk
+    // cycle, so it takes the same time at every phase of clk. Each wait of
+    // one more reg_clk cycle moves that phase by a quarter of a clk cycle.
+    falling_edge_access(0, TOP_ID, 32'd0, ordinary);
+    for (int i = 0; i < 4; i++) begin
+      repeat (i + 1)
+        @(negedge reg_clk);
+      falling_edge_access(i % 2, TOP_SCRATCH, 32'(i), repeated);
+      if (repeated != ordinary)
+        fail($sformatf("top access took %0.1f ns, and %0.1f ns before", repeated, ordinary));
+    end
+
     // request held high through a register reset
     fork
       begin
-        @(posedge reg_clk);
-        reg_write <= 1'b1;
-        reg_addr <= TOP_SCRATCH;
-        reg_wdata <= 32'h7777_0001;
-        reg_req <= 1'b1;
+        @(negedge reg_clk);
+        reg_write = 1'b1;
+        reg_addr = TOP_SCRATCH;
+        reg_wdata = 32'h7777_0001;
+        reg_req = 1'b1;
       end
       reg_reset_pulse(20);
     join
     released = $realtime;
     while (reg_ack !== 1'b1)
-      @(posedge reg_clk);
-    if ($realtime < released + 30.0 * 5.0)
-      fail("request taken before the register hold-off ended");
-    reg_req <= 1'b0;
+      @(negedge reg_clk);
+    if ($realtime < released + 32.5 * 5.0 + ordinary)
+      fail($sformatf("request taken %0.1f ns after the register reset, an ordinary access takes %0.1f ns",
+                     $realtime - released, ordinary));
+    reg_req = 1'b0;
     while (reg_ack !== 1'b0)
-      @(posedge reg_clk);
+      @(negedge reg_clk);
     reg_expect(TOP_SCRATCH, 32'h7777_0001, "write held through a register reset");
 
     wait_core_edges(1500);

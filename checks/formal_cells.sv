@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// formal_cells.sv
+// Kit cells of the RTL, modelled for proofs
+// ------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
