@@ -28,7 +28,7 @@ PARTITION_FINAL = $(BUILD)/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
 TOP_FINAL       = $(BUILD)/$(TOP_LEVEL)
 PARTITION_SIGNOFF = $(BUILD)/signoff/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
 TOP_SIGNOFF       = $(BUILD)/signoff/$(TOP_LEVEL)$(REVISION_SUFFIX)
-DESIGN_SOURCES    = $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
+DESIGN_SOURCES    = $(if $(filter base,$(REVISION)),design.json,$(BUILD)/$(REVISION)/design.json)
 
 .PHONY: checks checks-bad check-models check-parasitics check-parasitics-partition
 .PHONY: check-scan check-scan-partition check-scan-top check-scan-bad
