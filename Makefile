@@ -401,3 +401,5 @@ doc/images/$(PARTITIONS).png: $(PARTITION_DIR)/final.png
 	magick $< -colors 64 -strip $@
 
 endif
+
+include flow/eco.mk
