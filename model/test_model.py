@@ -59,6 +59,23 @@ def counters(port, **expected):
     return {name: values[name] for name in expected}
 
 
+def frame(length):
+    """Tokens of one frame: S, data blocks, and T at the octet that gives length."""
+    return ["S"] + ["D"] * (length // pcs.OCTETS_PER_BLOCK) + [f"T{length % pcs.OCTETS_PER_BLOCK}"]
+
+
+def stream(*groups):
+    """Token groups joined and cut into cycles of six, the last padded with C."""
+    tokens = [token for group in groups for token in group]
+    tokens += ["C"] * (-len(tokens) % pcs.BLOCKS_PER_CYCLE)
+    return [" ".join(tokens[index:index + pcs.BLOCKS_PER_CYCLE])
+            for index in range(0, len(tokens), pcs.BLOCKS_PER_CYCLE)]
+
+
+def frames_of(port):
+    return [pcs.unpack_record(record)["frames"] for close, record in port.records]
+
+
 # ------------------------------------------------------------------
 # Trains and records
 # ------------------------------------------------------------------
@@ -231,6 +248,173 @@ class HistogramTest(unittest.TestCase):
         port = run(["S T7 C C C C"] + [IDLE_CYCLE] * 1400 + ["S T0 C C C C"])
         self.assertEqual(port.bins[63], 1)
         self.assertEqual(port.counters[pcs.GAPS], 1)
+
+
+# ------------------------------------------------------------------
+# ECO A: a frame shorter than 64 octets ends the train
+# ------------------------------------------------------------------
+
+def both(cycles, **settings):
+    return run(cycles, **settings), run(cycles, eco_a=True, **settings)
+
+
+class EcoATest(unittest.TestCase):
+
+    IDLE = [IDLE_CYCLE] * 2
+
+    def test_short_fifth_of_nine(self):
+        # gaps of 12, the fifth frame 60 octets long
+        cycles = stream(*[frame(60 if index == 4 else 100) for index in range(9)]) + self.IDLE
+        base, eco = both(cycles)
+        self.assertEqual(frames_of(base), [9])
+        self.assertEqual(frames_of(eco), [4, 4])
+        # first record closes in the cycle of the short frame's terminate
+        short_end = 4 * len(frame(100)) + len(frame(60)) - 1
+        self.assertEqual(eco.records[0][0], short_end // pcs.BLOCKS_PER_CYCLE)
+        second = pcs.unpack_record(eco.records[1][1])
+        sixth = (short_end + 1) % pcs.BLOCKS_PER_CYCLE
+        self.assertEqual((second["start_pos"], second["octets"]), (pcs.OCTETS_PER_BLOCK * sixth, 400))
+        self.assertEqual(eco.counters, base.counters[:pcs.TRAINS] + [2, 0])
+
+    def test_lengths_63_and_64(self):
+        cycles = stream(*[frame(64)] * 4, frame(63), *[frame(64)] * 4) + self.IDLE
+        base, eco = both(cycles)
+        self.assertEqual(frames_of(base), [9])
+        self.assertEqual(frames_of(eco), [4, 4])
+        cycles = stream(*[frame(64)] * 9) + self.IDLE
+        base, eco = both(cycles)
+        self.assertEqual(frames_of(base), [9])
+        self.assertEqual(frames_of(eco), [9])
+
+    def test_short_first_in_train(self):
+        cycles = stream(frame(40), *[frame(70)] * 4) + self.IDLE
+        base, eco = both(cycles)
+        self.assertEqual(frames_of(base), [5])
+        self.assertEqual(frames_of(eco), [4])
+        self.assertEqual(pcs.unpack_record(base.records[0][1])["start_pos"], 0)
+        second = len(frame(40)) % pcs.BLOCKS_PER_CYCLE
+        self.assertEqual(pcs.unpack_record(eco.records[0][1])["start_pos"], pcs.OCTETS_PER_BLOCK * second)
+
+    def test_three_frames_before_short(self):
+        cycles = stream(*[frame(70)] * 3, frame(0), *[frame(70)] * 3) + self.IDLE
+        base, eco = both(cycles)
+        self.assertEqual(frames_of(base), [7])
+        self.assertEqual(eco.records, [])
+
+    def test_short_in_each_slot(self):
+        # three frames of 70 and a fourth frame, the short frame ends in
+        # slot 0, 1 or 2 of cycle 7, and three frames of 70 follow at once
+        three = [*frame(70)] * 3
+        fourth = ["S"] + ["D"] * 11 + ["T6"]
+        cases = {
+            0: frame(70) + ["C", "S", "T3"],
+            1: fourth + ["S", "T3"],
+            2: fourth + ["S", "T3", "S", "T2"],
+        }
+        for slot, tokens in cases.items():
+            with self.subTest(slot=slot):
+                base, eco = both(stream(three, tokens, *[frame(70)] * 3) + self.IDLE)
+                self.assertEqual(frames_of(eco), [4])
+                self.assertEqual(eco.records[0][0], 7)
+                self.assertEqual(frames_of(base), [8 + max(slot - 1, 0)])
+                self.assertEqual(eco.counters[:pcs.TRAINS], base.counters[:pcs.TRAINS])
+
+    def test_short_frame_sets_reference(self):
+        # the short frame ends at octet 11 and the next starts at 24, gap 21
+        cycles = ["S T3 C S D D", "D D D D D D", "D T0 C C C C"] + self.IDLE
+        base, eco = both(cycles, hist_nominal=10)
+        self.assertEqual(eco.counters[pcs.GAPS], 1)
+        self.assertEqual(eco.bins, base.bins)
+        self.assertEqual(eco.bins[11], 1)
+
+    def test_train_closed_ahead_of_short_frame(self):
+        cycles = stream(*[frame(70)] * 4, ["C"] * 6, frame(10), frame(70)) + self.IDLE
+        base, eco = both(cycles)
+        self.assertEqual(frames_of(base), [4])
+        self.assertEqual(eco.records, base.records)
+
+    def test_cycle_level_matches(self):
+        rng = random.Random(7)
+        for seed in range(6):
+            line = traffic.Line(seed)
+            line.idle(6)
+            while line.cycles < 600:
+                for index in range(rng.randrange(1, 9)):
+                    line.gap(rng.choice((9, 12, 20, 28)) if index else 60)
+                    if rng.random() < 0.2:
+                        line.frame(rng.choice((0, 7, 30, 39, 40, 63)))
+                    else:
+                        line.frame(rng.choice((64, 65, 100, 200)))
+            settings = dict(train_threshold=rng.choice((20, 32, 40)), eco_a=True)
+            functional = GapPortFL(PortConfig(**settings))
+            cycle_level = GapPortCL(PortConfig(**settings))
+            for pcs_valid, pcs_data in line.stimulus():
+                functional.tick(pcs_valid, pcs_data)
+                cycle_level.tick(pcs_valid, pcs_data)
+            cycle_level.drain()
+            with self.subTest(seed=seed):
+                self.assertGreater(len(functional.records), 1)
+                self.assertEqual([(close, record) for close, record, write in cycle_level.records],
+                                 functional.records)
+                self.assertEqual(cycle_level.counters, functional.counters)
+
+
+# ------------------------------------------------------------------
+# ECO B: the deviation is rounded to nearest before binning
+# ------------------------------------------------------------------
+
+class EcoBTest(unittest.TestCase):
+
+    def bins_of(self, gaps, **settings):
+        port = GapPortFL(PortConfig(eco_b=True, **settings))
+        return [port.bin_of(gap) for gap in gaps]
+
+    def test_every_edge(self):
+        for shift in range(1, 8):
+            half = 1 << (shift - 1)
+            for edge in range(1, 64):
+                below = 100 + (edge << shift) - half - 1
+                with self.subTest(shift=shift, edge=edge):
+                    self.assertEqual(self.bins_of([below, below + 1], hist_nominal=100, hist_shift=shift),
+                                     [edge - 1, edge])
+
+    def test_negative_deviation(self):
+        for shift in range(1, 8):
+            half = 1 << (shift - 1)
+            gaps = [100 - half - 1, 100 - half, 100 - 1, 100, 9]
+            with self.subTest(shift=shift):
+                self.assertEqual(self.bins_of(gaps, hist_nominal=100, hist_shift=shift), [0] * 5)
+
+    def test_shift_zero_unchanged(self):
+        gaps = [9, 19, 20, 21, 83, 84, 65535]
+        base = GapPortFL(PortConfig())
+        self.assertEqual(self.bins_of(gaps), [base.bin_of(gap) for gap in gaps])
+
+    def test_end_bins(self):
+        # the rounded deviation of a saturated gap needs 17 magnitude bits
+        for shift in range(8):
+            with self.subTest(shift=shift):
+                self.assertEqual(self.bins_of([65535], hist_nominal=0, hist_shift=shift), [63])
+        self.assertEqual(self.bins_of([20 + 63 * 128 - 64, 20 + 62 * 128 + 63], hist_shift=7), [63, 62])
+        self.assertEqual(self.bins_of([80, 81, 1000], bins=32, hist_shift=1), [30, 31, 31])
+
+    def test_base_truncates(self):
+        port = GapPortFL(PortConfig(hist_nominal=100, hist_shift=3))
+        self.assertEqual([port.bin_of(gap) for gap in (103, 104, 111, 112)], [0, 0, 1, 1])
+        self.assertEqual(self.bins_of((103, 104, 111, 112), hist_nominal=100, hist_shift=3), [0, 1, 1, 2])
+
+    def test_cycle_level_matches(self):
+        for seed in range(7):
+            settings = dict(hist_nominal=(0, 10, 20, 30)[seed % 4], hist_shift=seed + 1, eco_b=True)
+            functional = GapPortFL(PortConfig(**settings))
+            cycle_level = GapPortCL(PortConfig(**settings))
+            for pcs_valid, pcs_data in traffic.random_line(seed, 700):
+                functional.tick(pcs_valid, pcs_data)
+                cycle_level.tick(pcs_valid, pcs_data)
+            cycle_level.drain()
+            with self.subTest(seed=seed):
+                self.assertEqual(cycle_level.bins, functional.bins)
+                self.assertEqual(cycle_level.counters, functional.counters)
 
 
 # ------------------------------------------------------------------
