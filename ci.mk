@@ -5,9 +5,9 @@
 
 CI_DIR = $(BUILD)/ci
 
-.PHONY: check-place ci ci-model ci-function ci-place ci-floorplan ci-equiv ci-early
+.PHONY: check-place ci ci-model ci-function ci-eco ci-place ci-floorplan ci-equiv ci-early
 
-ci: ci-model ci-function ci-place ci-floorplan ci-equiv ci-early
+ci: ci-model ci-function ci-eco ci-place ci-floorplan ci-equiv ci-early
 	@echo "CI PASS"
 
 # ==================================================================
@@ -21,6 +21,25 @@ ci-function:
 	signoff lock
 	signoff run signoff/gap_port.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/gap_port_function -j 4
 	signoff run signoff/steatite_gap.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/steatite_gap_function -j 4
+
+# ==================================================================
+# ECO revisions
+# ==================================================================
+
+# Each revision's sources are patched into $(BUILD)/<revision>/src and its
+# model tests run there. The benches of both levels of both revisions then
+# run two at a time, with no synthesis.
+ECO_BENCHES = $(foreach revision,$(ECO_REVISIONS),ci-eco-gap_port_$(revision) ci-eco-steatite_gap_$(revision))
+
+ci-eco:
+	for revision in $(ECO_REVISIONS); do \
+	    $(MAKE) --no-print-directory eco-source REVISION=$$revision || exit 1; \
+	    python3 -B -m unittest discover -s $(BUILD)/$$revision/src/model || exit 1; \
+	done
+	$(MAKE) --no-print-directory -j 2 $(ECO_BENCHES)
+
+ci-eco-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/$*_bench -j 2
 
 # ==================================================================
 # Partition through placement
@@ -66,12 +85,68 @@ ci-early:
 # Full sign-off, outside CI
 # ==================================================================
 
-# Every level from a clean checkout to GDS, then the sign-off command on
-# each level, the partition first, and the project's own checks.
-.PHONY: signoff
+# Every level of every revision from a clean checkout to GDS, then the
+# sign-off command on each level, the partitions first, then the
+# project's own checks and the hand-off views of each revision. Levels
+# of different revisions run side by side. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_REVISIONS = base $(ECO_REVISIONS)
+SIGNOFF_JOBS      = 5
+SIGNOFF_ARGS     ?=
+SIGNOFF_LOGS      = $(BUILD)/signoff_logs
+
+signoff_name = $(1)$(if $(filter base,$(2)),,_$(2))
+
+.PHONY: signoff signoff-layouts signoff-verdicts
+
 signoff:
-	$(MAKE) final abstract DESIGN=gap_port
-	$(MAKE) final DESIGN=steatite_gap
-	signoff run signoff/gap_port.toml -j $(THREADS)
-	signoff run signoff/steatite_gap.toml -j $(THREADS)
-	$(MAKE) checks
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory signoff-layouts
+	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-gap_port-$(revision))
+	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
+	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
+	-$(MAKE) --no-print-directory handoff-all > $(SIGNOFF_LOGS)/handoff.log 2>&1
+	$(MAKE) --no-print-directory signoff-verdicts
+
+# The base partition comes first, since both the base top and the ECO
+# revisions start from its views and its routed database. The layouts
+# run one after another, because each make checks the base's stamps.
+signoff-layouts:
+	$(MAKE) --no-print-directory final abstract DESIGN=gap_port
+	$(MAKE) --no-print-directory signoff-layout-top $(foreach revision,$(ECO_REVISIONS),signoff-layout-$(revision))
+
+signoff-layout-top:
+	$(MAKE) --no-print-directory final DESIGN=steatite_gap > $(SIGNOFF_LOGS)/layout_steatite_gap.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_LOGS)/layout_steatite_gap.log; exit 1; }
+
+signoff-layout-%:
+	$(MAKE) --no-print-directory eco REVISION=$* > $(SIGNOFF_LOGS)/layout_$*.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_LOGS)/layout_$*.log; exit 1; }
+
+# Each run writes its log, and its verdict is read at the end.
+signoff-run-gap_port-% signoff-run-steatite_gap-%:
+	signoff run signoff/$(call signoff_name,$(subst -$*,,$(subst signoff-run-,,$@)),$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_LOGS)/$(call signoff_name,$(subst -$*,,$(subst signoff-run-,,$@)),$*).log 2>&1
+
+signoff-checks-%:
+	$(MAKE) --no-print-directory checks REVISION=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1
+
+# Only SIGNOFF PASS at every level of every revision, with the own
+# checks and the hand-off views complete, passes.
+signoff-verdicts:
+	@failed=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    for level in gap_port steatite_gap; do \
+	        name=$$level$$( [ $$revision = base ] || echo _$$revision ); \
+	        verdict=$$(grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$name.log 2>/dev/null | tail -1); \
+	        echo "$$revision $$level: $${verdict:-no verdict}"; \
+	        case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
+	    done; \
+	    checks=$$(grep -h "^CHECKS " $(SIGNOFF_LOGS)/checks_$$revision.log 2>/dev/null | tail -1); \
+	    echo "$$revision own checks: $${checks:-no result}"; \
+	    case "$$checks" in "CHECKS PASS") ;; *) failed=1;; esac; \
+	done; \
+	handoff=$$(grep -h "^HANDOFF " $(SIGNOFF_LOGS)/handoff.log 2>/dev/null | tail -1); \
+	echo "hand-off: $${handoff:-no result}"; \
+	case "$$handoff" in "HANDOFF PASS"*) ;; *) failed=1;; esac; \
+	exit $$failed
