@@ -32,7 +32,7 @@ registers follow from those nets through base logic that stays in place.
      _17242_ (1 loads) takes _17242_ and not _05674_ of the new netlist
      _17306_ (1 loads) takes _17306_ or not _17425_ of the new netlist
    pass: 42 of 297 cells added or moved
-   equivalence of eco_a: eqcheck exit 0
+   equivalence of eco_a: passed
 
 The first patch of this kind reused the base's short-frame logic, which
 fed only the counters and arrived at 483 ps, and missed setup by 38 ps on

@@ -30,7 +30,7 @@ at their D input.
    _29657_/A2 on _17153_ takes _17153_ xor _17284_ of the new netlist
    _17178_ (1 loads) takes _17286_ of the new netlist
    pass: 80 of 297 cells added or moved
-   equivalence of eco_b: eqcheck exit 0
+   equivalence of eco_b: passed
 
 Written as r = d + 2^(s-1) with an 18-bit compare, the resynthesized
 decoder shared no logic with the base one, and the patch would have copied
