@@ -61,24 +61,28 @@ directed reachability (ABC's ``pdr``) from any counter and bin value, in about
    pass  check-read-snapshot-bad: fails on its bad input, as it must
 
 The following table gives the mutants caught before and after, from the
-sign-off command's function checks.
+sign-off command's function checks. The first draw of seed 2 ran with the new
+reset and hold-off checks only.
 
-=====================  ==============  ==============  ==============  ==============
-Level, draw            r09 / r11       this run        seed 2 before   seed 2 after
-=====================  ==============  ==============  ==============  ==============
-gap_port, all          27 of 30        28 of 30        27 of 30        28 of 30
-gap_port, control      17 of 20        17 of 20        19 of 20        19 of 20
-steatite_gap, all      26 of 30        27 of 30        26 of 30        27 of 30
-steatite_gap, control  19 of 20        19 of 20        17 of 20        17 of 20
-=====================  ==============  ==============  ==============  ==============
+=====================  ============  ============  ============  ============
+Level, draw            seed 1, r09   seed 1, now   seed 2,       seed 2, now
+                       and r11                     first
+=====================  ============  ============  ============  ============
+gap_port, all          27 of 30      28 of 30      27 of 30      28 of 30
+gap_port, control      17 of 20      17 of 20      19 of 20      19 of 20
+steatite_gap, all      26 of 30      27 of 30      26 of 30      27 of 30
+steatite_gap, control  19 of 20      19 of 20      17 of 20      17 of 20
+=====================  ============  ============  ============  ============
 
 The runs were ``signoff run signoff/gap_port.toml --only
 design,bench,coverage,mutants --out build/tst/gp -j 4`` and the same for
 ``signoff/steatite_gap.toml`` into ``build/tst/top``, and the draws of seed 2
-with ``--only design,bench,mutants --seed 2``. Line and branch coverage stayed
-at 99.7% and 98.5% for the partition and 99.8% and 98.5% for the top. The
-simulation time of all twelve runs was 15.2 s at the partition and 16.3 s at the
-top, against 18.0 s and 14.5 s before.
+with ``--only design,bench,mutants --seed 2`` into ``build/tst/gp_seed2`` and
+``build/tst/top_seed2``. All four gave SIGNOFF PARTIAL with every check that
+ran passed. Line and branch coverage stayed at 99.7% and 98.5% for the
+partition and 99.8% and 98.5% for the top. The simulation time of all twelve
+runs was 15.2 s at the partition and 11.1 s at the top, against 18.0 s and
+14.5 s in r09 and r11, with other work on the machine in both.
 
 Not checked here: gate-level simulation of the new runs (``gatesim``), which
 the next full sign-off runs. The ECO case sets were not regenerated from the
