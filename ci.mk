@@ -5,9 +5,9 @@
 
 CI_DIR = $(BUILD)/ci
 
-.PHONY: check-place ci ci-model ci-function ci-eco ci-place ci-floorplan ci-equiv ci-early
+.PHONY: check-place ci ci-model ci-function ci-eco ci-cases check-cases ci-place ci-floorplan ci-equiv ci-early
 
-ci: ci-model ci-function ci-eco ci-place ci-floorplan ci-equiv ci-early
+ci: ci-model ci-function ci-eco ci-cases ci-place ci-floorplan ci-equiv ci-early
 	@echo "CI PASS"
 
 # ==================================================================
@@ -40,6 +40,48 @@ ci-eco:
 
 ci-eco-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_DIR)/$*_bench -j 2
+
+# ==================================================================
+# Generated cases
+# ==================================================================
+
+# The committed cases must equal what their generators write now: the
+# base cases from the model, each revision's from its own script over
+# its patched model. A second draw with another seed must differ, so
+# the comparison is seen to fail on a stale set.
+BASE_CASES = workload mixed errors overflow idle_close
+CASES_SEED ?= 1
+
+check-cases:
+	rm -rf $(CI_DIR)/cases_$(CASES_SEED)
+	@mkdir -p $(CI_DIR)/cases_$(CASES_SEED)
+	python3 -B model/make_cases.py --seed $(CASES_SEED) --output $(CI_DIR)/cases_$(CASES_SEED) > /dev/null
+	for revision in $(ECO_REVISIONS); do \
+	    $(MAKE) --no-print-directory eco-source REVISION=$$revision > /dev/null || exit 1; \
+	    mkdir -p $(BUILD)/$$revision/src/eco/$$revision; \
+	    cp eco/$$revision/cases.py $(BUILD)/$$revision/src/eco/$$revision/; \
+	    python3 -B $(BUILD)/$$revision/src/eco/$$revision/cases.py --seed $(CASES_SEED) \
+	        --output $(CI_DIR)/cases_$(CASES_SEED)/$$revision --base-cases $(CI_DIR)/cases_$(CASES_SEED) > /dev/null || exit 1; \
+	done
+	@failed=0; \
+	for name in $(BASE_CASES) $(ECO_REVISIONS); do \
+	    if diff -rq tests/cases/$$name $(CI_DIR)/cases_$(CASES_SEED)/$$name > /dev/null; then \
+	        echo "pass  cases/$$name: equal to a new draw of seed $(CASES_SEED)"; \
+	    else \
+	        echo "FAIL  cases/$$name: differs from a new draw of seed $(CASES_SEED)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+ci-cases:
+	$(MAKE) --no-print-directory check-cases
+	@if $(MAKE) --no-print-directory check-cases CASES_SEED=2 > $(CI_DIR)/cases_bad.log 2>&1; then \
+	    echo "case check passed cases of another seed"; exit 1; \
+	elif grep -q "^FAIL  cases/workload" $(CI_DIR)/cases_bad.log; then \
+	    echo "case check fails the cases of seed 2, as it must"; \
+	else \
+	    tail -5 $(CI_DIR)/cases_bad.log; exit 1; \
+	fi
 
 # ==================================================================
 # Partition through placement
