@@ -84,7 +84,68 @@ foreach instance $partition_instances {
 # Constraints
 # ==================================================================
 
-# Port budgets count from the mean arrival of the built tree.
+# Port budgets count from the mean arrival of the built tree. The top's
+# sign-off sees each partition as a view, so its SDC takes the mean over
+# the top's own registers, and chip integration builds the logic outside
+# to that reference (integration notes, section 4). Read flat, the same
+# SDC would take the mean over every register, the partitions' included,
+# which lies about 15 ps earlier at FF and 24 ps at SS: the budgets would
+# then move, and flat timing would no longer compare like with like. So
+# with partitions loaded, each at_mean_arrival of the SDC is answered by
+# top_mean_arrival below, over the top's own registers.
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+
+proc top_mean_arrival {clock} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        puts "FAIL  load: the SDC's clock arrival procedures are not defined, so no budget reference"
+        exit 1
+    }
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] != 1} {
+        puts "FAIL  load: clock $clock has arrivals at [dict size $found] corners, one expected"
+        exit 1
+    }
+    set all [lindex $found 1]
+    set own {}
+    dict for {pin time} $all {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach instance $::partition_instances {
+            if {[string first "$instance/" $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            dict set own $pin $time
+        }
+    }
+    if {[dict size $own] == 0} {
+        puts "FAIL  load: clock $clock reaches no register of the top itself"
+        exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    set flat [expr {[tcl::mathop::+ {*}[dict values $all]] / [dict size $all]}]
+    set ranked {}
+    dict for {pin time} $own {
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+    puts [format "load: %s budgets from %s, at the mean %.1f ps over %d top registers (%.1f ps over all %d)" \
+        $clock $name $mean [dict size $own] $flat [dict size $all]]
+    return [list -clock $clock -reference_pin $pin]
+}
+
+set sdc_file $::env(CHECK_SDC)
+if {[llength $partition_instances] > 0} {
+    set handle [open $sdc_file]
+    set text [read $handle]
+    close $handle
+    set replaced [regsub -all {\mat_mean_arrival\M} $text top_mean_arrival text]
+    set handle [file tempfile sdc_file flat_check.sdc]
+    puts $handle $text
+    close $handle
+    puts "load: $replaced budget references of $::env(CHECK_SDC) taken over the top's own registers"
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
