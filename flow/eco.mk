@@ -174,8 +174,10 @@ endef
 $(ECO_WORK)/base_arrival.txt $(ECO_WORK)/reports/eco_slack_base.rpt &: $(ECO_BASE)/6_final.odb $(FLOW_DIR)/eco_slack.tcl $(ECO_SETUP)
 	$(call eco_slack,$(ECO_BASE)/6_final.odb,base,$(ECO_WORK)/reports/eco_slack_base.rpt,ARRIVAL_FILE=$(ECO_WORK)/base_arrival.txt)
 
+ifneq ($(REVISION),base)
 $(ECO_WORK)/reports/eco_slack_$(REVISION).rpt: $(ECO_WORK)/6_final.odb $(FLOW_DIR)/eco_slack.tcl $(ECO_SETUP)
 	$(call eco_slack,$<,$(REVISION),$@)
+endif
 
 $(ECO_WORK)/reports/eco_slack.rpt: $(ECO_WORK)/reports/eco_slack_base.rpt $(ECO_WORK)/reports/eco_slack_$(REVISION).rpt
 	cat $^ > $@
