@@ -130,10 +130,13 @@ ci-early:
 # Every level of every revision from a clean checkout to GDS, then the
 # sign-off command on each level, the partitions first, then the
 # project's own checks and the hand-off views of each revision. Levels
-# of different revisions run side by side. SIGNOFF_ARGS=--record renews
+# of different revisions run side by side: the three partitions at once
+# on five cores each, the tops two at a time on seven, since three tops
+# at once ran out of the machine's 47 GB. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_REVISIONS = base $(ECO_REVISIONS)
 SIGNOFF_JOBS      = 5
+SIGNOFF_TOP_JOBS  = 7
 SIGNOFF_ARGS     ?=
 SIGNOFF_LOGS      = $(BUILD)/signoff_logs
 
@@ -145,7 +148,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory signoff-layouts
 	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-gap_port-$(revision))
-	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
+	-$(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
+	    $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
 	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
 	-$(MAKE) --no-print-directory handoff-all > $(SIGNOFF_LOGS)/handoff.log 2>&1
 	$(MAKE) --no-print-directory signoff-verdicts
