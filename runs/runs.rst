@@ -30,6 +30,17 @@ r09_partition_signoff_pass         gap_port   sign-off      +40.9    0        +9
 r10_top_signoff                    top        sign-off      +65.7    0        +9.8      0     V6 30,636
 r11_top_signoff                    top        sign-off      +62.5    0        +7.9      0     V6 29,929
 r12_tests                          both       function      n/a      n/a      n/a       n/a   mutants 28, 27 of 30
+r13_eco_a                          gap_port   ECO, final    +34.3    0        +9.1      0     42 added, 0 moved
+r14_eco_b                          gap_port   ECO, final    +25.5    0        +9.1      0     80 added, 0 moved
+r15_handoff                        both       hand-off      +44.9    0        +6.4      n/a   views of base
+r16_top_v6_pitch                   top        sign-off drc  +44.7    0        +6.4      0     DRC pass
+r17_top_signoff                    top        sign-off      +41.6    0        +7.8      0     DRC 0, record only
+r18_release (base)                 gap_port   sign-off      +40.9    0        +9.1      0     3,055, DRC 0
+r18_release (base)                 top        sign-off      +65.5    0        +11.3     0     3,256, DRC 0
+r18_release (eco_a)                gap_port   sign-off      +40.0    0        +9.1      0     3,058, DRC 0
+r18_release (eco_a)                top        sign-off      +65.6    0        +11.3     0     3,256, DRC 0
+r18_release (eco_b)                gap_port   sign-off      +31.6    0        +9.1      0     3,063, DRC 0
+r18_release (eco_b)                top        sign-off      +65.5    0        +11.3     0     3,256, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
