@@ -19,9 +19,10 @@ the spine between the rows (specification, sections 3.4 and 9). The top routes
 signals on M1 to M7 and carries its supply mesh on M8 and M9. The partition
 routes on M1 to M6.
 
-The partition is signed off (run r09). The sign-off state of the top is kept
-in the README and in ``signoff/pending``, and the views of section 2 carry no
-verdict of their own. Memory timing views are typical only, so every figure
+Both levels of the three revisions ``base``, ``eco_a`` and ``eco_b`` gave
+SIGNOFF PASS in the release run r18, and the project's own checks passed on
+each; the README keeps the figures and what stays open. The views of section 2
+carry no verdict of their own. Memory timing views are typical only, so every figure
 that rests on a memory path is an estimate.
 
 =============================
@@ -282,8 +283,9 @@ partition, and the top's own registers hang on branches delayed to the
 partitions' mean internal insertion (specification, section 4.1). The
 following table gives the insertion from ``clk`` of the base revision at SS
 and FF. The partition clock pins and the top's registers come from the top's
-timing reports of run r15, and the registers inside a partition from the
-partition's own reports of that run, added to the arrival at its clock pin.
+hand-off timing summary of run r18, and the registers inside a partition from
+the partition's own summary of that run, added to the arrival at its clock
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -293,30 +295,36 @@ partition's own reports of that run, added to the arrival at its clock pin.
      - SS
      - FF
    * - partition clock pins, eight
-     - 201.9 to 203.2
-     - 134.7 to 135.7
+     - 201.6 to 204.0
+     - 135.7 to 137.9
    * - registers inside a partition, from its clock pin
      - 159.6 to 182.3
      - 93.8 to 108.6
    * - registers inside the partitions, from ``clk``
-     - 361.5 to 385.5
-     - 228.5 to 244.3
+     - 361.2 to 386.3
+     - 229.5 to 246.5
    * - top's own registers (3,413)
-     - 370.7 to 415.0, mean 390.7
-     - 224.1 to 259.8, mean 247.5
+     - 371.8 to 415.6, mean 390.3
+     - 226.4 to 262.2, mean 248.7
    * - every clock pin, memories included
-     - up to 444.1
-     - up to 277.4
+     - up to 445.3
+     - up to 280.0
 
 The port budgets of section 3.1 count from the mean arrival at the top's
 own registers. The receive PCS blocks must therefore be built so that the
 registers which launch ``pcs<p>_data`` and ``pcs<p>_valid`` are clocked
-391 ps (SS) and 248 ps (FF) after the point that drives ``clk``, measured on
+390 ps (SS) and 249 ps (FF) after the point that drives ``clk``, measured on
 the same clock net. The partitions' registers lie within 30 ps of these
-figures at both corners, and the skew over all registers of both levels is
-54 ps at SS and 36 ps at FF. The logic on the record stream works to the same
-reference. The register port's budgets count from the mean arrival at its
-143 registers on ``reg_clk``, 188.1 ps at SS and 107.3 ps at FF. The limits
+figures at both corners. With the sign-off command's parasitics, the
+project's clock tree check reads a skew over all registers of both levels of
+66.2 ps at SS and 55.6 ps at FF, and its flat timing check, with the budgets
+counted from the top's own registers, a hold slack of +9.1 ps (run r18). A
+PCS block that launches earlier than the figures above eats into that hold
+margin: counted from the mean over all registers of both levels, 15 ps
+earlier at FF, six PCS inputs of partitions 2 and 6 miss hold by 1.1 ps. The
+logic on the record stream works to the same reference. The register port's
+budgets count from the mean arrival at its 143 registers on ``reg_clk``,
+183.8 ps at SS and 105.4 ps at FF. The limits
 are 590 ps of insertion and 100 ps of skew across the hierarchy
 (specification, section 4.1).
 
@@ -367,35 +375,45 @@ The static drop limit of 3% per rail is shared as 1.0% inside a partition and
 
    * - Level
      - Rail
-     - Run r15, default activity
-     - Sign-off, workload
+     - Run r18, default activity
+     - Sign-off r18, workload
      - Limit
    * - partition
      - VDD
      - 0.59%
-     - 0.36% at most (r09)
+     - 0.36%
      - 1.0%
    * - partition
      - VSS
      - 0.53%
-     -
+     - 0.36%
      - 1.0%
    * - top
      - VDD
-     - 1.00%
-     - 1.57% at most (r11)
+     - 1.01%
+     - 1.20%
      - 2.0%
    * - top
      - VSS
      - 1.63%
-     -
+     - 1.57%
      - 2.0%
+   * - both, added
+     - VDD
+     - 1.60%
+     - 1.56%
+     - 3.0%
+   * - both, added
+     - VSS
+     - 2.16%
+     - 1.93%
+     - 3.0%
 
 The partition draws 33.9 mW at TT by its cell and memory views with the
 default activity, and the memories' locked 4 mW come on top. Each copy is
 given 34 mW at the top. The whole block drew 282 mW at TT with
-the default activity in run r15, and 124.9 mW with the workload's activity
-in sign-off (run r11).
+the default activity in run r18, and 124.9 mW with the workload's activity
+in sign-off (run r18).
 
 =========
 6. Resets
@@ -437,7 +455,7 @@ first global placement. Each scan flop shifts from ``SI`` to ``QN``, so a
 chain inverts once for each flop on it.
 
 The following table gives the chains of the base revision, traced from
-``scan_in`` to ``scan_out`` through the routed netlists of run r15
+``scan_in`` to ``scan_out`` through the routed netlists of run r18
 (``gap_port.v`` and ``steatite_gap.v``).
 
 .. list-table::
@@ -475,8 +493,8 @@ longest, so one load takes 3,411 shift cycles (34.1 us at 100 MHz). The
 scan ports are at the west end of the spine. Chains 0 to 32 are timed on
 ``clk`` and chain 33 on ``reg_clk``, with 3.0 ns each way in ``shift``. The
 project's shift simulation (``make check-scan``) shifts a random pattern
-through every chain of both levels. It passed on the layout of run r11 and
-was not repeated for run r15.
+through every chain of both levels. It passed on the layouts of all three
+revisions in run r18.
 
 ============
 8. Revisions

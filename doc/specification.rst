@@ -416,6 +416,14 @@ Ports                            Mode    Budget
 all ports                        shift   3.0 ns each way
 ===============================  ======  ======================================
 
+Every budget counts from the mean clock arrival at the top's own registers on
+the same clock, and the logic outside is built to that arrival (integration
+notes, section 4). The project's flat timing check reads the budgets from the
+same registers, so that it compares with the top's sign-off path by path.
+Counted from the mean over all registers of both levels, which lies 15 ps
+earlier at FF and 24 ps at SS, the PCS inputs of partitions 2 and 6 would miss
+hold by up to 1.1 ps (run r18).
+
 Crossings between the clocks are bounded by a maximum delay of 0.95 ns. The
 partition's port budgets are derived by the flow from the top's by adding the
 top's buffer and wire in front of each partition pin.
