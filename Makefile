@@ -400,6 +400,10 @@ $(PARTITION_DIR)/final.png: $(PARTITION_DIR)/final.def $(FLOW_DIR)/top_route_ima
 doc/images/$(PARTITIONS).png: $(PARTITION_DIR)/final.png
 	magick $< -colors 64 -strip $@
 
+# The README's picture of the routed top, 800 pixels wide
+doc/images/$(DESIGN).png: $(WORK)/final.png
+	magick $< -resize 800x -colors 64 -strip $@
+
 endif
 
 include flow/eco.mk

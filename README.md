@@ -10,6 +10,10 @@ eight hardened `gap_port` partitions, each with a 256x128 record ring and a
 
 ![steatite_gap after routing](doc/images/steatite_gap.png)
 
+The routed top of run r18: eight partitions in two rows, the spine between
+them with the top's own logic, PCS buffers along the south and north edges.
+The picture is written by `make doc/images/steatite_gap.png DESIGN=steatite_gap`.
+
 Release 1.0 was built and judged by one `make signoff` from a clean
 checkout of commit 902b9e5 (run r18, `runs/r18_release.rst`). It gave
 SIGNOFF PASS for `gap_port` and `steatite_gap` in each of the three
