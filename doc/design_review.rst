@@ -87,7 +87,8 @@ specification.
      - A low-word read loads a snapshot that the high-word read returns.
      - |snapshot_carry| checks which value the high word returns, with
        upper words of zero. The carry out of bit 31, which no run reaches,
-       is proved by the check ``check-read-snapshot`` (section 3).
+       is proved by the check ``check-read-snapshot`` (section 3), in run
+       r12 and on every revision in run r18.
    * - R8
      - With frames joining at their start, a fifth frame of 63 octets has
        already changed the train when ECO A learns its length, which costs
@@ -95,7 +96,8 @@ specification.
      - medium
      - Frames join at their terminate and the length is counted at stage 5,
        so ECO A is a compare and one term in the loop.
-     - ECO A sign-off with its added and moved count
+     - ECO A sign-off with its added and moved count: SIGNOFF PASS, 42
+       cells added and none moved (run r18)
    * - R9
      - A ten-frame train, then ``pcs_valid`` low for a million cycles, then a
        frame 12 octets later gives no record for 1 ms and one record across
