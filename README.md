@@ -104,8 +104,8 @@ both ECO revisions on their patched sources; a check that the committed
 cases equal a new draw of their generators; the partition's flow through
 detailed placement with its constraint, memory and supply checks; the
 floorplan check (and its failing case); equivalence of the placed netlist
-with the RTL; and the early sign-off of both levels. It took 23 minutes on
-commit aa30312.
+with the RTL; and the early sign-off of both levels. It passed in 20
+minutes on a clean clone of commit 779af98.
 
 Other targets:
 
