@@ -74,8 +74,9 @@ Open and weaknesses:
 - Partition outline 1.29:1 against near 2:1: an upright 84 um ring sets
   the least core height at 46% utilization (specification, section 3.1;
   `signoff/pending`).
-- The top's DRC ran on a drawn sample of windows (231 of 1,152), as the
-  sign-off command does at this size; the other windows were not checked.
+- DRC ran on a drawn sample of windows, as the sign-off command does: 231
+  of the top's 1,152 and 36 of the partition's 108 in run r18. The other
+  windows were not checked.
 - The project's own clock slew check finds no clock-path slew limit in the
   SDCs and skips at every corner; clock slew is judged by sign-off alone.
 - Flat hold inside the block has 9.1 ps of margin with the budgets counted
