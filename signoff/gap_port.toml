@@ -46,6 +46,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
 # ------------------------------------------------------------------
+# Transition and fanout limits of the specification, section 4.4
+# ------------------------------------------------------------------
+
+[timing]
+max_slew_ns = 0.16
+max_fanout  = 32
+
+# ------------------------------------------------------------------
 # Port budgets, derived from the top's in the specification, section 6
 # ------------------------------------------------------------------
 

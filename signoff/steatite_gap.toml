@@ -52,6 +52,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
 # ------------------------------------------------------------------
+# Transition and fanout limits of the specification, section 4.4
+# ------------------------------------------------------------------
+
+[timing]
+max_slew_ns = 0.16
+max_fanout  = 32
+
+# ------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ------------------------------------------------------------------
 

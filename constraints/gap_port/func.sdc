@@ -40,6 +40,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 4 [all_outputs]
 
 # ==================================================================
+# Design rules
+# ==================================================================
+
+# Derived at the slow corner (specification, section 4.4)
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 90 [all_clocks]
+set_max_fanout 32 [current_design]
+
+# ==================================================================
 # Port budgets
 # ==================================================================
 

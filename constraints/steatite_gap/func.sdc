@@ -43,6 +43,15 @@ set_load 4 [all_outputs]
 set_load 8 [get_ports {rec_valid rec_data[*]}]
 
 # ==================================================================
+# Design rules
+# ==================================================================
+
+# Derived at the slow corner (specification, section 4.4)
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 90 [all_clocks]
+set_max_fanout 32 [current_design]
+
+# ==================================================================
 # Core clock interfaces
 # ==================================================================
 
