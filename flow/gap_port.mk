@@ -78,8 +78,10 @@ CTS_MAX_SKEW     = 40
 CTS_MAX_SLEW     = 55
 
 # Clock gate or buffer of a memory, beside its clock pin. The buffer
-# is fed from this many levels above the memory's nearest leaf.
-MEMORY_CLOCK_GATE      = ICGx4_ASAP7_75t_L
+# is fed from this many levels above the memory's nearest leaf. The
+# ring's gate at ICGx4 gave its memory 85 ps of clock slew at SS,
+# against the clock path limit of 90 ps.
+MEMORY_CLOCK_GATE      = ICGx5_ASAP7_75t_L
 MEMORY_CLOCK_BUFFER    = BUFx12_ASAP7_75t_L
 MEMORY_CLOCK_TAP_LEVEL = 2
 

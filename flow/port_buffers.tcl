@@ -7,7 +7,13 @@
 # left some inputs wired straight to logic (the partition's csr_valid,
 # pcs_valid and rec_ready, the top's rec_ready and reg_req).
 proc is_buffer {iterm} {
-    string match $::env(INPUT_BUFFER_PATTERN) [[[$iterm getInst] getMaster] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    foreach pattern $::env(INPUT_BUFFER_PATTERN) {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # At the top, a port that feeds only register data pins takes no buffer,

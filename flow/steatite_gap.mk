@@ -60,7 +60,7 @@ WEST_PORTS           = clk rst_n test_mode scan_en scan_in* scan_out*
 EAST_PORTS           = rec_* reg_*
 PIN_LAYER            = M5
 PIN_LAYER_HORIZONTAL = M4
-PORT_BUFFER          = BUFx2_ASAP7_75t_L
+PCS_PORT_CELL        = HB3xp67_ASAP7_75t_R
 
 # ==================================================================
 # Power grid
@@ -102,7 +102,7 @@ PLACE_DENSITY = 0.50
 CELL_PAD      = 0
 
 export PARTITIONS PARTITION_DIR PARTITION_COLUMNS CHANNEL_WIDTH EDGE_CHANNEL SPINE_HEIGHT
-export PARTITION_HALO PARTITION_GRID WEST_PORTS EAST_PORTS PORT_BUFFER
+export PARTITION_HALO PARTITION_GRID WEST_PORTS EAST_PORTS PCS_PORT_CELL
 export SPINE_CENTRE_UNITS SPINE_EAST_UNITS SPINE_REGION_DENSITY SPINE_REGION_MIN_WIDTH
 export TAP_DISTANCE ROW_MIN_WIDTH STRAP_M7 STRAP_M8 STRAP_M9 BUMP_PITCH SCAN_CLOCKS
 
@@ -119,8 +119,10 @@ TIMING_CORNERS = slow fast
 # Twice the width (64 nm) is not in the width table of M6 and M7, so
 # the router would draw it at the least width: the rule takes the
 # next width that the table allows.
+# At 120 um the centre node drove three runs of about 110 um and gave
+# 87 ps of slew at SS, close to the clock path limit of 90 ps (run r18).
 CLOCK_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_SL
-CLOCK_REPEATER_DISTANCE  = 120
+CLOCK_REPEATER_DISTANCE  = 100
 CLOCK_TRUNK_LAYERS       = M6-M7
 CLOCK_TRUNK_RULE_WIDTH   = 0.16
 CLOCK_TRUNK_RULE_SPACING = *2
@@ -130,6 +132,11 @@ CLOCK_TRUNK_RULE_SPACING = *2
 # own tree buffers. The taps stand at each column and at the east end.
 CLOCK_TAP_BUFFER  = BUFx8_ASAP7_75t_L
 CLOCK_DELAY_CELL  = BUFx4_ASAP7_75t_L
+
+# Clock gates of the top drive the root buffer of their own tree. At
+# the synthesized ICGx1 the register port's gates gave 106 to 114 ps of
+# slew at SS (run r18), over the clock path limit.
+CLOCK_GATE_CELL   = ICGx3_ASAP7_75t_L
 
 # Leaf trees below the taps and the register clock
 CLOCK_WIRE_LAYER = M5
@@ -141,10 +148,13 @@ CTS_MAX_SKEW     = 30
 CTS_MAX_SLEW     = 40
 
 # Hold margin at the fast corner. Paths into a partition read a few ps
-# better on its view than in flat timing, and flat timing counts the
+# better on its view than in flat timing, and flat timing counted the
 # port budgets from the mean arrival over all registers, about 15 ps
 # ahead of the top's own. With 15 ps, flat hold missed by 2.4 ps.
-SETUP_SLACK_MARGIN = 0
+# Setup margin at the slow corner. The scan chains into the far
+# partitions are strings of small buffers 300 um long, which lost 55 ps
+# from global to detailed route once the data transition limit applied.
+SETUP_SLACK_MARGIN = 60
 HOLD_SLACK_MARGIN  = 22
 
 # ==================================================================
@@ -171,10 +181,10 @@ BUMP_PAD_SIZE  = 16.0
 SUPPLY_VOLTAGE = 0.70
 
 export CLOCK_TRUNK_BUFFER CLOCK_REPEATER_DISTANCE CLOCK_TRUNK_LAYERS CLOCK_TRUNK_RULE_WIDTH CLOCK_TRUNK_RULE_SPACING
-export CLOCK_TAP_BUFFER CLOCK_DELAY_CELL BUMP_PAD_SIZE SUPPLY_VOLTAGE
+export CLOCK_TAP_BUFFER CLOCK_DELAY_CELL CLOCK_GATE_CELL BUMP_PAD_SIZE SUPPLY_VOLTAGE
 
 # Buffer between an input port and its logic; the clocks take none
 INPUT_BUFFER         = BUFx2_ASAP7_75t_L
-INPUT_BUFFER_PATTERN = BUF*
+INPUT_BUFFER_PATTERN = BUF* HB*
 UNBUFFERED_PORTS     = clk reg_clk
 PORT_BUFFER_REGISTERS = 0

@@ -211,6 +211,19 @@ foreach iterm [$clock_net getITerms] {
 puts "clock taps: $moved"
 
 # ==================================================================
+# Clock gate sizes
+# ==================================================================
+
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [$inst getMaster] eq $gate_master} continue
+    $inst swapMaster $gate_master
+    incr resized
+}
+puts "clock gates sized to $::env(CLOCK_GATE_CELL): $resized"
+
+# ==================================================================
 # Trunk rule and legal places
 # ==================================================================
 

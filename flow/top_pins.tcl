@@ -107,10 +107,15 @@ place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER
 # PCS port buffers
 # ==================================================================
 
-# One buffer for each PCS port, in the edge channel between its pin
+# One delay cell for each PCS port, in the edge channel between its pin
 # and the partition pin, so the partition sees a known driver. The edge
-# channels are fenced for these buffers alone, which keeps the spine's
-# logic out of them.
+# channels are fenced for these cells alone, which keeps the spine's
+# logic out of them. A plain buffer left the shortest PCS paths 13 ps of
+# hold at FF (run r18), less than the 13 to 21 ps by which the partition
+# registers that capture them are clocked ahead of the top's own. The
+# delay cell adds about 17 ps at FF and 30 ps at SS, where the PCS paths
+# have at least 97 ps of setup slack. Repair keeps it as it is, since
+# hold buffers cannot join it in the fenced channel.
 set halo  $::env(PARTITION_HALO)
 set edges [odb::dbRegion_create $block edges]
 $edges setRegionType EXCLUSIVE
@@ -126,11 +131,12 @@ foreach entry $pcs_ports {
     set edge_y [expr {$south_row ? $die_y_min : $die_y_max}]
     set y [expr {($partition_y + $edge_y) / 2}]
     set name [string map {[ _ ] ""} $port]
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $port]] \
+    set buffer [insert_buffer -buffer_cell $::env(PCS_PORT_CELL) -net [get_nets -of_objects [get_ports $port]] \
         -location [list $x $y] -buffer_name port_buffer_$name -net_name port_$name]
     $buffers addInst [sta::sta_to_db_inst $buffer]
+    set_dont_touch $buffer
     incr buffer_count
 }
-puts "top pins: $buffer_count PCS port buffers"
+puts "top pins: $buffer_count PCS port cells of $::env(PCS_PORT_CELL)"
 
 write_db $::env(OUTPUT_DB)
