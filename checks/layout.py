@@ -81,12 +81,24 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
 
     def check(self, name, passed, detail):
         print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
         if not passed:
+            self.failures += 1
+
+    # A target that is missed stands open only under its row in the
+    # pending list; without that row it fails.
+    def target(self, name, met, detail, key):
+        if met:
+            print(f"pass  {name}: {detail}")
+        elif key in self.pending:
+            print(f"open  {name}: {detail}; missed, pending as {key}")
+        else:
+            print(f"FAIL  {name}: {detail}; missed, and no pending row {key}")
             self.failures += 1
 
     def note(self, name, detail):
@@ -133,11 +145,12 @@ def check_partition(report, design, sizes, name):
     tallest = max((box[3] - box[1] for box in boxes[len(design["rows"]):]), default=0.0)
     least_height = tallest + 2 * MACRO_HALO + 2 * site_height
     core_height = core_y1 - core_y0
-    nearest = width > height and aspect < low and core_height <= least_height + site_height
-    report.check(f"{name}/outline/aspect", low <= aspect <= high or nearest,
-                 f"{aspect:.2f}:1, long edge {'south' if width > height else 'west' if height > width else 'none'} "
-                 f"(limit {low:.1f} to {high:.1f}, or the least core height {least_height:.2f} um that the "
-                 f"tallest memory allows; core height {core_height:.2f} um)")
+    report.target(f"{name}/outline/aspect", low <= aspect <= high,
+                  f"{aspect:.2f}:1, long edge {'south' if width > height else 'west' if height > width else 'none'} "
+                  f"(target {low:.1f} to {high:.1f})", "partition_outline_ratio")
+    report.check(f"{name}/outline/least_height", width > height and core_height <= least_height + site_height,
+                 f"core height {core_height:.2f} um, at most one row over the {least_height:.2f} um that the "
+                 f"tallest memory with its halos and one row pair needs")
 
     cell_area = 0.0
     macro_area = 0.0
@@ -243,14 +256,20 @@ def main():
     parser.add_argument("--top-def")
     parser.add_argument("--top-netlist")
     parser.add_argument("--macros", nargs="*", default=["fakeram_256x128", "fakeregfile_64x64"])
+    parser.add_argument("--pending", help="list of open items, a key at the start of each row")
     args = parser.parse_args()
+
+    pending = set()
+    if args.pending:
+        with open(args.pending) as handle:
+            pending = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS]
     lefs += [os.path.join(PLATFORM, "lef", f"{macro}.lef") for macro in args.macros]
     if args.partition_lef:
         lefs.append(args.partition_lef)
     sizes = read_lef_sizes(lefs)
-    report = Report()
+    report = Report(pending)
 
     partition_counts, _ = flavor_counts(args.partition_netlist, args.partition)
     if args.partition_def:

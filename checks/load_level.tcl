@@ -133,7 +133,9 @@ proc top_mean_arrival {clock} {
     lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
     puts [format "load: %s budgets from %s, at the mean %.1f ps over %d top registers (%.1f ps over all %d)" \
         $clock $name $mean [dict size $own] $flat [dict size $all]]
-    return [list -clock $clock -reference_pin $pin]
+    set ::budget_reference($clock) [list -clock $clock -reference_pin $pin]
+    set ::budget_mean($clock) $mean
+    return $::budget_reference($clock)
 }
 
 set sdc_file $::env(CHECK_SDC)
@@ -149,3 +151,62 @@ if {[llength $partition_instances] > 0} {
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# ==================================================================
+# Budgets from the capturing registers
+# ==================================================================
+
+# The balanced case of an input crossing: the block outside launches at
+# the mean clock arrival of the partition registers that capture the
+# input, and the input's budget counts from there, the least delay
+# being 0. Inputs are grouped by the partition copy that they reach.
+proc capture_reference {clock ports max_delay} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        source /opt/signoff/sdc.tcl
+    }
+    set arrivals [dict create]
+    dict for {pin time} [lindex [::clock_arrival::sinks $clock] 1] {
+        dict set arrivals [get_full_name $pin] [list $pin $time]
+    }
+    set groups [dict create]
+    foreach port [get_ports $ports] {
+        foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
+            foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint]] {
+                set name [get_full_name $pin]
+                if {![dict exists $arrivals $name]} continue
+                set copy [lindex [split $name /] 0]
+                dict set groups $copy registers $name [dict get $arrivals $name]
+                dict set groups $copy ports [get_full_name $port] $port
+            }
+        }
+    }
+    if {[dict size $groups] == 0} {
+        puts "FAIL  load: no register of clock $clock captures $ports"
+        exit 1
+    }
+    dict for {copy group} $groups {
+        set times [lmap entry [dict values [dict get $group registers]] {lindex $entry 1}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set ranked {}
+        dict for {name entry} [dict get $group registers] {
+            lappend ranked [list [expr {abs([lindex $entry 1] - $mean)}] $name [lindex $entry 0]]
+        }
+        lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+        set inputs [dict values [dict get $group ports]]
+        set_input_delay -clock $clock -reference_pin $pin -max $max_delay $inputs
+        set_input_delay -clock $clock -reference_pin $pin -min 0 $inputs
+        puts [format "load: %d inputs into %s count from %s, at the mean %.1f ps over %d capturing registers" \
+            [llength $inputs] $copy $name $mean [llength $times]]
+    }
+}
+
+set reference top
+if {[info exists ::env(BUDGET_REFERENCE)]} {
+    set reference $::env(BUDGET_REFERENCE)
+}
+if {$reference eq "capture"} {
+    capture_reference $::env(CAPTURE_CLOCK) $::env(CAPTURE_PORTS) $::env(CAPTURE_MAX_DELAY)
+} elseif {$reference ne "top"} {
+    puts "FAIL  load: unknown budget reference $reference"
+    exit 1
+}
