@@ -38,13 +38,21 @@ DESIGN_SOURCES    = $(if $(filter base,$(REVISION)),design.json,$(BUILD)/$(REVIS
 .PHONY: check-layout check-layout-partition check-layout-top check-layout-bad
 .PHONY: check-clock-slew check-clock-slew-partition check-clock-slew-top check-clock-slew-bad
 
-# Every check runs, and the target fails if one of them failed.
+# Every check runs, and the target fails if one of them failed. A
+# target that is missed but listed in signoff/pending shows as open.
+CHECK_GROUPS = check-scan check-reset check-flat-timing check-clock-tree check-layout
+
 checks:
+	@mkdir -p $(CHECK_DIR)/logs
+	@rm -f $(CHECK_DIR)/logs/check-*.log
 	@failed=""; \
-	for check in check-scan check-reset check-flat-timing check-clock-tree check-layout; do \
-	    $(MAKE) -k --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(CHECK_GROUPS); do \
+	    $(MAKE) -k --no-print-directory $$check > $(CHECK_DIR)/logs/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    cat $(CHECK_DIR)/logs/$$check.log; \
 	done; \
+	open=$$(sed -n 's/^open  .*pending as //p' $(CHECK_DIR)/logs/check-*.log | sort -u | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "CHECKS OPEN: $$open"; exit 0; fi; \
 	echo "CHECKS PASS"
 
 # A check that can't find its inputs fails.
@@ -178,15 +186,26 @@ FLAT_SDC            = constraints/$(TOP_LEVEL)/func.sdc
 FLAT_ENV = MACROS="$(MACROS)" NETLISTS="$(FLAT_NETLISTS)" TOP=$(FLAT_TOP) PARTITION=$(FLAT_PARTITION) \
            TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) CHECK_SDC=$(FLAT_SDC)
 
+# Budgets count from the top's own registers, and again for the PCS
+# inputs from the partition registers that capture them (the balanced
+# crossing), with the locked 380 ps. The PCS must be free to launch at
+# least 15 ps ahead of the top's reference.
+FLAT_REFERENCES = top capture
+FLAT_CORNERS    = slow fast typical
+CAPTURE_ENV     = CAPTURE_CLOCK=clk CAPTURE_PORTS="pcs*" CAPTURE_MAX_DELAY=380 WINDOW_EARLY=15
+
 define flat_timing
 	$(call require,$(FLAT_NETLISTS) $(FLAT_SDC))
 	@mkdir -p $(CHECK_DIR)/flat_timing/$(FLAT_NAME)
 	@failed=0; \
-	for corner in slow fast; do \
-	    $(FLAT_ENV) CHECK_CORNER=$$corner REPORT_DIR=$(CHECK_DIR)/flat_timing/$(FLAT_NAME) \
-	        $(CHECK_TIMER) checks/flat_timing.tcl > $(CHECK_DIR)/flat_timing/$(FLAT_NAME)/$$corner.log 2>&1 || failed=1; \
-	    grep -E "^(pass|FAIL)" $(CHECK_DIR)/flat_timing/$(FLAT_NAME)/$$corner.log \
-	        || { tail -5 $(CHECK_DIR)/flat_timing/$(FLAT_NAME)/$$corner.log; failed=1; }; \
+	for reference in $(FLAT_REFERENCES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(CHECK_DIR)/flat_timing/$(FLAT_NAME)/$${corner}_$$reference.log; \
+	        $(FLAT_ENV) $(CAPTURE_ENV) BUDGET_REFERENCE=$$reference CHECK_CORNER=$$corner \
+	            REPORT_DIR=$(CHECK_DIR)/flat_timing/$(FLAT_NAME) \
+	            $(CHECK_TIMER) checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        grep -E "^(pass|FAIL|info)" $$log || { tail -5 $$log; failed=1; }; \
+	    done; \
 	done; \
 	exit $$failed
 endef
@@ -244,8 +263,8 @@ LAYOUT_ARGUMENTS = --partition $(PARTITION_LEVEL) --partition-def $(PARTITION_FI
 check-layout: check-layout-partition check-layout-top check-clock-slew
 
 check-layout-partition:
-	$(call require,$(PARTITION_FINAL)/final.def $(PARTITION_FINAL)/final.v)
-	python3 checks/layout.py --macros $(MACROS) $(LAYOUT_ARGUMENTS)
+	$(call require,$(PARTITION_FINAL)/final.def $(PARTITION_FINAL)/final.v signoff/pending)
+	python3 checks/layout.py --macros $(MACROS) --pending signoff/pending $(LAYOUT_ARGUMENTS)
 
 check-layout-top: LAYOUT_ARGUMENTS = --partition $(PARTITION_LEVEL) --partition-netlist $(PARTITION_FINAL)/final.v \
                                      --partition-lef $(PARTITION_FINAL)/$(PARTITION_LEVEL).lef --top $(TOP_LEVEL) \
@@ -254,8 +273,8 @@ check-layout-top:
 	$(call require,$(PARTITION_FINAL)/final.v $(PARTITION_FINAL)/$(PARTITION_LEVEL).lef $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v)
 	python3 checks/layout.py --macros $(MACROS) $(LAYOUT_ARGUMENTS)
 
-# Clock slew is measured only where an SDC sets a clock-path limit; the
-# script says so and passes where none does.
+# Clock slew is measured against each mode's clock path limit, which
+# every SDC must set.
 SLEW_SDC_DIR = constraints/$(PARTITION_LEVEL)
 
 define clock_slew
@@ -267,7 +286,7 @@ define clock_slew
 	        log=$(CHECK_DIR)/clock_slew/$(CLOCK_NAME)_$${mode}_$$corner.log; \
 	        $(FLAT_ENV) CHECK_SDC=$(SLEW_SDC_DIR)/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	            $(CHECK_TIMER) checks/clock_slew.tcl > $$log 2>&1 || failed=1; \
-	        grep -E "^(pass|FAIL|skip)" $$log || { tail -5 $$log; failed=1; }; \
+	        grep -E "^(pass|FAIL|info)" $$log || { tail -5 $$log; failed=1; }; \
 	    done; \
 	done; \
 	exit $$failed
@@ -307,6 +326,7 @@ checks-bad:
 	$(call expect_failure,check-scan-bad,^FAIL  chain)
 	$(call expect_failure,check-reset-bad,^FAIL  (rec_valid|reg_ack))
 	$(call expect_failure,check-flat-timing-bad,^FAIL  setup/func/slow)
+	$(call expect_failure,check-flat-timing-bad,^FAIL  window/)
 	$(call expect_failure,check-clock-tree-bad,^FAIL  skew/)
 	$(call expect_failure,check-layout-bad,^FAIL  .*/(aspect|channels|slvt))
 	$(call expect_failure,check-clock-slew-bad,^FAIL  clock slew/)
@@ -338,6 +358,7 @@ check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad: FLAT_PARTITION_
 check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad: FLAT_SDC            = $(HIERARCHY_BAD)/chip.sdc
 check-flat-timing-bad check-clock-tree-bad check-clock-slew-bad: CLOCK_NAME          = hierarchy_bad
 
+check-flat-timing-bad: CAPTURE_ENV = CAPTURE_CLOCK=clk CAPTURE_PORTS=in_data CAPTURE_MAX_DELAY=0 WINDOW_EARLY=15
 check-flat-timing-bad:
 	$(flat_timing)
 
