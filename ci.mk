@@ -178,9 +178,10 @@ signoff-checks-%:
 	$(MAKE) --no-print-directory checks REVISION=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1
 
 # Only SIGNOFF PASS at every level of every revision, with the own
-# checks and the hand-off views complete, passes.
+# checks and the hand-off views complete, passes. An own target listed
+# in signoff/pending leaves the result open, which fails a release.
 signoff-verdicts:
-	@failed=0; \
+	@failed=0; open=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	    for level in gap_port steatite_gap; do \
 	        name=$$level$$( [ $$revision = base ] || echo _$$revision ); \
@@ -190,9 +191,16 @@ signoff-verdicts:
 	    done; \
 	    checks=$$(grep -h "^CHECKS " $(SIGNOFF_LOGS)/checks_$$revision.log 2>/dev/null | tail -1); \
 	    echo "$$revision own checks: $${checks:-no result}"; \
-	    case "$$checks" in "CHECKS PASS") ;; *) failed=1;; esac; \
+	    case "$$checks" in "CHECKS PASS") ;; "CHECKS OPEN: "*) open="$$open $${checks#CHECKS OPEN: }";; *) failed=1;; esac; \
 	done; \
 	handoff=$$(grep -h "^HANDOFF " $(SIGNOFF_LOGS)/handoff.log 2>/dev/null | tail -1); \
 	echo "hand-off: $${handoff:-no result}"; \
 	case "$$handoff" in "HANDOFF PASS"*) ;; *) failed=1;; esac; \
-	exit $$failed
+	open=$$(echo $$open | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+	if [ $$failed -ne 0 ]; then echo "PROJECT SIGNOFF FAIL"; exit 1; fi; \
+	if [ -n "$$open" ]; then \
+	    echo "PROJECT SIGNOFF OPEN: $$open(signoff/pending)"; \
+	    case " $(SIGNOFF_ARGS) " in *" --release "*) exit 1;; esac; \
+	    exit 0; \
+	fi; \
+	echo "PROJECT SIGNOFF PASS"
