@@ -392,9 +392,12 @@ pins. The farthest pin is about 212 um further east and 25 um off the spine
 centre, so the path is about 526 um long. The platform's default clock wire
 costs 0.75 ps/um at SS, 394 ps on that path, which exceeds the top share. The
 trunk and the H-tree are therefore routed before other signals on M6 and M7
-with double width and double spacing and SLVT repeaters at about 120 um
-spacing. The top's registers hang on branches delayed to the partitions' mean
-internal insertion.
+with double width and double spacing and SLVT repeaters at about 100 um
+spacing. At 120 um the centre node drove three runs of about 110 um and
+slewed 87 ps at SS, too near the clock path limit of section 4.4. The top's
+registers hang on branches delayed to the partitions' mean internal
+insertion, and the top's clock gates are sized to ICGx3 so that each drives
+its tree's root buffer within that limit.
 
 Skew across the hierarchy adds the partition skew (60 ps), the spread of the
 partition pins (15 ps) and the 5% OCV of the partition trees (12 ps), which
@@ -462,6 +465,42 @@ top        M1, M2                  rails under the top's own rows
 top        M7                      0.544 um, 10.8 um
 top        M8, M9 (bumps on M9)    2.0 um, 12.5 um
 =========  ======================  ===================================
+
+4.4 Transition and fanout limits
+--------------------------------
+
+Every mode's constraints of both levels set a transition limit on data
+pins, a tighter one on the clock network, and a fanout limit. All three are
+derived at SS, where edges are slowest, and the flow builds the trees and
+repairs the nets so that they hold there. The following table gives them.
+
+===================================  ======  ====================================================
+Limit                                Value   Derivation
+===================================  ======  ====================================================
+clock path (``-clock_path``)         90 ps   Sign-off holds register clock pins to 60 ps at TT,
+                                             and the trees of run r18 slewed 1.49 to 1.52 times
+                                             as long at SS, so 60 ps at TT is 90 ps at SS. It is
+                                             also under a tenth of the period (95 ps). The trees
+                                             aim at 55 ps (partition) and 40 ps (top) at their
+                                             leaves, which leaves room for the gates and wires
+                                             ahead of each tree's root.
+data transition                      160 ps  About a sixth of the period, and half of the 320 ps
+                                             that the libraries tabulate, so that every delay is
+                                             read well inside its table. A BUFx2, the smallest
+                                             buffer that repair uses, reaches it at about 27 fF.
+fanout                               32      Thirty-two inputs of about 0.5 fF and the wire of a
+                                             local net come to about 24 fF, which a BUFx2 drives
+                                             within the data limit. The tree builder fills its
+                                             leaf clusters up to the same count, and a BUFx12
+                                             drives 32 register clock pins (15 fF) and their wire
+                                             within its 55 ps aim.
+===================================  ======  ====================================================
+
+A script of the project reads the slew at every pin of the clock network
+(buffers, gates, muxes and register clock pins) in the final layout of each
+level, at each corner and in each mode, and fails where one is over the clock
+path limit. The worst data and clock transitions are recorded in the run
+records.
 
 ===============================
 5. Function in normal operation
