@@ -184,12 +184,12 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_29656_", "_29658_"]
+except = ["_30116_"]
 reason = "gates of the base that the functional patch leaves without a load"
 
-# At most 1.5% of the base's 19,818 cells (fill, taps and memories left
+# At most 1.5% of the base's 21,016 cells (fill, taps and memories left
 # out) may be added or moved.
 [[goal]]
 figure = "eco_cells_added_moved"
 value  = "cells_added + cells_moved"
-max    = 297
+max    = 315
