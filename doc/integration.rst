@@ -159,7 +159,8 @@ The ports of ``steatite_gap`` are listed in the interface specification,
 section 1. The PCS ports lie on M5, 0.240 or 0.192 um apart, straight across
 from the pins of their partition, on the south die edge for ports 0 to 3 and
 on the north edge for ports 4 to 7. Each PCS port drives one
-``BUFx2_ASAP7_75t_L`` in the edge channel in front of the partition. All other
+``HB3xp67_ASAP7_75t_R`` delay cell in the edge channel in front of the
+partition (section 4). All other
 ports lie on M4 at the ends of the spine: ``clk`` at the centre of the west
 end, the reset, test and scan ports beside it, and the record stream and
 register port at the east end.
@@ -221,7 +222,11 @@ and ``constraints/steatite_gap/``.
 
 Every input and output delay counts from the mean clock arrival at the top's
 own registers, not from the clock pin. The logic outside must therefore
-launch and capture on a clock of the same insertion delay (section 4).
+launch and capture on a clock of the same insertion delay, or within the
+window of section 4. Both levels' constraints hold data pins to a
+transition of 160 ps, clock pins to 90 ps and nets to a fanout of 32 in
+every mode (specification, section 4.4), and an input's driver outside
+should keep its edge within the same data limit.
 ``scan_en`` and ``test_mode`` are held by case analysis, at 0 in ``func`` and
 at 1 in ``shift``, and must be static in each mode.
 
@@ -281,52 +286,84 @@ The clock enters at ``clk`` on the west end of the spine. A trunk and an
 H-tree, routed first on M6 and M7, carry it to the clock pin of each
 partition, and the top's own registers hang on branches delayed to the
 partitions' mean internal insertion (specification, section 4.1). The
-following table gives the insertion from ``clk`` of the base revision at SS
-and FF. The partition clock pins and the top's registers come from the top's
-hand-off timing summary of run r18, and the registers inside a partition from
-the partition's own summary of that run, added to the arrival at its clock
-pin.
+following table gives the insertion from ``clk`` of the base revision at each
+corner, as the project's clock tree and flat timing checks read it with the
+sign-off command's parasitics (run r20). A mean is that of the early and late
+arrival, as the port budgets take it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 46 18 18 18
 
    * - Clock pins reached from ``clk`` (ps)
      - SS
+     - TT
      - FF
    * - partition clock pins, eight
-     - 201.6 to 204.0
-     - 135.7 to 137.9
+     - 226.5 to 229.2
+     - 179.5 to 182.4
+     - 155.2 to 158.2
    * - registers inside a partition, from its clock pin
-     - 159.6 to 182.3
-     - 93.8 to 108.6
-   * - registers inside the partitions, from ``clk``
-     - 361.2 to 386.3
-     - 229.5 to 246.5
-   * - top's own registers (3,413)
-     - 371.8 to 415.6, mean 390.3
-     - 226.4 to 262.2, mean 248.7
-   * - every clock pin, memories included
-     - up to 445.3
-     - up to 280.0
+     - 150.0 to 169.6
+     - 111.0 to 125.6
+     - 87.9 to 101.1
+   * - every register of both levels
+     - 369.3 to 420.2
+     - 279.5 to 327.0
+     - 228.4 to 275.9
+   * - top's own registers (3,413), mean
+     - 401.7
+     - 310.8
+     - 261.0
+   * - partition registers that capture the PCS, mean per partition
+     - 383.5 to 386.5
+     - 296.3 to 299.3
+     - 248.9 to 252.1
 
-The port budgets of section 3.1 count from the mean arrival at the top's
-own registers. The receive PCS blocks must therefore be built so that the
-registers which launch ``pcs<p>_data`` and ``pcs<p>_valid`` are clocked
-390 ps (SS) and 249 ps (FF) after the point that drives ``clk``, measured on
-the same clock net. The partitions' registers lie within 30 ps of these
-figures at both corners. With the sign-off command's parasitics, the
-project's clock tree check reads a skew over all registers of both levels of
-66.2 ps at SS and 55.6 ps at FF, and its flat timing check, with the budgets
-counted from the top's own registers, a hold slack of +9.1 ps (run r18). A
-PCS block that launches earlier than the figures above eats into that hold
-margin: counted from the mean over all registers of both levels, 15 ps
-earlier at FF, six PCS inputs of partitions 2 and 6 miss hold by 1.1 ps. The
-logic on the record stream works to the same reference. The register port's
-budgets count from the mean arrival at its 143 registers on ``reg_clk``,
-183.8 ps at SS and 105.4 ps at FF. The limits
-are 590 ps of insertion and 100 ps of skew across the hierarchy
-(specification, section 4.1).
+The port budgets of section 3.1 count from the mean arrival at the top's own
+registers, the reference in the table. The receive PCS blocks are built to
+the same insertion, so the registers that launch ``pcs<p>_data`` and
+``pcs<p>_valid`` should be clocked at the reference, measured on the same
+clock net. The crossing holds over a window around it. The following table
+gives, for each corner, how far before and after the reference the PCS may
+launch while every PCS input meets setup and hold, with the PCS taking at
+most the 380 ps budget from its clock edge to the port and holding its data
+for no less than 0 ps (run r20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Reference (ps)
+     - Earliest launch
+     - Latest launch
+   * - SS
+     - 401.7
+     - 93.5 ps before
+     - 237.2 ps after
+   * - TT
+     - 310.8
+     - 59.4 ps before
+     - 337.0 ps after
+   * - FF
+     - 261.0
+     - 35.7 ps before
+     - 390.2 ps after
+
+In the balanced case, a PCS launching at the mean arrival of the partition
+registers that capture it (9 to 12 ps before the reference at FF, 15 to 18 ps
+at SS), the worst PCS input keeps 26.6 ps of hold at FF and 253.5 ps of setup
+at SS. Each PCS port meets an ``HB3xp67`` delay cell in the edge channel in
+front of its partition. With a plain buffer there (release 1.0), the shortest
+PCS paths kept only 13 ps of hold at FF, and a PCS launching 15 ps early would
+have missed hold on six inputs of partitions 2 and 6.
+
+The logic on the record stream works to the same reference. The register
+port's budgets count from the mean arrival at its 143 registers on
+``reg_clk``, 172.3 ps at SS and 100.4 ps at FF. The limits are 590 ps of
+insertion and 100 ps of skew across the hierarchy (specification, section
+4.1), against 420.2 ps and 50.8 ps at SS.
 
 ===================
 5. Supply and bumps

@@ -422,10 +422,15 @@ all ports                        shift   3.0 ns each way
 Every budget counts from the mean clock arrival at the top's own registers on
 the same clock, and the logic outside is built to that arrival (integration
 notes, section 4). The project's flat timing check reads the budgets from the
-same registers, so that it compares with the top's sign-off path by path.
-Counted from the mean over all registers of both levels, which lies 15 ps
-earlier at FF and 24 ps at SS, the PCS inputs of partitions 2 and 6 would miss
-hold by up to 1.1 ps (run r18).
+same registers, so that it compares with the top's sign-off path by path. It
+then counts the PCS budgets again from the partition registers that capture
+them, which lie 9 to 12 ps earlier at FF and 15 to 18 ps at SS. That is the
+balanced crossing that the requirements ask for. It also requires that the PCS
+may launch at least 15 ps ahead of the reference at every corner. With a
+plain buffer at each PCS port, the shortest PCS paths kept only 13 ps of hold
+at FF (run r18), so each PCS port now meets a delay cell in the edge channel
+of the top. That cell adds about 17 ps at FF and 30 ps at SS, where those
+paths have at least 97 ps of setup slack.
 
 Crossings between the clocks are bounded by a maximum delay of 0.95 ns. The
 partition's port budgets are derived by the flow from the top's by adding the
