@@ -31,7 +31,7 @@ HANDOFF_PARTITION ?= $(HANDOFF_PARTITION_$(REVISION))
 HANDOFF_TOP       ?= $(HANDOFF_TOP_$(REVISION))
 HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_GDS_$(REVISION))
 
-.PHONY: handoff handoff-all handoff-level
+.PHONY: handoff handoff-all handoff-level handoff-bad
 
 # The partition goes first, because the top is timed with its views.
 handoff:
@@ -80,13 +80,22 @@ HANDOFF_COPIES  += $(HANDOFF_OUT)/$(DESIGN).lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
 HANDOFF_BUMPS    =
 HANDOFF_VT_PARTITION =
+HANDOFF_TIMING_CORNERS = slow fast
+HANDOFF_VIEWS    =
+HANDOFF_CHECKS   =
 else
 HANDOFF_BUMPS    = $(HANDOFF_LAYOUT)/power_sources.toml
-HANDOFF_SOURCES += $(HANDOFF_BUMPS) $(PARTITION_DIR)/final.v \
+HANDOFF_BUMP_PLAN = $(HANDOFF_LAYOUT)/bumps.csv
+HANDOFF_SOURCES += $(HANDOFF_BUMPS) $(HANDOFF_BUMP_PLAN) $(PARTITION_DIR)/final.v \
                    $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef \
                        $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_DIR)/$(partition)_$(corner).lib))
 HANDOFF_VT_PARTITION = --partition $(PARTITIONS) --partition-netlist $(PARTITION_DIR)/final.v
 HANDOFF_FROZEN_LEFS  = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef:$(HANDOFF_PARTITION_base)/$(partition).lef)
+HANDOFF_TIMING_CORNERS = $(HANDOFF_CORNERS)
+HANDOFF_VIEWS    = $(HANDOFF_OUT)/$(DESIGN).lef \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_CHECKS   = $(HANDOFF_REPORTS)/view_lef.rpt \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/view_timing_$(mode)_$(corner).rpt))
 endif
 
 partition_views = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition)_$(1).lib)
@@ -94,7 +103,7 @@ partition_views = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REVISION=$(REVISION) MACROS="$(MACROS)" PARTITIONS="$(PARTITIONS)" \
               CLOCK_PORT=$(CLOCK_PORT) INPUT_DB=$(HANDOFF_LAYOUT)/6_final.odb
 
-handoff-level: $(HANDOFF_COPIES) $(HANDOFF_OUT)/$(DESIGN)_pg.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+handoff-level: $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_OUT)/$(DESIGN)_pg.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
                $(HANDOFF_REPORTS)/summary.rpt
 	@cat $(HANDOFF_REPORTS)/summary.rpt
 
@@ -121,11 +130,13 @@ $(HANDOFF_OUT)/$(DESIGN).gds: $(HANDOFF_OUT)/sources.stamp
 $(HANDOFF_OUT)/$(DESIGN).v: $(HANDOFF_OUT)/sources.stamp
 	cp $(HANDOFF_LAYOUT)/final.v $@
 
+ifeq ($(DESIGN),$(HANDOFF_PARTITION_LEVEL))
 $(HANDOFF_OUT)/$(DESIGN).lef: $(HANDOFF_OUT)/sources.stamp
 	cp $(HANDOFF_LAYOUT)/$(DESIGN).lef $@
 
 $(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/sources.stamp
 	cp $(HANDOFF_LAYOUT)/$(DESIGN)_$*.lib $@
+endif
 
 # ------------------------------------------------------------------
 # Parasitics and the netlist with supply pins
@@ -143,19 +154,27 @@ $(HANDOFF_SPEFS) $(HANDOFF_OUT)/$(DESIGN)_pg.v &: $(HANDOFF_OUT)/sources.stamp f
 
 # One session for each corner and mode: setup paths at the slow
 # corner, hold paths at the fast one. The slow session also writes the
-# mode's constraints as read against the routed netlist.
+# mode's constraints as read against the routed netlist. At the top
+# each session also gives the port groups' slack, against which the
+# timing views are judged, and a typical session serves that alone.
 define timing_session
-$(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt $(HANDOFF_REPORTS)/$(3)_$(2)_$(1).rpt $(4) &: \
-        $(HANDOFF_OUT)/$(DESIGN)_$(1).spef $(HANDOFF_OUT)/sources.stamp flow/handoff_timing.tcl constraints/$(DESIGN)/$(2).sdc
+$(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt $(HANDOFF_REPORTS)/$(3)_$(2)_$(1).rpt $(4) $(5) &: \
+        $(HANDOFF_OUT)/$(DESIGN)_$(1).spef $(HANDOFF_OUT)/sources.stamp flow/handoff_timing.tcl flow/handoff_ports.tcl \
+        constraints/$(DESIGN)/$(2).sdc
 	$$(HANDOFF_ENV) CORNER=$(1) MODE=$(2) SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(1).spef SDC_FILE=constraints/$(DESIGN)/$(2).sdc \
-	    PARTITION_VIEWS="$$(call partition_views,$(1))" PATH_DELAY=$(5) PATH_COUNT=$(HANDOFF_PATHS) \
+	    PARTITION_VIEWS="$$(call partition_views,$(1))" PATH_DELAY=$(6) PATH_COUNT=$(HANDOFF_PATHS) \
 	    OUTPUT_SUMMARY=$(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt OUTPUT_PATHS=$(HANDOFF_REPORTS)/$(3)_$(2)_$(1).rpt \
-	    $(if $(4),OUTPUT_SDC=$(4)) $$(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_$(1)_$(2).log 2>&1 \
+	    $(if $(4),OUTPUT_SDC=$(4)) $(if $(5),OUTPUT_PORTS=$(5)) \
+	    $$(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/timing_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_session,slow,$(mode),setup,$(HANDOFF_OUT)/$(DESIGN)_$(mode).sdc,max)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_session,fast,$(mode),hold,,min)))
+handoff_ports = $(if $(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/ports_$(2)_$(1).rpt)
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_session,slow,$(mode),setup,$(HANDOFF_OUT)/$(DESIGN)_$(mode).sdc,$(call handoff_ports,slow,$(mode)),max)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_session,fast,$(mode),hold,,$(call handoff_ports,fast,$(mode)),min)))
+$(if $(filter typical,$(HANDOFF_TIMING_CORNERS)),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call timing_session,typical,$(mode),setup,,$(call handoff_ports,typical,$(mode)),max))))
 
 HANDOFF_TIMING = $(foreach corner,slow fast,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/timing_$(corner)_$(mode).rpt))
 
@@ -196,5 +215,143 @@ $(HANDOFF_REPORTS)/vt.rpt: $(HANDOFF_OUT)/sources.stamp flow/handoff_vt.py
 	python3 flow/handoff_vt.py --netlist $(HANDOFF_LAYOUT)/final.v --top $(DESIGN) $(HANDOFF_VT_PARTITION) \
 	    --lef $(HANDOFF_CELL_LEFS) --revision $(REVISION) --out $@ > /dev/null
 
-$(HANDOFF_REPORTS)/summary.rpt: $(HANDOFF_REPORTS)/timing_summary.rpt $(HANDOFF_REPORTS)/ir_summary.rpt $(HANDOFF_REPORTS)/vt.rpt
-	{ cat $^; echo; echo "Layouts read:"; sed 's/^[0-9a-f]*  /  /' $(HANDOFF_OUT)/sources.stamp | grep '^  '; } > $@
+# ------------------------------------------------------------------
+# Top abstract and timing views
+# ------------------------------------------------------------------
+
+# The top hands over a LEF abstract with its supply straps and bumps as
+# pins, and one timing view for each mode and corner. The modes differ
+# in which paths exist (test mode bypasses the reset synchronizers and
+# scan enable selects the chains), so a view is written with the mode's
+# case analysis and serves that mode alone.
+ifneq ($(HANDOFF_VIEWS),)
+
+$(HANDOFF_OUT)/$(DESIGN).lef: $(HANDOFF_OUT)/sources.stamp flow/handoff_lef.tcl
+	INPUT_DB=$(HANDOFF_LAYOUT)/6_final.odb OUTPUT_LEF=$@ MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	    BUMP_PLAN=$(HANDOFF_BUMP_PLAN) BUMP_PAD_SIZE=$(BUMP_PAD_SIZE) \
+	    $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+
+# One session for each corner and mode, each with the partition views
+# of its own corner
+define top_view
+$(HANDOFF_OUT)/$(DESIGN)_$(2)_$(1).lib: $(HANDOFF_OUT)/$(DESIGN)_$(1).spef $(HANDOFF_OUT)/sources.stamp flow/top_abstract.tcl \
+        constraints/$(DESIGN)/$(2).sdc
+	$$(HANDOFF_ENV) ABSTRACT_CORNER=$(1) ABSTRACT_MODE=$(2) SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(1).spef \
+	    SDC_FILE=constraints/$(DESIGN)/$(2).sdc PARTITION_VIEWS="$$(call partition_views,$(1))" \
+	    VIEW_SDC=$(HANDOFF_LOGS)/view_$(2)_$(1).sdc OUTPUT_LIB=$$@ \
+	    $$(LAYOUT) flow/top_abstract.tcl > $(HANDOFF_LOGS)/view_$(2)_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/view_$(2)_$(1).log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner),$(mode)))))
+
+# ------------------------------------------------------------------
+# Checks of the top views by use
+# ------------------------------------------------------------------
+
+# The abstract is read back by the router and compared with the pins
+# and die of the delivered GDS, in both directions.
+VIEW_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+VIEW_PYTHON    = $(or $(PYTHON_EXE),python3)
+
+# Arguments: LEF, GDS, report, prefix of the work files
+define view_lef_check
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(1) VIEW_CELL=$(DESIGN) OUTPUT_LISTING=$(4).listing \
+	    $(CHECK_TIMER) checks/view_lef.tcl > $(4).log 2>&1 || { tail -5 $(4).log; echo "FAIL  view lef: the router did not read $(1)"; exit 1; }
+	@$(VIEW_PYTHON) checks/view_lef_gds.py --listing $(4).listing --gds $(2) --top $(DESIGN) --layer-map $(VIEW_LAYER_MAP) \
+	    --obstruction-top $(MAX_ROUTING_LAYER) > $(3).new 2>&1; status=$$?; \
+	    grep -E "^(pass|FAIL)" $(3).new || tail -5 $(3).new; [ $$status -eq 0 ] && mv $(3).new $(3)
+endef
+
+$(HANDOFF_REPORTS)/view_lef.rpt: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_OUT)/$(DESIGN).gds checks/view_lef.tcl checks/view_lef_gds.py
+	$(call view_lef_check,$<,$(HANDOFF_OUT)/$(DESIGN).gds,$@,$(HANDOFF_LOGS)/view_lef)
+
+# Each view is timed as one instance with the top's SDC of its mode, and
+# each port group's worst setup and hold slack is compared with the
+# routed top's own at the same corner. Clocked budgets agree to a few
+# ps; where maximum delays that ignore clock latency bound a group, the
+# view holds one setup value per pin for all the registers behind it.
+VIEW_TOLERANCE         = 5
+VIEW_BOUNDED_TOLERANCE = 30
+
+# Arguments: corner, mode, view, report, prefix of the work files
+define view_timing_check
+	@mkdir -p $(dir $(4)) $(dir $(5))
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=$(1) CHECK_MODE=$(2) VIEW_LIB=$(3) VIEW_CELL=$(DESIGN) WRAPPER=$(5).v \
+	    TOP_PORTS=$(HANDOFF_REPORTS)/ports_$(2)_$(1).rpt SDC_FILE=constraints/$(DESIGN)/$(2).sdc \
+	    PORT_GROUPS=flow/handoff_ports.tcl TOLERANCE=$(VIEW_TOLERANCE) BOUNDED_TOLERANCE=$(VIEW_BOUNDED_TOLERANCE) \
+	    OUTPUT_REPORT=$(4).new $(CHECK_TIMER) checks/view_timing.tcl > $(5).log 2>&1; status=$$?; \
+	    grep -E "^(pass|FAIL)" $(5).log || tail -5 $(5).log; [ $$status -eq 0 ] && mv $(4).new $(4)
+endef
+
+define view_timing_rule
+$(HANDOFF_REPORTS)/view_timing_$(2)_$(1).rpt: $(HANDOFF_OUT)/$(DESIGN)_$(2)_$(1).lib $(HANDOFF_REPORTS)/ports_$(2)_$(1).rpt \
+        checks/view_timing.tcl flow/handoff_ports.tcl constraints/$(DESIGN)/$(2).sdc
+	$$(call view_timing_check,$(1),$(2),$(HANDOFF_OUT)/$(DESIGN)_$(2)_$(1).lib,$$@,$(HANDOFF_LOGS)/view_timing_$(2)_$(1))
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_timing_rule,$(corner),$(mode)))))
+
+endif
+
+# ------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------
+
+$(HANDOFF_REPORTS)/summary.rpt: $(HANDOFF_REPORTS)/timing_summary.rpt $(HANDOFF_REPORTS)/ir_summary.rpt $(HANDOFF_REPORTS)/vt.rpt \
+                                $(HANDOFF_CHECKS)
+	{ cat $(wordlist 1,3,$^); \
+	  $(if $(HANDOFF_CHECKS),echo; echo "Views checked by use:"; grep -h "^pass" $(HANDOFF_CHECKS) | sed 's/^/  /';) \
+	  echo; echo "Layouts read:"; sed 's/^[0-9a-f]*  /  /' $(HANDOFF_OUT)/sources.stamp | grep '^  '; } > $@
+
+# ==================================================================
+# Bad inputs of the view checks
+# ==================================================================
+
+# Each check of the top views must fail on its bad input with its own
+# FAIL line: the abstract with a signal pin moved along its edge, the
+# abstract with a VDD strap moved onto the VSS strap beside it, and the
+# slow view timed at the fast corner. The bad inputs are made from the
+# revision's own views.
+HANDOFF_BAD_DIR = $(HANDOFF_DIR)/$(REVISION)/bad
+VIEWS_BAD       = tests/cases/views_bad
+
+handoff-bad:
+	@[ -n "$(HANDOFF_TOP)" ] || { echo "handoff: no layouts are known for revision '$(REVISION)'"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-bad-level REVISION=$(REVISION) DESIGN=$(HANDOFF_TOP_LEVEL) \
+	    HANDOFF_LAYOUT=$(HANDOFF_TOP) HANDOFF_GDS=$(HANDOFF_TOP_GDS) PARTITION_DIR=$(HANDOFF_PARTITION)
+
+# Arguments: target, the FAIL line that it must print
+define expect_view_failure
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@if $(MAKE) --no-print-directory $(1) REVISION=$(REVISION) DESIGN=$(DESIGN) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
+	    HANDOFF_GDS=$(HANDOFF_GDS) PARTITION_DIR=$(PARTITION_DIR) > $(HANDOFF_BAD_DIR)/$(1).log 2>&1; then \
+	    cat $(HANDOFF_BAD_DIR)/$(1).log; echo "FAIL  $(1): its bad input passed"; exit 1; \
+	fi
+	@grep -E "$(2)" $(HANDOFF_BAD_DIR)/$(1).log \
+	    || { tail -20 $(HANDOFF_BAD_DIR)/$(1).log; echo "FAIL  $(1): failed, but not on its target"; exit 1; }
+	@echo "pass  $(1): fails on its bad input, as it must"
+endef
+
+.PHONY: handoff-bad-level handoff-bad-pin handoff-bad-strap handoff-bad-corner
+
+handoff-bad-level:
+	$(call expect_view_failure,handoff-bad-pin,^FAIL  view lef/pin rec_valid: )
+	$(call expect_view_failure,handoff-bad-strap,^FAIL  view lef/pin VDD: M9 .* lies on net VSS)
+	$(call expect_view_failure,handoff-bad-corner,^FAIL  view timing/func/fast/)
+	@echo "HANDOFF BAD PASS: every view check fails on its bad input"
+
+$(HANDOFF_BAD_DIR)/%.lef: $(HANDOFF_OUT)/$(DESIGN).lef $(VIEWS_BAD)/%.txt $(VIEWS_BAD)/move_pin.py
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	python3 $(VIEWS_BAD)/move_pin.py --lef $< --moves $(VIEWS_BAD)/$*.txt --out $@
+
+handoff-bad-pin: $(HANDOFF_BAD_DIR)/signal_pin.lef $(HANDOFF_OUT)/$(DESIGN).gds
+	$(call view_lef_check,$<,$(HANDOFF_OUT)/$(DESIGN).gds,$(HANDOFF_BAD_DIR)/signal_pin.rpt,$(HANDOFF_BAD_DIR)/signal_pin)
+
+handoff-bad-strap: $(HANDOFF_BAD_DIR)/supply_strap.lef $(HANDOFF_OUT)/$(DESIGN).gds
+	$(call view_lef_check,$<,$(HANDOFF_OUT)/$(DESIGN).gds,$(HANDOFF_BAD_DIR)/supply_strap.rpt,$(HANDOFF_BAD_DIR)/supply_strap)
+
+handoff-bad-corner: $(HANDOFF_OUT)/$(DESIGN)_func_slow.lib $(HANDOFF_REPORTS)/ports_func_fast.rpt
+	$(call view_timing_check,fast,func,$<,$(HANDOFF_BAD_DIR)/wrong_corner.rpt,$(HANDOFF_BAD_DIR)/wrong_corner)

@@ -126,3 +126,32 @@ close $summary
 
 report_checks -path_delay $::env(PATH_DELAY) -group_path_count $::env(PATH_COUNT) -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $::env(OUTPUT_PATHS)
+
+# ==================================================================
+# Port groups
+# ==================================================================
+
+# Port budgets count from the register nearest the mean clock arrival.
+# That register's early and late arrival, with each port group's worst
+# slack, lets a timing view be judged against this layout.
+if {[info exists ::env(OUTPUT_PORTS)]} {
+    source [file dirname [info script]]/handoff_ports.tcl
+    set ports_report [open $::env(OUTPUT_PORTS) w]
+    puts $ports_report "# $title"
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set words [at_mean_arrival $name]
+        if {![dict exists $words -reference_pin]} {
+            puts $ports_report [format "reference %-8s none" $name]
+            continue
+        }
+        set pin [dict get $words -reference_pin]
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        if {![regexp "\\($name \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+            error "handoff timing: no rising arrival of $name at [get_full_name $pin]"
+        }
+        puts $ports_report [format "reference %-8s %9.3f %9.3f %s" $name $early $late [get_full_name $pin]]
+    }
+    write_group_slacks $ports_report
+    close $ports_report
+}
