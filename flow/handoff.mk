@@ -27,15 +27,24 @@ HANDOFF_PARTITION_eco_b = $(BUILD)/gap_port_eco_b
 HANDOFF_TOP_eco_b       = $(BUILD)/steatite_gap
 HANDOFF_TOP_GDS_eco_b   = $(BUILD)/steatite_gap_eco_b
 
+# Sources of each revision's testbench and cases, for its workload run
+HANDOFF_SOURCE_base     = .
+HANDOFF_SOURCE_eco_a    = $(BUILD)/eco_a/src
+HANDOFF_SOURCE_eco_b    = $(BUILD)/eco_b/src
+
 HANDOFF_PARTITION ?= $(HANDOFF_PARTITION_$(REVISION))
 HANDOFF_TOP       ?= $(HANDOFF_TOP_$(REVISION))
 HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_GDS_$(REVISION))
+HANDOFF_SOURCE    ?= $(HANDOFF_SOURCE_$(REVISION))
 
-.PHONY: handoff handoff-all handoff-level handoff-bad
+.PHONY: handoff handoff-all handoff-level handoff-activity handoff-bad
 
-# The partition goes first, because the top is timed with its views.
+# The workload's activity comes first, as both levels' IR analyses read
+# it. The partition goes before the top, because the top is timed with
+# its views and draws its workload power.
 handoff:
 	@[ -n "$(HANDOFF_PARTITION)" ] || { echo "handoff: no layouts are known for revision '$(REVISION)'"; exit 1; }
+	$(MAKE) --no-print-directory handoff-activity REVISION=$(REVISION)
 	$(MAKE) --no-print-directory handoff-level REVISION=$(REVISION) DESIGN=$(HANDOFF_PARTITION_LEVEL) \
 	    HANDOFF_LAYOUT=$(HANDOFF_PARTITION) HANDOFF_GDS=$(HANDOFF_PARTITION)
 	$(MAKE) --no-print-directory handoff-level REVISION=$(REVISION) DESIGN=$(HANDOFF_TOP_LEVEL) \
@@ -50,6 +59,46 @@ handoff-all:
 	done; \
 	if [ -n "$$failed" ]; then echo "HANDOFF FAIL:$$failed"; exit 1; fi; \
 	echo "HANDOFF PASS: $(REVISIONS)"
+
+# ==================================================================
+# Workload activity
+# ==================================================================
+
+# The testbench's workload run, as sign-off picks it, is simulated on
+# the routed netlists of both levels of the revision, with cell models
+# and without timing. Only the design under test is dumped, so the SAIF
+# names the nets of the netlists.
+HANDOFF_ACTIVITY_DIR = $(HANDOFF_DIR)/$(REVISION)/activity
+HANDOFF_ACTIVITY     = $(HANDOFF_ACTIVITY_DIR)/workload.saif
+HANDOFF_DUT          = dut
+HANDOFF_CELL_MODELS  = $(HANDOFF_DIR)/models/cells.v
+HANDOFF_ACTIVITY_NETLISTS = $(HANDOFF_PARTITION)/final.v $(HANDOFF_TOP)/final.v
+HANDOFF_ACTIVITY_MODELS   = $(HANDOFF_CELL_MODELS) $(foreach macro,$(MACROS),$(HANDOFF_SOURCE)/tb/macros/$(macro).v)
+
+handoff-activity: $(HANDOFF_ACTIVITY)
+
+$(HANDOFF_CELL_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py --out $@
+
+# The bench falls back on its cases in tests/cases, which must then be
+# the revision's.
+$(HANDOFF_ACTIVITY_DIR)/inputs.stamp: FORCE
+	@mkdir -p $(HANDOFF_ACTIVITY_DIR)
+	python3 flow/handoff_bench.py --source $(HANDOFF_SOURCE) --default +cases=tests/cases \
+	    --files $(HANDOFF_ACTIVITY_DIR)/bench.f --top $(HANDOFF_ACTIVITY_DIR)/bench.top
+	@{ sha256sum $(HANDOFF_ACTIVITY_NETLISTS) $(filter-out $(HANDOFF_CELL_MODELS),$(HANDOFF_ACTIVITY_MODELS)) \
+	      $$(grep -v '^+' $(HANDOFF_ACTIVITY_DIR)/bench.f) && cat $(HANDOFF_ACTIVITY_DIR)/bench.f; } > $@.new \
+	    || { echo "handoff: revision $(REVISION) lacks a netlist, model or bench file"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Only a passing run gives the activity.
+$(HANDOFF_ACTIVITY): $(HANDOFF_ACTIVITY_DIR)/inputs.stamp $(HANDOFF_CELL_MODELS)
+	$(call handoff_activity_run,$(HANDOFF_ACTIVITY_MODELS),$(HANDOFF_ACTIVITY_NETLISTS),$(HANDOFF_ACTIVITY_DIR)/bench.f,\
+	    $$(cat $(HANDOFF_ACTIVITY_DIR)/bench.top),$$(cat $(HANDOFF_ACTIVITY_DIR)/bench.top).$(HANDOFF_DUT),$@.new) \
+	    > $(HANDOFF_ACTIVITY_DIR)/workload.log 2>&1 || { tail -20 $(HANDOFF_ACTIVITY_DIR)/workload.log; exit 1; }
+	@grep -q "^BENCH PASS" $(HANDOFF_ACTIVITY_DIR)/workload.log \
+	    || { tail -20 $(HANDOFF_ACTIVITY_DIR)/workload.log; echo "handoff: the workload run of $(REVISION) did not pass"; exit 1; }
+	mv $@.new $@
 
 # ==================================================================
 # Views of one level
@@ -83,6 +132,9 @@ HANDOFF_VT_PARTITION =
 HANDOFF_TIMING_CORNERS = slow fast
 HANDOFF_VIEWS    =
 HANDOFF_CHECKS   =
+HANDOFF_IR_ACTIVITY = ACTIVITY_SCOPE="$$(cat $(HANDOFF_ACTIVITY_DIR)/bench.top)/$(HANDOFF_DUT)/*" \
+                      OUTPUT_POWER=$(HANDOFF_REPORTS)/workload_power.txt
+HANDOFF_IR_INPUTS   =
 else
 HANDOFF_BUMPS    = $(HANDOFF_LAYOUT)/power_sources.toml
 HANDOFF_BUMP_PLAN = $(HANDOFF_LAYOUT)/bumps.csv
@@ -96,6 +148,9 @@ HANDOFF_VIEWS    = $(HANDOFF_OUT)/$(DESIGN).lef \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_CHECKS   = $(HANDOFF_REPORTS)/view_lef.rpt \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/view_timing_$(mode)_$(corner).rpt))
+HANDOFF_IR_INPUTS   = $(HANDOFF_DIR)/$(REVISION)/$(HANDOFF_PARTITION_LEVEL)/reports/workload_power.txt
+HANDOFF_IR_ACTIVITY = ACTIVITY_SCOPE="$$(cat $(HANDOFF_ACTIVITY_DIR)/bench.top)/$(HANDOFF_DUT)" \
+                      PARTITION_POWER=$(HANDOFF_IR_INPUTS)
 endif
 
 partition_views = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition)_$(1).lib)
@@ -192,15 +247,28 @@ $(HANDOFF_REPORTS)/timing_summary.rpt: $(HANDOFF_TIMING)
 # Static IR drop
 # ------------------------------------------------------------------
 
-# Functional constraints give the clock for switching power. The bump
-# points are those of the layout; a difference from the sign-off
-# configuration's copy is noted.
-$(HANDOFF_REPORTS)/ir_summary.rpt: $(HANDOFF_OUT)/$(DESIGN)_$(IR_CORNER).spef $(HANDOFF_OUT)/sources.stamp flow/handoff_ir.tcl
-	$(HANDOFF_ENV) IR_CORNER=$(IR_CORNER) SPEF=$< SDC_FILE=constraints/$(DESIGN)/func.sdc \
+# Functional constraints give the clock for switching power. Each drop
+# is computed with the workload's activity and again with the timer's
+# default activity. A workload that leaves more than a tenth of the
+# pins without activity of their own fails, since its figures would
+# rest on the default. The bump points are those of the layout; a
+# difference from the sign-off configuration's copy is noted.
+HANDOFF_ACTIVITY_MIN_PCT = 90
+
+# Arguments: activity, report folder, summary, log
+define ir_analysis
+	@mkdir -p $(2)
+	$(HANDOFF_ENV) IR_CORNER=$(IR_CORNER) SPEF=$(HANDOFF_OUT)/$(DESIGN)_$(IR_CORNER).spef SDC_FILE=constraints/$(DESIGN)/func.sdc \
 	    PARTITION_VIEWS="$(call partition_views,$(IR_CORNER))" MACRO_POWER_MW="$(MACRO_POWER_MW)" \
 	    BUMP_SOURCES=$(HANDOFF_BUMPS) SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE) IR_LIMIT=$(HANDOFF_IR_LIMIT) \
-	    HANDOFF_REPORT_DIR=$(HANDOFF_REPORTS) OUTPUT_SUMMARY=$@.new \
-	    $(LAYOUT) flow/handoff_ir.tcl > $(HANDOFF_LOGS)/ir.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/ir.log; exit 1; }
+	    ACTIVITY_FILE=$(1) ACTIVITY_MIN_PCT=$(HANDOFF_ACTIVITY_MIN_PCT) $(HANDOFF_IR_ACTIVITY) \
+	    HANDOFF_REPORT_DIR=$(2) OUTPUT_SUMMARY=$(3) \
+	    $(LAYOUT) flow/handoff_ir.tcl > $(4) 2>&1 || { grep "^FAIL" $(4) || tail -20 $(4); exit 1; }
+endef
+
+$(HANDOFF_REPORTS)/ir_summary.rpt: $(HANDOFF_OUT)/$(DESIGN)_$(IR_CORNER).spef $(HANDOFF_OUT)/sources.stamp flow/handoff_ir.tcl \
+                                   $(HANDOFF_ACTIVITY) $(HANDOFF_IR_INPUTS)
+	$(call ir_analysis,$(HANDOFF_ACTIVITY),$(HANDOFF_REPORTS),$@.new,$(HANDOFF_LOGS)/ir.log)
 	$(if $(HANDOFF_BUMPS),cmp -s $(HANDOFF_BUMPS) signoff/$(DESIGN).power.toml \
 	    || echo "  note: the bump points differ from signoff/$(DESIGN).power.toml" >> $@.new)
 	mv $@.new $@
@@ -314,7 +382,8 @@ $(HANDOFF_REPORTS)/summary.rpt: $(HANDOFF_REPORTS)/timing_summary.rpt $(HANDOFF_
 # FAIL line: the abstract with a signal pin moved along its edge, the
 # abstract with a VDD strap moved onto the VSS strap beside it, and the
 # slow view timed at the fast corner. The bad inputs are made from the
-# revision's own views.
+# revision's own views. The top's IR analysis must refuse an activity
+# file that names a few nets only.
 HANDOFF_BAD_DIR = $(HANDOFF_DIR)/$(REVISION)/bad
 VIEWS_BAD       = tests/cases/views_bad
 
@@ -335,12 +404,13 @@ define expect_view_failure
 	@echo "pass  $(1): fails on its bad input, as it must"
 endef
 
-.PHONY: handoff-bad-level handoff-bad-pin handoff-bad-strap handoff-bad-corner
+.PHONY: handoff-bad-level handoff-bad-pin handoff-bad-strap handoff-bad-corner handoff-bad-activity
 
 handoff-bad-level:
 	$(call expect_view_failure,handoff-bad-pin,^FAIL  view lef/pin rec_valid: )
 	$(call expect_view_failure,handoff-bad-strap,^FAIL  view lef/pin VDD: M9 .* lies on net VSS)
 	$(call expect_view_failure,handoff-bad-corner,^FAIL  view timing/func/fast/)
+	$(call expect_view_failure,handoff-bad-activity,^FAIL  handoff ir/$(DESIGN): the workload gives)
 	@echo "HANDOFF BAD PASS: every view check fails on its bad input"
 
 $(HANDOFF_BAD_DIR)/%.lef: $(HANDOFF_OUT)/$(DESIGN).lef $(VIEWS_BAD)/%.txt $(VIEWS_BAD)/move_pin.py
@@ -355,3 +425,7 @@ handoff-bad-strap: $(HANDOFF_BAD_DIR)/supply_strap.lef $(HANDOFF_OUT)/$(DESIGN).
 
 handoff-bad-corner: $(HANDOFF_OUT)/$(DESIGN)_func_slow.lib $(HANDOFF_REPORTS)/ports_func_fast.rpt
 	$(call view_timing_check,fast,func,$<,$(HANDOFF_BAD_DIR)/wrong_corner.rpt,$(HANDOFF_BAD_DIR)/wrong_corner)
+
+handoff-bad-activity: $(HANDOFF_OUT)/$(DESIGN)_$(IR_CORNER).spef $(HANDOFF_IR_INPUTS) $(HANDOFF_ACTIVITY_DIR)/inputs.stamp
+	$(call ir_analysis,$(VIEWS_BAD)/sparse_activity.saif,$(HANDOFF_BAD_DIR)/ir,$(HANDOFF_BAD_DIR)/ir/ir_summary.rpt,\
+	    $(HANDOFF_BAD_DIR)/ir.log)
