@@ -34,7 +34,9 @@ that rests on a memory path is an estimate.
 
 The hand-off views are collected from the layout folders of a revision and
 completed by the router's timing, extraction and power-grid commands. The
-following table gives the commands.
+top's abstract and timing views are written from its routed database and
+checked by use before the revision is handed over. The following table gives
+the commands.
 
 ===================================  ===============================================
 Command                              Result
@@ -42,17 +44,41 @@ Command                              Result
 ``make handoff``                     revision ``base`` in ``build/handoff/base/``
 ``make handoff REVISION=eco_a``      revision ``eco_a``, and likewise ``eco_b``
 ``make handoff-all``                 all three revisions, failing if one fails
+``make handoff-bad``                 each check of section 2.5 run on its bad
+                                     input, failing unless every one fails
 ===================================  ===============================================
 
 Each level is written to ``build/handoff/<revision>/<level>/``, where
-``<level>`` is ``gap_port`` or ``steatite_gap``. The partition is made first,
-because the top is timed with its views. A revision whose layout lacks a view
-stops with a line that names every missing file, and nothing of that level is
-written. The file ``sources.stamp`` of each level holds the checksum of every
-layout file that was read, and the views are made again only when one of
-those files or the hand-off scripts change. Each layout session runs on
-``THREADS`` threads. With ``-j3`` and one thread each the base revision took
-25 s (run r15).
+``<level>`` is ``gap_port`` or ``steatite_gap``. The workload's activity
+(section 2.6) is simulated first, then the partition is made, because the top
+is timed with its views and draws its power. A revision whose layout lacks a
+view stops with a line that names every missing file, and nothing of that
+level is written. The file ``sources.stamp`` of each level holds the checksum
+of every layout file that was read, and the views are made again only when one
+of those files or the hand-off scripts change. A failed check of section 2.5
+fails the revision.
+
+The layouts and sources of each revision are found through the make variables
+of the following table, so that a hand-off can be made from another build.
+
+=============================  ==========================  ===============================
+Variable                       Default for ``base``        Content
+=============================  ==========================  ===============================
+``HANDOFF_PARTITION_<rev>``    ``build/gap_port``          routed partition, its LEF and
+                                                           Liberty views
+``HANDOFF_TOP_<rev>``          ``build/steatite_gap``      routed top, ``bumps.csv``,
+                                                           ``power_sources.toml``
+``HANDOFF_TOP_GDS_<rev>``      ``build/steatite_gap``      merged GDS of the revision
+``HANDOFF_SOURCE_<rev>``       ``.``                       ``design.json``, testbench and
+                                                           cases (``build/<rev>/src`` for
+                                                           an ECO revision)
+=============================  ==========================  ===============================
+
+Layout sessions run on ``THREADS`` threads, and the simulation and the checks
+on four. With ``THREADS=4``, from an empty hand-off folder and on a machine
+shared with other runs, the hand-off of the run r18 layouts took 240 s for
+``base``, 330 s for ``eco_a`` and 267 s for ``eco_b``. The workload simulation
+took 180 s, 266 s and 185 s of these, and everything else about one minute.
 
 2.2 Views
 ---------
@@ -81,6 +107,16 @@ the flow's own file, taken unchanged.
      -
      - copies of the partition's timing views, each written in a session of
        its own corner
+   * - ``steatite_gap.lef``
+     -
+     - yes
+     - abstract of the routed top with its supply pins and bumps (section 2.3)
+   * - ``steatite_gap_<mode>_<corner>.lib``
+     -
+     - yes
+     - timing view of the top for ``func`` and ``shift`` at ``slow``,
+       ``fast`` and ``typical``, each written in a session of its own
+       (section 2.4)
    * - ``<level>.v``
      - yes
      - yes
@@ -100,7 +136,7 @@ the flow's own file, taken unchanged.
    * - ``reports/``
      - yes
      - yes
-     - section 2.3
+     - section 2.7
 
 The platform's extraction rules hold one model, so the three SPEF files of a
 level carry the same extraction under the name of each corner. The SDC files
@@ -110,11 +146,167 @@ against the built clock tree, as a ``-reference_pin`` at the register nearest
 the mean arrival, so they need no procedure of the sign-off tools. Times are
 in ps and capacitances in fF, as in the libraries.
 
-2.3 Reports
+2.3 Top abstract
+----------------
+
+``steatite_gap.lef`` is written by the router from the routed top
+(``flow/handoff_lef.tcl``). It holds the die (479.52 x 237.60 um), every
+signal pin as placed on the die edges, and obstructions over the whole die on
+M1 to M7, the top's routing layers. M8 and M9 carry no obstruction. Their
+straps form the pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``), and
+each bump of the plan in the top's ``bumps.csv`` is a further port of its rail
+with ``CLASS BUMP``. A bump port covers the part of the M9 strap under the
+bump's 16 um pad, where the IR analysis feeds the grid. The following table gives the pins of the release
+run r18 layout.
+
+======  ===================================  ================================
+Pin     Ports                                Layer
+======  ===================================  ================================
+signal  3,463, one for each port bit         M4 (east and west), M5 (north and
+                                             south)
+VDD     38 straps, 2.0 um                    M9
+VDD     19 straps, 2.0 um                    M8
+VDD     50 bumps, 2.0 x 16.0 um              M9, ``CLASS BUMP``
+VSS     the same straps, and 40 bumps        M8, M9
+======  ===================================  ================================
+
+2.4 Top timing views
+--------------------
+
+The top has one timing view for each mode and corner, written by the timer in
+a session of that corner alone (``flow/top_abstract.tcl``). Each session reads
+the routed top, the hand-off's parasitics of the corner and the partition
+views of the same revision and corner, propagates the built clock tree and
+reads the mode's SDC without its ``set_driving_cell`` lines, which would
+count the slow library's driver into every arc. The library of each view is
+named ``steatite_gap_<mode>_<corner>`` and holds the cell ``steatite_gap``.
+
+The partition's views leave ``scan_en`` free, because its shift paths are the
+scan chains alone. At the top the two modes have different paths. ``test_mode``
+bypasses both reset synchronizers, so that ``rst_n`` and ``reg_rst_n`` reach
+the registers directly in ``shift``, and ``scan_en`` selects the chains. A
+view with both pins free would carry the shift mode's reset arcs into
+functional timing. Each view is therefore written with the case analysis of
+its mode and must be used with that mode's constraints.
+
+The views' setup and hold values carry the 5% OCV of the top's SDC. Their
+delays (clock to output) do not, and take the integrator's derates. Each view
+counts its inputs and outputs from its ``clk`` and ``reg_clk`` pins, so the
+integrator cannot claim the clock reconvergence credit that the top's own
+timing takes between the register that stands for the logic outside and the
+launching register. That credit is 20.7 ps on the record stream outputs at FF
+(run r18), where the hold slack of the view is 0.5 ps in ``func`` and
+-4.3 ps in ``shift`` against the top's 21.3 ps and 16.4 ps.
+
+2.5 Checks by use
+-----------------
+
+The views of the top are checked by use, as make targets of the hand-off. The
+abstract is read back by the router and listed (``checks/view_lef.tcl``), and
+its pins are compared with the delivered GDS in KLayout
+(``checks/view_lef_gds.py``). Every signal pin must have the same name, layer
+and box as a labelled pin shape of the top cell, and every such pin shape must
+be in the abstract. Every supply port must lie on metal of its own rail, which
+the check joins through the vias and names by the GDS's supply labels, and
+every M8 and M9 strap of the top cell must be covered by ports of the
+abstract. The die must equal the GDS's die area, and no obstruction may lie
+above M7.
+
+Each timing view is timed as one instance (``checks/view_timing.tcl``) with
+the top's SDC of its mode, and the worst setup and hold slack of each port
+group is compared with the routed top's own at the same corner
+(``flow/handoff_ports.tcl``, run in the hand-off's timing sessions). The groups
+are the PCS inputs of each partition (``pcs0`` to ``pcs7``), the record
+stream (``rec_*``), the register port (``reg_*``), scan (``scan_in``,
+``scan_out``) and the resets (``rst_n``, ``reg_rst_n``). A port that no group
+takes fails the check.
+
+The top's SDC counts every port budget from the register nearest the mean
+clock arrival at the top's registers (``at_mean_arrival``), which an instance
+of a view has no register to name. The check therefore moves each budget by
+that register's arrival, as the timer of the routed top counts it. The late
+arrival is added to an input's maximum delay and the early arrival to its
+minimum, and the early arrival is taken off an output's maximum delay and the
+late arrival off its minimum. The arrivals are read on
+the routed top at each corner and listed in ``ports_<mode>_<corner>.rpt``.
+The following table gives them for run r18.
+
+============  ==================  ==================  ==================
+Clock         SS (ps)             TT (ps)             FF (ps)
+============  ==================  ==================  ==================
+``clk``       361.5 to 419.2      278.2 to 319.7      231.2 to 266.2
+``reg_clk``   171.0 to 195.6      122.5 to 142.1      97.5 to 113.0
+============  ==================  ==================  ==================
+
+The top's figure is taken without its clock reconvergence credit (section
+2.4). The resets are bounded by maximum delays that ignore clock latency. A
+view holds such a pin as one setup value against its clock pin, with the
+clock arrival of each register inside taken off, so the top's figure of these
+groups is counted from the capture clock's arrival at each register as well.
+Bounded paths that end at a gate input cut off by case analysis have no
+register and no counterpart in the view, and are left out.
+
+A clocked group must agree with the top within 5 ps. That covers the input
+drivers of the SDC, which in the view drive the view's pin capacitance rather
+than the port's wire and buffer, and the interpolation of the view's tables.
+The largest difference was 2.5 ps in all three revisions of run r18. A bounded
+group must agree within 30 ps, because the view keeps one setup value for all
+the registers behind a pin, and the writing session counts their clock
+arrival differently from the top's path ends. In ``shift`` at SS the worst
+register of ``reg_rst_n`` in the top is the clock gate of the register port's
+read data, and the view's setup value of the pin is 27.0 ps larger than that
+path less the gate's clock arrival. The difference was 27.0 ps at SS, 18.0 ps
+at TT and 12.8 ps at FF in ``shift``, and at most 7.0 ps in ``func``.
+
+The following table gives the bad inputs of ``make handoff-bad``, made from
+the revision's own views, and the line with which each check must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Bad input
+     - Failure
+   * - abstract with ``rec_valid`` moved 0.5 um along its edge
+       (``tests/cases/views_bad/signal_pin.txt``)
+     - ``FAIL  view lef/pin rec_valid``, its box in the LEF and in the GDS
+   * - abstract with the first VDD strap moved onto the VSS strap beside it
+       (``supply_strap.txt``)
+     - ``FAIL  view lef/pin VDD``, the strap lies on net VSS
+   * - the ``func`` view of SS timed at FF
+     - ``FAIL  view timing/func/fast``, for each port group that differs
+   * - an activity file that names two nets of the top
+       (``sparse_activity.saif``)
+     - ``FAIL  handoff ir/steatite_gap``, the share of annotated pins
+
+2.6 Workload activity
+---------------------
+
+The IR analyses of both levels take their activity from the testbench's
+sustained workload run (``+test=workload``), the run that sign-off takes for
+power. The run is simulated on the routed netlists of the revision, the eight
+partitions and the top with about 186,000 cells and 2.1 million tap and fill
+instances, in four states with the platform's cell models and without
+timing, and the switching of every net of the design under test is written
+as SAIF (``build/handoff/<revision>/activity/workload.saif``). The run must
+end with ``BENCH PASS``. An ECO revision runs its own patched testbench and
+cases. The simulation takes three to four and a half minutes on four threads
+and about 2 GB of memory, most of a revision's hand-off (section 2.1).
+
+The timer gives each net's toggle rate and time high to every pin on it. The
+partition is annotated from each of its eight copies in turn, and the copy
+that draws most feeds its drop. Each copy's power, with the 4 mW locked in its
+memories, is what the top draws for it. An analysis in which the workload
+leaves more than a tenth of the pins without an activity of their own fails.
+In run r18, 99.3% of the partition's pins and 95.6% of the top's were
+annotated.
+
+2.7 Reports
 -----------
 
 Each level's ``reports/`` folder holds the files that the following table
-gives. ``summary.rpt`` joins the three summaries and lists the layouts read.
+gives. ``summary.rpt`` joins the three summaries, the verdicts of the checks
+of section 2.5 and the layouts read.
 
 .. list-table::
    :header-rows: 1
@@ -129,24 +321,36 @@ gives. ``summary.rpt`` joins the three summaries and lists the layouts read.
      - the 20 worst setup paths of each path group at SS
    * - ``hold_<mode>_fast.rpt``
      - the 20 worst hold paths of each path group at FF
+   * - ``ports_<mode>_<corner>.rpt``
+     - the reference registers' arrivals and each port group's worst slack,
+       at SS, TT and FF (top only)
+   * - ``view_lef.rpt``
+     - the comparison of the abstract with the GDS (top only)
+   * - ``view_timing_<mode>_<corner>.rpt``
+     - each port group's slack in the view and in the top, and their
+       difference (top only)
    * - ``ir_summary.rpt``
-     - worst and mean static drop of each rail at TT, against its limit
+     - worst and mean static drop of each rail at TT against its limit, with
+       the workload's activity and with the default activity
    * - ``ir_VDD.rpt``, ``ir_VSS.rpt`` and their ``.csv``
-     - the analysis of each rail, and the voltage at every supply pin
+     - the analysis of each rail with the workload's activity, and the voltage
+       at every supply pin, and the same with the suffix ``_default``
    * - ``bumps_VDD.vsrc``, ``bumps_VSS.vsrc``
      - the feed points of each rail (top only)
-   * - ``power_typical.rpt``
-     - power at TT by group
+   * - ``power_typical.rpt``, ``power_typical_default.rpt``
+     - power at TT by group, with each activity
+   * - ``workload_power.txt``
+     - each copy's workload power with its memories' locked power, which the
+       top draws (partition only)
    * - ``vt.rpt``
      - cells and area by threshold flavour, and the SLVT share of cells
 
 Timing uses 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, and the
 level's extracted parasitics. The top is timed with the partition's timing
 view of the same corner. The static drop is computed at TT with the functional
-clock and the timer's default activity. Each memory adds its locked power
-(3 mW for the ring, 1 mW for the histogram memory) and, at the top, each
-partition adds 34 mW. Sign-off computes the drop from the activity of the
-testbench's workload, so its figures differ.
+clock. Each memory adds its locked power (3 mW for the ring, 1 mW for the
+histogram memory). With the default activity each partition draws 34 mW at
+the top, and with the workload its own copy's power (section 2.6).
 
 ===================
 3. Pins and budgets
@@ -367,53 +571,67 @@ VSS   40     15.921 + 50 k, k = 0 to 9    38.58 + 50 j, j = 0 to 3
 ====  =====  ===========================  ====================
 
 The static drop limit of 3% per rail is shared as 1.0% inside a partition and
-2.0% at the top. The following table gives the drops of the base revision.
+2.0% at the top. The hand-off computes each drop at TT twice, with the
+activity of the testbench's workload run (section 2.6) and with the timer's
+default activity. The following table gives the drops of the base revision
+from the hand-off of the run r18 layouts, beside sign-off's of the same run.
+Sign-off takes the kit's layer resistances, where the hand-off sets those of
+the extraction rules on M8 and M9, so its figures differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 28 30 16
+   :widths: 16 10 20 20 20 14
 
    * - Level
      - Rail
-     - Run r18, default activity
+     - Hand-off r18, workload
+     - Hand-off r18, default
      - Sign-off r18, workload
      - Limit
    * - partition
      - VDD
+     - 0.29%
      - 0.59%
      - 0.36%
      - 1.0%
    * - partition
      - VSS
+     - 0.40%
      - 0.53%
      - 0.36%
      - 1.0%
    * - top
      - VDD
+     - 0.89%
      - 1.01%
      - 1.20%
      - 2.0%
    * - top
      - VSS
+     - 0.74%
      - 1.63%
      - 1.57%
      - 2.0%
    * - both, added
      - VDD
+     - 1.18%
      - 1.60%
      - 1.56%
      - 3.0%
    * - both, added
      - VSS
+     - 1.14%
      - 2.16%
      - 1.93%
      - 3.0%
 
+The revisions ``eco_a`` and ``eco_b`` gave the same workload drops to 0.01%.
 The partition draws 33.9 mW at TT by its cell and memory views with the
 default activity, and the memories' locked 4 mW come on top. Each copy is
-given 34 mW at the top. The whole block drew 282 mW at TT with
-the default activity in run r18, and 124.9 mW with the workload's activity
-in sign-off (run r18).
+given 34 mW at the top. With the workload's activity the partition draws
+11.4 mW, 15.4 mW with the locked power, and the top's own cells 1.9 mW, so
+that the block draws 125.1 mW against sign-off's 124.9 mW. The whole block
+drew 282 mW at TT with the default activity in run r18.
 
 =========
 6. Resets
