@@ -129,7 +129,8 @@ ci-early:
 
 # Every level of every revision from a clean checkout to GDS, then the
 # sign-off command on each level, the partitions first, then the
-# project's own checks and the hand-off views of each revision. Levels
+# project's own checks and the hand-off views of each revision, whose
+# checks must also fail on their bad inputs. Levels
 # of different revisions run side by side: the three partitions at once
 # on five cores each, the tops two at a time on seven, since three tops
 # at once ran out of the machine's 47 GB. SIGNOFF_ARGS=--record renews
@@ -152,6 +153,7 @@ signoff:
 	    $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
 	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
 	-$(MAKE) --no-print-directory handoff-all > $(SIGNOFF_LOGS)/handoff.log 2>&1
+	-$(MAKE) --no-print-directory handoff-bad > $(SIGNOFF_LOGS)/handoff_bad.log 2>&1
 	$(MAKE) --no-print-directory signoff-verdicts
 
 # The base partition comes first, since both the base top and the ECO
@@ -196,6 +198,9 @@ signoff-verdicts:
 	handoff=$$(grep -h "^HANDOFF " $(SIGNOFF_LOGS)/handoff.log 2>/dev/null | tail -1); \
 	echo "hand-off: $${handoff:-no result}"; \
 	case "$$handoff" in "HANDOFF PASS"*) ;; *) failed=1;; esac; \
+	handoff_bad=$$(grep -h "^HANDOFF BAD " $(SIGNOFF_LOGS)/handoff_bad.log 2>/dev/null | tail -1); \
+	echo "hand-off view checks on bad inputs: $${handoff_bad:-no result}"; \
+	case "$$handoff_bad" in "HANDOFF BAD PASS"*) ;; *) failed=1;; esac; \
 	open=$$(echo $$open | tr ' ' '\n' | sort -u | tr '\n' ' '); \
 	if [ $$failed -ne 0 ]; then echo "PROJECT SIGNOFF FAIL"; exit 1; fi; \
 	if [ -n "$$open" ]; then \
