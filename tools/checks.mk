@@ -330,6 +330,7 @@ checks-bad:
 	$(call expect_failure,check-clock-tree-bad,^FAIL  skew/)
 	$(call expect_failure,check-layout-bad,^FAIL  .*/(aspect|channels|slvt))
 	$(call expect_failure,check-clock-slew-bad,^FAIL  clock slew/)
+	@echo "CHECKS BAD PASS: every own check fails on its bad input"
 
 # Four short chains in tests/cases/scan_bad, one with a flop out of shift
 check-scan-bad: SCAN_NAME     = scan_bad
