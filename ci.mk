@@ -152,6 +152,7 @@ signoff:
 	-$(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
 	    $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
 	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
+	-$(MAKE) --no-print-directory checks-bad > $(SIGNOFF_LOGS)/checks_bad.log 2>&1
 	-$(MAKE) --no-print-directory handoff-all > $(SIGNOFF_LOGS)/handoff.log 2>&1
 	-$(MAKE) --no-print-directory handoff-bad > $(SIGNOFF_LOGS)/handoff_bad.log 2>&1
 	$(MAKE) --no-print-directory signoff-verdicts
@@ -195,6 +196,9 @@ signoff-verdicts:
 	    echo "$$revision own checks: $${checks:-no result}"; \
 	    case "$$checks" in "CHECKS PASS") ;; "CHECKS OPEN: "*) open="$$open $${checks#CHECKS OPEN: }";; *) failed=1;; esac; \
 	done; \
+	checks_bad=$$(grep -h "^CHECKS BAD " $(SIGNOFF_LOGS)/checks_bad.log 2>/dev/null | tail -1); \
+	echo "own checks on bad inputs: $${checks_bad:-no result}"; \
+	case "$$checks_bad" in "CHECKS BAD PASS"*) ;; *) failed=1;; esac; \
 	handoff=$$(grep -h "^HANDOFF " $(SIGNOFF_LOGS)/handoff.log 2>/dev/null | tail -1); \
 	echo "hand-off: $${handoff:-no result}"; \
 	case "$$handoff" in "HANDOFF PASS"*) ;; *) failed=1;; esac; \
