@@ -17,10 +17,18 @@ ci: ci-model ci-function ci-eco ci-cases ci-place ci-floorplan ci-equiv ci-early
 ci-model:
 	python3 -B -m unittest discover -s model
 
+# Both levels run side by side, on seven cores each.
+CI_FUNCTION_LEVELS = gap_port steatite_gap
+
 ci-function:
 	signoff lock
-	signoff run signoff/gap_port.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/gap_port_function -j 4
-	signoff run signoff/steatite_gap.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/steatite_gap_function -j 4
+	$(MAKE) --no-print-directory -j 2 $(addprefix ci-function-,$(CI_FUNCTION_LEVELS))
+
+ci-function-%:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*_function -j 7 \
+	    > $(CI_DIR)/$*_function.log 2>&1 || { cat $(CI_DIR)/$*_function.log; exit 1; }
+	@grep -E "^(PASS|FAIL|SIGNOFF)" $(CI_DIR)/$*_function.log
 
 # ==================================================================
 # ECO revisions
