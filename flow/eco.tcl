@@ -161,6 +161,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
 }
 
+# ==================================================================
+# Limits on the changed nets
+# ==================================================================
+
+# The patch can give a base net more loads than the fanout limit (ECO B
+# hangs 40 on one register). Repair buffers such nets, while every base
+# cell keeps its size.
+set base_cells [get_cells [dict keys $statuses]]
+set_dont_touch $base_cells
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $base_cells
+
 foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]]} {
         $inst setPlacementStatus LOCKED
