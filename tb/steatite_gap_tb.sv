@@ -57,6 +57,7 @@ module steatite_gap_tb;
   localparam int TRAFFIC_BURST  = 3;
   localparam int TRAFFIC_QUIET  = 4;
   localparam int TRAFFIC_STEADY = 5;
+  localparam int TRAFFIC_FRAMES = 6;
 
   // ------------------------------------------------------------------
   // Block coding
@@ -135,6 +136,11 @@ module steatite_gap_tb;
     longint             bin_count [MAX_BINS];
     logic [127:0]       formed [$];
 
+    bit                 log_gaps;
+    longint             cycle;
+    longint             gap_edges [$];
+    int                 gap_bins [$];
+
     function new(int port_number, int total);
       port = port_number;
       bin_total = total;
@@ -146,6 +152,9 @@ module steatite_gap_tb;
     endfunction
 
     function void restart();
+      log_gaps = 0;
+      gap_edges.delete();
+      gap_bins.delete();
       in_frame = 0;
       reference_valid = 0;
       frame_has_gap = 0;
@@ -213,6 +222,10 @@ module steatite_gap_tb;
             bin = bin_total - 1;
         end
         bin_count[bin]++;
+        if (log_gaps) begin
+          gap_edges.push_back(cycle);
+          gap_bins.push_back(bin);
+        end
         if (frame_gap > threshold)
           close_train();
       end
@@ -453,6 +466,79 @@ module steatite_gap_tb;
   endclass
 
   // ------------------------------------------------------------------
+  // Directed frames
+  // ------------------------------------------------------------------
+
+  // Frames take their lengths and the gaps behind them from the lists in
+  // turn, from a given block of the first cycle on. Each length plus its gap must be
+  // a multiple of 8, so that every start falls on a block. After the given
+  // number of frames the line idles, or one more frame is aborted by an
+  // idle block in the last block of a cycle.
+  class frame_pattern;
+    int      lengths [$];
+    int      gaps [$];
+    int      entry;
+    longint  octet;
+    longint  next_start;
+    longint  terminate_at;
+    bit      in_frame;
+    longint  frames_left;
+    bit      abort_pending;
+    bit      aborting;
+
+    function void start(longint frames, bit abort_at_end, longint first_start = 0);
+      entry = 0;
+      octet = 0;
+      next_start = first_start;
+      in_frame = 0;
+      frames_left = frames;
+      abort_pending = abort_at_end;
+      aborting = 0;
+    endfunction
+
+    function logic [65:0] next_block();
+      logic [65:0] block;
+      block = {56'd0, TYPE_IDLE, 2'b01};
+      if (in_frame && aborting) begin
+        if (octet % 48 == 40 && octet > next_start + 8) begin
+          in_frame = 0;
+          aborting = 0;
+        end else begin
+          block = {64'd0, 2'b10};
+        end
+      end else if (in_frame) begin
+        if (terminate_at < octet + 8) begin
+          block = {56'd0, terminate_type(int'(terminate_at - octet)), 2'b01};
+          in_frame = 0;
+          next_start = terminate_at - 8 + gaps[entry];
+          entry = (entry + 1) % lengths.size();
+        end else begin
+          block = {64'd0, 2'b10};
+        end
+      end else if (octet == next_start && frames_left != 0) begin
+        block = {56'd0, TYPE_START, 2'b01};
+        in_frame = 1;
+        terminate_at = octet + 8 + lengths[entry];
+        if (frames_left > 0)
+          frames_left--;
+      end else if (octet == next_start && abort_pending) begin
+        block = {56'd0, TYPE_START, 2'b01};
+        in_frame = 1;
+        aborting = 1;
+        abort_pending = 0;
+      end
+      octet += 8;
+      return block;
+    endfunction
+
+    function void next_cycle(output bit valid, output logic [395:0] data);
+      valid = 1;
+      for (int b = 0; b < 6; b++)
+        data[66*b +: 66] = next_block();
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------
   // Device under test
   // ------------------------------------------------------------------
 
@@ -553,6 +639,7 @@ module steatite_gap_tb;
 
   port_model     model [PORTS];
   traffic_source source [PORTS];
+  frame_pattern  pattern [PORTS];
 
   typedef struct {
     logic [127:0] record;
@@ -831,6 +918,9 @@ module steatite_gap_tb;
         TRAFFIC_RANDOM, TRAFFIC_BURST: begin
           source[p].next_cycle(valid, data);
         end
+        TRAFFIC_FRAMES: begin
+          pattern[p].next_cycle(valid, data);
+        end
         TRAFFIC_QUIET: begin
           valid = 1;
           for (int b = 0; b < 6; b++)
@@ -858,6 +948,7 @@ module steatite_gap_tb;
         pin_invalid[p] = 0;
       end
       if (model_on) begin
+        model[p].cycle = core_edge;
         model[p].step(valid, data, timebase);
         while (model[p].formed.size() > 0) begin
           entry.record = model[p].formed.pop_front();
@@ -1375,6 +1466,259 @@ module steatite_gap_tb;
     collect_records = 0;
   endtask
 
+  // A train of frames of 64 octets behind gaps of 16 on every port, which
+  // passes the saturation of the frame count, then a frame aborted by an
+  // idle block in the last block of its cycle. The abort must close the
+  // train in its own cycle: the line then idles with pcs_valid high, which
+  // closes nothing else. A late close shows in the record latency.
+  task automatic long_train_and_abort();
+    longint frames;
+    longint earlier [PORTS];
+    frames = 32800;
+    for (int p = 0; p < PORTS; p++) begin
+      pattern[p].lengths = '{64};
+      pattern[p].gaps = '{16};
+      pattern[p].start(frames, 1);
+      earlier[p] = received[p];
+    end
+    start_model();
+    @(negedge clk);
+    traffic_mode = TRAFFIC_FRAMES;
+    wait_core_edges(frames * 80 / 48 + 20);
+    wait_records(200);
+    for (int p = 0; p < PORTS; p++)
+      if (received[p] != earlier[p] + 1)
+        fail($sformatf("port %0d: %0d records from a train of %0d frames", p, received[p] - earlier[p], frames));
+
+    // A train of five, then a frame behind a gap above TRAIN_THRESHOLD,
+    // whose start is the last event of its cycle and closes the train there.
+    // The ports start 24 cycles apart, so that no record meets another.
+    for (int p = 0; p < PORTS; p++) begin
+      pattern[p].lengths = '{64, 64, 64, 64, 64};
+      pattern[p].gaps = '{16, 16, 16, 16, 40};
+      pattern[p].start(6, 0, 48 * 24 * p);
+    end
+    wait_core_edges(24 * PORTS + 20);
+    wait_records(200);
+    stop_traffic(1);
+    model_on = 0;
+  endtask
+
+  // Clears of every port and bin in traffic. Each target bin of a round is
+  // hit in every cycle where its gap fits into one cycle, so its increment
+  // and its pre-count are pending when CONTROL clears both the bins and
+  // GAPS. GAPS then tells which gaps of the model's log the clear kept, and
+  // each bin must hold exactly those of its own.
+  typedef struct {
+    int nominal;
+    int count;
+    int bin_numbers [3];
+  } clear_target;
+
+  bit covered_increment [PORTS][MAX_BINS];
+  bit covered_precount [PORTS][MAX_BINS];
+
+  // One to three frames a cycle, or one frame every 56 or 64 octets for a
+  // gap that does not fit into a cycle
+  function automatic void pattern_for(input int port, input clear_target target);
+    int gap;
+    int span;
+    pattern[port].lengths.delete();
+    pattern[port].gaps.delete();
+    for (int i = 0; i < target.count; i++) begin
+      gap = target.bin_numbers[i] + target.nominal;
+      if (target.count == 3)
+        span = 16;
+      else if (target.count == 2)
+        span = (target.bin_numbers[1] + target.nominal <= 24) ? 24 : 16 * (i + 1);
+      else if (gap <= 48)
+        span = 48;
+      else
+        span = (gap + 7) / 8 * 8;
+      pattern[port].gaps.push_back(gap);
+      pattern[port].lengths.push_back(span - gap);
+    end
+    pattern[port].start(-1, 0);
+  endfunction
+
+  function automatic bit gap_in_cycle(input int port, input int bin, input longint cycle);
+    for (int i = 0; i < model[port].gap_bins.size(); i++)
+      if (model[port].gap_edges[i] == cycle && model[port].gap_bins[i] == bin)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_clear_cut(input int port, input clear_target target);
+    logic [31:0] gaps_read;
+    logic [31:0] value;
+    int total;
+    int first;
+    longint cut_before;
+    longint cut_after;
+    int wanted [MAX_BINS];
+    bit read_it [MAX_BINS];
+    bit pending [MAX_BINS];
+
+    reg_read_word(port_address(port, COUNTER_BASE + 12'(2 * GAPS)), gaps_read);
+    total = model[port].gap_bins.size();
+    if (gaps_read == 0 || gaps_read >= total) begin
+      fail($sformatf("port %0d: GAPS %0d after a clear in traffic of %0d gaps", port, gaps_read, total));
+      return;
+    end
+    first = total - int'(gaps_read);
+    cut_before = model[port].gap_edges[first - 1];
+    cut_after = model[port].gap_edges[first];
+    if (cut_before == cut_after)
+      fail($sformatf("port %0d: GAPS %0d after a clear splits the gaps of one cycle", port, gaps_read));
+
+    for (int b = 0; b < MAX_BINS; b++) begin
+      wanted[b] = 0;
+      read_it[b] = 0;
+    end
+    for (int i = 0; i < target.count; i++)
+      read_it[target.bin_numbers[i]] = 1;
+    for (int i = first; i < total; i++) begin
+      wanted[model[port].gap_bins[i]]++;
+      read_it[model[port].gap_bins[i]] = 1;
+    end
+    for (int b = 0; b < bin_total; b++) begin
+      if (read_it[b]) begin
+        reg_read_word(port_address(port, BIN_BASE + 12'(2 * b)), value);
+        if (value !== 32'(wanted[b]))
+          fail($sformatf("port %0d bin %0d holds %0d after a clear in traffic, which kept %0d of its gaps",
+                         port, b, value, wanted[b]));
+      end
+    end
+
+    // The clear falls at the end of one of the cycles from the last dropped
+    // gap to the one before the first kept gap. A bin had an increment
+    // pending if it had a gap in that cycle, and a pre-count if it had one
+    // in the cycle before, whichever cycle it was.
+    for (int b = 0; b < MAX_BINS; b++)
+      pending[b] = 0;
+    for (int i = 0; i < first; i++)
+      if (model[port].gap_edges[i] == cut_before)
+        pending[model[port].gap_bins[i]] = 1;
+    for (int b = 0; b < bin_total; b++) begin
+      if (pending[b] && cut_after == cut_before + 1)
+        covered_increment[port][b] = 1;
+      if (pending[b] && cut_after <= cut_before + 2 && gap_in_cycle(port, b, cut_before - 1))
+        covered_precount[port][b] = 1;
+    end
+  endtask
+
+  // The traffic starts a given number of cycles after an edge of reg_clk
+  // and the clears a fixed number of reg_clk cycles after it, so that the
+  // delay moves the cut through the cycles of a pattern.
+  task automatic clear_round(input clear_target targets [PORTS], input bit active [PORTS], input int delay);
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].gap_edges.delete();
+      model[p].gap_bins.delete();
+      if (active[p]) begin
+        if (model[p].nominal != targets[p].nominal)
+          configure(p, HIST_NOMINAL, 32'(targets[p].nominal));
+        pattern_for(p, targets[p]);
+      end else begin
+        pattern[p].start(0, 0);
+      end
+    end
+    @(posedge reg_clk);
+    repeat (delay + 1)
+      @(negedge clk);
+    traffic_mode = TRAFFIC_FRAMES;
+    repeat (5)
+      @(posedge reg_clk);
+    for (int p = 0; p < PORTS; p++)
+      if (active[p])
+        reg_write_word(port_address(p, CONTROL), 32'd3);
+    @(negedge clk);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_core_edges(PIPE_SLACK);
+    for (int p = 0; p < PORTS; p++)
+      if (active[p])
+        check_clear_cut(p, targets[p]);
+  endtask
+
+  // Bins below 16 take a nominal gap of 9 and the others one of 0, so that
+  // neighbouring bins share a round where their gaps fit three or two times
+  // into a cycle. Bins left uncovered, whose gaps do not fit into one
+  // cycle, get rounds of their own until the cut falls behind one of their
+  // gaps.
+  task automatic clear_every_bin(input int first_bin, input int last_bin);
+    clear_target plan [$];
+    clear_target target;
+    clear_target targets [PORTS];
+    clear_target queue [PORTS][$];
+    bit active [PORTS];
+    bit any;
+    int bin;
+    int retries;
+    int rounds;
+
+    bin = first_bin;
+    while (bin <= last_bin) begin
+      target.nominal = (bin < 16) ? 9 : 0;
+      target.count = 0;
+      while (bin <= last_bin && target.count < 3 && ((bin < 16) ? 9 : 0) == target.nominal
+             && (target.count == 0 || bin + target.nominal <= ((target.count == 1) ? 24 : 16))) begin
+        target.bin_numbers[target.count] = bin;
+        target.count++;
+        bin++;
+      end
+      plan.push_back(target);
+    end
+
+    start_model();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].log_gaps = 1;
+      configure(p, HIST_NOMINAL, 32'(plan[0].nominal));
+      queue[p] = plan;
+      for (int b = first_bin; b <= last_bin; b++) begin
+        covered_increment[p][b] = 0;
+        covered_precount[p][b] = 0;
+      end
+    end
+
+    retries = 0;
+    rounds = 0;
+    forever begin
+      any = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        active[p] = queue[p].size() > 0;
+        if (active[p])
+          targets[p] = queue[p].pop_front();
+        any |= active[p];
+      end
+      if (!any) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int b = first_bin; b <= last_bin; b++) begin
+            if (!covered_increment[p][b] || !covered_precount[p][b]) begin
+              target.nominal = (b + 9 <= 48) ? 9 : 0;
+              target.count = 1;
+              target.bin_numbers[0] = b;
+              queue[p].push_back(target);
+            end
+          end
+          any |= queue[p].size() > 0;
+        end
+        if (!any || retries == 12)
+          break;
+        retries++;
+        continue;
+      end
+      clear_round(targets, active, (retries > 0) ? retries % 5 : rounds % 5);
+      rounds++;
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      for (int b = first_bin; b <= last_bin; b++)
+        if (!covered_increment[p][b] || !covered_precount[p][b])
+          fail($sformatf("port %0d bin %0d: no clear met its %s", p, b,
+                         covered_increment[p][b] ? "pre-count" : "increment"));
+    wait_records(2000);
+    model_on = 0;
+  endtask
+
   // Three gaps a cycle into one bin from reset, and across clears
   task automatic run_hist_clear();
     longint value;
@@ -1386,7 +1730,7 @@ module steatite_gap_tb;
     longint clear_acknowledge;
     logic [127:0] wanted;
 
-    // from the end of reset, one train past the frame count's saturation
+    // from the end of reset
     start_bursts();
     @(negedge clk);
     rst_n = 1'b0;
@@ -1394,7 +1738,7 @@ module steatite_gap_tb;
     wait_core_edges(10);
     @(negedge clk);
     rst_n = 1'b1;
-    wait_core_edges(11100);
+    wait_core_edges(3000);
 
     // pcs_valid has stayed high since before the release
     for (int p = 0; p < PORTS; p++) begin
@@ -1409,7 +1753,7 @@ module steatite_gap_tb;
       read_counter(p, FRAMES, frames_read);
       read_counter(p, GAPS, gaps_read);
       cycles = valid_read - 1;
-      if (cycles < 11000 || frames_read != 3 * cycles || gaps_read != frames_read - 1)
+      if (cycles < 2900 || frames_read != 3 * cycles || gaps_read != frames_read - 1)
         fail($sformatf("port %0d after reset: %0d valid, %0d frames, %0d gaps", p, valid_read, frames_read, gaps_read));
       read_bin(p, 0, value);
       if (value != gaps_read)
@@ -1472,6 +1816,9 @@ module steatite_gap_tb;
         fail($sformatf("port %0d after both clears: bin %0d holds %0d, GAPS %0d", p, 11 - p, value, gaps_read));
     end
     check_status_end();
+
+    long_train_and_abort();
+    clear_every_bin(0, 39);
   endtask
 
   // Bin reads across drains and through a clear round
@@ -1526,6 +1873,8 @@ module steatite_gap_tb;
     if (value != 3 * cycles - 1)
       fail($sformatf("port 3 bin 8 holds %0d, expected %0d", value, 3 * cycles - 1));
     check_status_end();
+
+    clear_every_bin(40, 63);
   endtask
 
   // Register map, reserved space and snapshots
@@ -1554,6 +1903,17 @@ module steatite_gap_tb;
     reg_expect(16'h8FFF, 32'd0, "top unmapped");
     reg_write_word(16'h8FFF, 32'hFFFF_FFFF);
     reg_expect(TOP_SCRATCH, 32'h0FF1_CE00, "SCRATCH after unmapped write");
+
+    // A high word read before any low word returns the snapshot, whatever
+    // it holds, and writes to low words must leave it as it is.
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_word(port_address(p, COUNTER_BASE + 12'd1), high);
+      reg_write_word(port_address(p, COUNTER_BASE + 2 * VALID_CYCLES), 32'd0);
+      reg_write_word(port_address(p, BIN_BASE), 32'd0);
+      reg_read_word(port_address(p, BIN_BASE + 12'd1), value);
+      if (value !== high)
+        fail($sformatf("port %0d: snapshot %h changed to %h by writes to low words", p, high, value));
+    end
 
     // partition fields
     for (int p = 0; p < PORTS; p++) begin
@@ -1959,6 +2319,7 @@ module steatite_gap_tb;
     for (int p = 0; p < PORTS; p++) begin
       model[p] = new(p, bin_total);
       source[p] = new(p + 1);
+      pattern[p] = new();
     end
     power_on_reset();
     read_bins_total();
