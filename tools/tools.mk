@@ -7,3 +7,4 @@ THREADS ?= 8
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT     = laypnr -exit -no_init -no_splash -threads $(THREADS)
+include tools/units.mk
