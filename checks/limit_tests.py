@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -13,6 +14,9 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+with open(os.path.join(ROOT, "designs", "gap_port.json")) as description:
+    PARTITION_FILES = json.load(description)["files"]
 
 # Top module and sources of each test, from the root of a source tree
 TESTS = {
@@ -34,6 +38,17 @@ TESTS = {
         "rtl/sync_cell.sv",
         "rtl/reg_fabric.sv",
         "checks/fabric_limits_tb.sv",
+    ]),
+    "counters": ("counter_limits_tb", [
+        "rtl/clock_gate.sv",
+        "rtl/port_counters.sv",
+        "checks/counter_limits_tb.sv",
+    ]),
+    "port": ("port_limits_tb", [
+        "tb/macros/fakeram_256x128.v",
+        "tb/macros/fakeregfile_64x64.v",
+        *PARTITION_FILES,
+        "checks/port_limits_tb.sv",
     ]),
 }
 

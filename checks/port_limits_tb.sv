@@ -1,0 +1,218 @@
+// ------------------------------------------------------------------
+// port_limits_tb.sv
+// Partition trains from any start and frames past the length counter
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module port_limits_tb;
+
+  localparam real         PERIOD_NS      = 0.952;
+  localparam logic [11:0] COUNTER_BASE   = 12'h010;
+  localparam int          FRAMES         = 2;
+  localparam int          FRAME_OCTETS   = 3;
+  localparam int          LONG_FRAMES    = 5;
+  localparam int          TRAINS         = 10;
+
+  localparam logic [65:0] BLOCK_START = {56'd0, 8'h78, 2'b01};
+  localparam logic [65:0] BLOCK_IDLE  = {56'd0, 8'h1E, 2'b01};
+  localparam logic [65:0] BLOCK_DATA  = {64'd0, 2'b10};
+
+  logic         clk;
+  logic         rst_n;
+  logic [395:0] pcs_data;
+  logic         pcs_valid;
+  logic [31:0]  timebase;
+  logic         csr_valid;
+  logic         csr_write;
+  logic [11:0]  csr_addr;
+  logic [15:0]  csr_wdata;
+  logic         csr_rvalid;
+  logic [31:0]  csr_rdata;
+  logic         rec_valid;
+  logic         rec_last;
+  logic [63:0]  rec_data;
+  logic [3:0]   scan_out;
+
+  logic [65:0]  blocks [$];
+  logic [63:0]  low_beat;
+  logic [127:0] records [$];
+  int           failures;
+
+  // The bench sends no reset of the registers that have none, so every run
+  // starts from the simulator's unknown state.
+  gap_port dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pcs_data   (pcs_data),
+    .pcs_valid  (pcs_valid),
+    .timebase   (timebase),
+    .csr_valid  (csr_valid),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_rvalid (csr_rvalid),
+    .csr_rdata  (csr_rdata),
+    .rec_valid  (rec_valid),
+    .rec_last   (rec_last),
+    .rec_data   (rec_data),
+    .rec_ready  (1'b1),
+    .scan_en    (1'b0),
+    .scan_in    (4'd0),
+    .scan_out   (scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD_NS / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #50000;
+    $display("FAIL  watchdog: no end after 50 us");
+    $error("port limits did not finish");
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // PCS blocks and record link
+  // ------------------------------------------------------------------
+
+  // Six queued blocks a cycle, idle blocks when the queue is empty
+  always @(negedge clk) begin
+    pcs_valid = 1'b1;
+    for (int b = 0; b < 6; b++)
+      pcs_data[66*b +: 66] = (blocks.size() > 0) ? blocks.pop_front() : BLOCK_IDLE;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      timebase <= '0;
+    end else begin
+      timebase <= timebase + 32'd1;
+      if (rec_valid === 1'b1 && rec_last === 1'b0)
+        low_beat <= rec_data;
+      if (rec_valid === 1'b1 && rec_last === 1'b1)
+        records.push_back({rec_data, low_beat});
+    end
+  end
+
+  function automatic logic [65:0] terminate(input int octet);
+    logic [7:0] types [8] = '{8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
+    return {56'd0, types[octet], 2'b01};
+  endfunction
+
+  // A frame of len octets from a start block, with len + 8 octets to its
+  // terminate, then idle blocks up to the next start
+  task automatic queue_frame(input int length, input int idle_blocks);
+    blocks.push_back(BLOCK_START);
+    for (int b = 0; b < (length + 8) / 8 - 1; b++)
+      blocks.push_back(BLOCK_DATA);
+    blocks.push_back(terminate((length + 8) % 8));
+    for (int b = 0; b < idle_blocks; b++)
+      blocks.push_back(BLOCK_IDLE);
+  endtask
+
+  task automatic wait_sent();
+    while (blocks.size() > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    int waited;
+    @(negedge clk);
+    csr_valid = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = address;
+    @(negedge clk);
+    csr_valid = 1'b0;
+    waited = 0;
+    while (csr_rvalid !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    value = csr_rdata;
+  endtask
+
+  task automatic read_counter(input int index, output logic [31:0] value);
+    read_register(COUNTER_BASE + 12'(2 * index), value);
+  endtask
+
+  task automatic check(input bit ok, input string name, input string text);
+    if (ok) begin
+      $display("pass  %s: %s", name, text);
+    end else begin
+      $display("FAIL  %s: %s", name, text);
+      failures++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test
+  // ------------------------------------------------------------------
+
+  initial begin
+    logic [31:0] trains;
+    logic [31:0] frames_before;
+    logic [31:0] octets_before;
+    logic [31:0] long_before;
+    logic [31:0] frames_after;
+    logic [31:0] octets_after;
+    logic [31:0] long_after;
+
+    failures = 0;
+    rst_n = 1'b0;
+    csr_valid = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    repeat (12)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (100)
+      @(negedge clk);
+
+    // Five frames of 100 octets behind gaps of 20, each carried across
+    // cycles, form one train after the first frame since reset.
+    for (int frame = 0; frame < 5; frame++)
+      queue_frame(100, 1);
+    wait_sent();
+    repeat (40)
+      @(negedge clk);
+    read_counter(TRAINS, trains);
+    check(trains === 32'd1 && records.size() == 1 && records[0][62:48] === 15'd5 && records[0][47:24] === 24'd500,
+          "train/carried", $sformatf("TRAINS %0d, %0d records, the first of %0d frames and %0d octets", trains,
+                                     records.size(), (records.size() > 0) ? records[0][62:48] : 0,
+                                     (records.size() > 0) ? records[0][47:24] : 0));
+
+    // A frame that outgrows the 21-bit count of its blocks: the count is
+    // set 16 blocks short of its wrap, and the length must saturate.
+    read_counter(FRAMES, frames_before);
+    read_counter(FRAME_OCTETS, octets_before);
+    read_counter(LONG_FRAMES, long_before);
+    blocks.push_back(BLOCK_START);
+    for (int b = 0; b < 120; b++)
+      blocks.push_back(BLOCK_DATA);
+    blocks.push_back(terminate(3));
+    repeat (6)
+      @(negedge clk);
+    force dut.u_frame_tracker.since_start = 21'h1F_FFF0;
+    #0.1;
+    release dut.u_frame_tracker.since_start;
+    wait_sent();
+    repeat (40)
+      @(negedge clk);
+    read_counter(FRAMES, frames_after);
+    read_counter(FRAME_OCTETS, octets_after);
+    read_counter(LONG_FRAMES, long_after);
+    check(frames_after - frames_before === 32'd1 && octets_after - octets_before === 32'd65535
+          && long_after - long_before === 32'd1, "frame/length",
+          $sformatf("%0d frames, %0d octets and %0d long frames added", frames_after - frames_before,
+                    octets_after - octets_before, long_after - long_before));
+
+    if (failures > 0)
+      $error("%0d port limit checks failed", failures);
+    $finish;
+  end
+
+endmodule
