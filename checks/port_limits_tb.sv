@@ -185,30 +185,38 @@ module port_limits_tb;
                                      records.size(), (records.size() > 0) ? records[0][62:48] : 0,
                                      (records.size() > 0) ? records[0][47:24] : 0));
 
-    // A frame that outgrows the 21-bit count of its blocks: the count is
-    // set 16 blocks short of its wrap, and the length must saturate.
-    read_counter(FRAMES, frames_before);
-    read_counter(FRAME_OCTETS, octets_before);
-    read_counter(LONG_FRAMES, long_before);
-    blocks.push_back(BLOCK_START);
-    for (int b = 0; b < 120; b++)
-      blocks.push_back(BLOCK_DATA);
-    blocks.push_back(terminate(3));
-    repeat (6)
-      @(negedge clk);
-    force dut.u_frame_tracker.since_start = 21'h1F_FFF0;
-    #0.1;
-    release dut.u_frame_tracker.since_start;
-    wait_sent();
-    repeat (40)
-      @(negedge clk);
-    read_counter(FRAMES, frames_after);
-    read_counter(FRAME_OCTETS, octets_after);
-    read_counter(LONG_FRAMES, long_after);
-    check(frames_after - frames_before === 32'd1 && octets_after - octets_before === 32'd65535
-          && long_after - long_before === 32'd1, "frame/length",
-          $sformatf("%0d frames, %0d octets and %0d long frames added", frames_after - frames_before,
-                    octets_after - octets_before, long_after - long_before));
+    // Frames that outgrow the 21-bit count of their blocks: the count is
+    // set 16 blocks short of its wrap, and the length must saturate. The
+    // terminate falls into each block of a cycle in turn, and a frame of
+    // length 0 follows it in the same cycle where there is room.
+    for (int block = 0; block < 6; block++) begin
+      read_counter(FRAMES, frames_before);
+      read_counter(FRAME_OCTETS, octets_before);
+      read_counter(LONG_FRAMES, long_before);
+      blocks.push_back(BLOCK_START);
+      for (int b = 0; b < 120 + (block + 5) % 6; b++)
+        blocks.push_back(BLOCK_DATA);
+      blocks.push_back(terminate(3));
+      if (block < 4) begin
+        blocks.push_back(BLOCK_START);
+        blocks.push_back(terminate(0));
+      end
+      repeat (6)
+        @(negedge clk);
+      force dut.u_frame_tracker.since_start = 21'h1F_FFF0;
+      #0.1;
+      release dut.u_frame_tracker.since_start;
+      wait_sent();
+      repeat (40)
+        @(negedge clk);
+      read_counter(FRAMES, frames_after);
+      read_counter(FRAME_OCTETS, octets_after);
+      read_counter(LONG_FRAMES, long_after);
+      check(frames_after - frames_before === ((block < 4) ? 32'd2 : 32'd1) && octets_after - octets_before === 32'd65535
+            && long_after - long_before === 32'd1, $sformatf("frame/length%0d", block),
+            $sformatf("terminate in block %0d: %0d frames, %0d octets and %0d long frames added", block,
+                      frames_after - frames_before, octets_after - octets_before, long_after - long_before));
+    end
 
     if (failures > 0)
       $error("%0d port limit checks failed", failures);
