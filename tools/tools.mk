@@ -9,3 +9,4 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT     = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 include tools/handoff_tools.mk
+include tools/units.mk
