@@ -7,7 +7,7 @@ CI_DIR = $(BUILD)/ci
 
 .PHONY: check-place ci ci-model ci-function ci-eco ci-cases check-cases ci-place ci-floorplan ci-equiv ci-early
 
-ci: ci-model ci-function ci-eco ci-cases ci-place ci-floorplan ci-equiv ci-early
+ci: ci-model ci-function ci-eco ci-cases check-mutant-tests ci-place ci-floorplan ci-equiv ci-early
 	@echo "CI PASS"
 
 # ==================================================================
