@@ -69,3 +69,19 @@ new limits, and the chain came out 11 ps slower. Its cause was not analysed
 further, since the loop and every other path keep their margins. The PCS window at each
 corner is given in the integration notes, section 4. Sign-off was run on
 these layouts only for the timing group here; the full sign-off is run r21.
+
+The full sign-off with ``--record`` then ran on these layouts, the
+partitions three at a time on three cores each and the tops two at a time on
+six, and renewed ``runs/signoff.csv``. Its first pass failed the ECO B
+partition on fanout:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 670 s
+           fail fanout/func/SS: 1 pins over; worst u_port_registers.hist_shift[0]$_SDFF_PP0_/QN 40 (at most 32)
+
+The ECO B patch gives that register 40 loads, and the ECO stage
+did not repair. It now runs repair with every base cell fixed in size and
+place, which put one buffer on the net (71 cells added instead of 70). ECO A
+came out with the same DEF as before. Both ECO partitions were signed off
+again, and then the three tops. Every configuration gave SIGNOFF PASS.

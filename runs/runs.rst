@@ -41,6 +41,8 @@ r18_release (eco_a)                gap_port   sign-off      +40.0    0        +9
 r18_release (eco_a)                top        sign-off      +65.6    0        +11.3     0     3,256, DRC 0
 r18_release (eco_b)                gap_port   sign-off      +31.6    0        +9.1      0     3,063, DRC 0
 r18_release (eco_b)                top        sign-off      +65.5    0        +11.3     0     3,256, DRC 0
+r20_limits_crossing                gap_port   sign-off      +29.8    0        +9.4      0     3,157, DRC 0
+r20_limits_crossing                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
