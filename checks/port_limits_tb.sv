@@ -185,6 +185,38 @@ module port_limits_tb;
                                      records.size(), (records.size() > 0) ? records[0][62:48] : 0,
                                      (records.size() > 0) ? records[0][47:24] : 0));
 
+    // A train whose counts are set at their saturation while it is open,
+    // each as a sum word and a carry word that carry into the top bit of
+    // both at the next join, and out of it at the one after. Frames of 7
+    // octets behind gaps of 9 join in every cycle, so no cycle without a
+    // join lies between the two, and every count of the record must stay
+    // saturated.
+    for (int frame = 0; frame < 36; frame++)
+      queue_frame(7, 0);
+    repeat (8)
+      @(negedge clk);
+    force dut.u_train_tracker.frames_sum = 15'h6000;
+    force dut.u_train_tracker.frames_carry = 15'h2000;
+    force dut.u_train_tracker.octets_sum = 24'hC0_0000;
+    force dut.u_train_tracker.octets_carry = 24'h40_0000;
+    force dut.u_train_tracker.duration_sum = 24'hC0_0000;
+    force dut.u_train_tracker.duration_carry = 24'h40_0000;
+    #0.1;
+    release dut.u_train_tracker.frames_sum;
+    release dut.u_train_tracker.frames_carry;
+    release dut.u_train_tracker.octets_sum;
+    release dut.u_train_tracker.octets_carry;
+    release dut.u_train_tracker.duration_sum;
+    release dut.u_train_tracker.duration_carry;
+    wait_sent();
+    repeat (40)
+      @(negedge clk);
+    check(records.size() == 2 && records[1][62:48] === 15'h7FFF && records[1][47:24] === 24'hFF_FFFF
+          && records[1][86:63] === 24'hFF_FFFF, "train/saturated",
+          $sformatf("%0d records, the last with frames %h, octets %h, duration %h", records.size(),
+                    records[records.size() - 1][62:48], records[records.size() - 1][47:24],
+                    records[records.size() - 1][86:63]));
+
     // Frames that outgrow the 21-bit count of their blocks: the count is
     // set 16 blocks short of its wrap, and the length must saturate. The
     // terminate falls into each block of a cycle in turn, and a frame of
