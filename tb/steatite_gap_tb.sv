@@ -728,8 +728,10 @@ module steatite_gap_tb;
       received[p] = 0;
   end
 
+  // The reset reaches the collector's registers at the third edge after
+  // rst_n falls, so rec_valid must be low from then on.
   always @(posedge clk) begin
-    if (reset_low_edges >= 4 || (core_edge >= 0 && core_edge < 4)) begin
+    if (reset_low_edges >= 3 || (core_edge >= 0 && core_edge < 4)) begin
       if (rec_valid !== 1'b0)
         fail("rec_valid not low during core reset");
       offer_held = 0;
@@ -1504,6 +1506,99 @@ module steatite_gap_tb;
     model_on = 0;
   endtask
 
+  // Trains of four frames of 64 octets, seven a port, while rec_ready is
+  // held low, so that every port's link buffer holds two records and its
+  // ring more. Then trains of frames behind gaps of 600 to 4095 octets,
+  // with TRAIN_THRESHOLD at its largest, whose records carry those gaps.
+  task automatic backlog_and_wide_gaps();
+    for (int p = 0; p < PORTS; p++) begin
+      pattern[p].lengths = '{64, 64, 64, 64};
+      pattern[p].gaps = '{16, 16, 16, 40};
+      pattern[p].start(28, 0);
+    end
+    start_model();
+    ready_mode = 1;
+    @(negedge clk);
+    traffic_mode = TRAFFIC_FRAMES;
+    wait_core_edges(100);
+    ready_mode = 0;
+    wait_records(400);
+    stop_traffic(1);
+
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, TRAIN_THRESHOLD, 32'd4095);
+      pattern[p].lengths = '{64, 71, 69, 66, 65, 64};
+      pattern[p].gaps = '{600, 1377, 2091, 3070, 4095, 40000};
+      pattern[p].start(7, 0);
+    end
+    @(negedge clk);
+    traffic_mode = TRAFFIC_FRAMES;
+    wait_core_edges((600 + 1377 + 2091 + 3070 + 4095 + 400) / 48 + 60);
+    wait_records(200);
+    stop_traffic(1);
+    for (int p = 0; p < PORTS; p++)
+      configure(p, TRAIN_THRESHOLD, 32'd32);
+    model_on = 0;
+  endtask
+
+  // Reads of a bin that the drain may hold in flight, on every port. Each
+  // port bins one gap a cycle into bin 5 and reads it 32 times while it
+  // counts, which moves the read through the drain's slots. The bin must
+  // then equal GAPS, cleared with it.
+  task automatic reads_in_flight();
+    logic [31:0] value;
+    logic [31:0] gaps;
+    for (int p = 0; p < PORTS; p++)
+      reg_write_word(port_address(p, HIST_NOMINAL), 32'd43);
+    @(negedge clk);
+    traffic_mode = TRAFFIC_STEADY;
+    wait_core_edges(20);
+    for (int p = 0; p < PORTS; p++)
+      reg_write_word(port_address(p, CONTROL), 32'd3);
+    for (int p = 0; p < PORTS; p++)
+      for (int read = 0; read < 32; read++)
+        reg_read_word(port_address(p, BIN_BASE + 12'd10), value);
+    @(negedge clk);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_core_edges(PIPE_SLACK);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_word(port_address(p, COUNTER_BASE + 12'(2 * GAPS)), gaps);
+      reg_read_word(port_address(p, BIN_BASE + 12'd10), value);
+      if (value !== gaps)
+        fail($sformatf("port %0d: bin 5 holds %0d after reads in traffic, GAPS %0d", p, value, gaps));
+    end
+  endtask
+
+  // Every bit of HIST_NOMINAL, once set and once clear, in the first gap
+  // slot: after a clear, a frame behind a gap 10 octets above the nominal
+  // gap must fill bin 10. The gap in front of the first frame is far below
+  // the nominal gap, so it falls into bin 0.
+  task automatic nominal_bits();
+    logic [31:0] value;
+    int nominal;
+    for (int round = 0; round < 2; round++) begin
+      nominal = (round == 0) ? 16'hAAAA : 16'h5555;
+      for (int p = 0; p < PORTS; p++) begin
+        reg_write_word(port_address(p, HIST_NOMINAL), 32'(nominal));
+        reg_write_word(port_address(p, CONTROL), 32'd1);
+        pattern[p].lengths = '{64 + (8 - (nominal + 10) % 8) % 8, 64};
+        pattern[p].gaps = '{nominal + 10, 16};
+        pattern[p].start(2, 0);
+      end
+      @(negedge clk);
+      traffic_mode = TRAFFIC_FRAMES;
+      wait_core_edges((nominal + 300) / 48);
+      stop_traffic(1);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read_word(port_address(p, BIN_BASE + 12'd20), value);
+        if (value !== 32'd1)
+          fail($sformatf("port %0d: bin 10 holds %0d after a gap of HIST_NOMINAL %h plus 10", p, value, nominal));
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      reg_write_word(port_address(p, HIST_NOMINAL), 32'd20);
+  endtask
+
   // Clears of every port and bin in traffic. Each target bin of a round is
   // hit in every cycle where its gap fits into one cycle, so its increment
   // and its pre-count are pending when CONTROL clears both the bins and
@@ -1818,6 +1913,7 @@ module steatite_gap_tb;
     check_status_end();
 
     long_train_and_abort();
+    backlog_and_wide_gaps();
     clear_every_bin(0, 39);
   endtask
 
@@ -1875,6 +1971,8 @@ module steatite_gap_tb;
     check_status_end();
 
     clear_every_bin(40, 63);
+    reads_in_flight();
+    nominal_bits();
   endtask
 
   // Register map, reserved space and snapshots
@@ -2068,6 +2166,21 @@ module steatite_gap_tb;
     wait_core_free();
     run_traffic();
 
+    // A record offered on the stream while rec_ready is low, and held there
+    // when the reset falls
+    for (int p = 0; p < PORTS; p++) begin
+      pattern[p].lengths = '{64, 64, 64, 64};
+      pattern[p].gaps = '{16, 16, 16, 40};
+      pattern[p].start(4, 0);
+    end
+    ready_mode = 1;
+    @(negedge clk);
+    traffic_mode = TRAFFIC_FRAMES;
+    wait_core_edges(60);
+    traffic_mode = TRAFFIC_IDLE;
+    if (rec_valid !== 1'b1)
+      fail("no record offered before the long core reset");
+
     // no acknowledge while the core is held in reset
     fork
       begin
@@ -2087,6 +2200,7 @@ module steatite_gap_tb;
     join
     if (acknowledged < core_reset_rise)
       fail("access completed while the core was in reset");
+    ready_mode = 0;
 
     increments_across_clear_and_reset();
   endtask
