@@ -304,78 +304,244 @@ testbench checks at small counts.
 
 The sign-off command draws mutants of the RTL and counts each one that no run
 fails as a survivor, unless its own proof shows the mutant equivalent in the
-time that it allows. The following table gives the survivors of the draws of
-seeds 1 and 2 at both levels, with the reason why no run catches them. An
-equivalent mutant changes no output of the top under the resets of the
-specification, section 7. The others show only after more events than a run
-can hold, or at a port and bin that no run tests.
+time that it allows. An equivalent mutant changes no output of the top under
+the resets of the specification, section 7. The others are caught by a
+testbench run or by a unit test of the project that starts near a counting
+limit (``make check-mutant-tests``), except one of ECO B, whose reason is
+given. The following table gives every survivor with the run record that
+found it: r12 for the draws of seeds 1 and 2 at both levels, r18 for the
+release draws of the ECO revisions, and r19 for the draws of seeds 3 and 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 22 20 14 44
 
    * - Place
      - Change
-     - Reason
-   * - ``bin_decoder.sv:23``, third decoder
-     - bit 13 of the deviation stuck at 0
+     - Found in
+     - Caught by, or reason
+   * - ``bin_decoder.sv:23`` and ``:30``, third decoder
+     - bit 13 of the deviation or bit 11 of the scaled deviation stuck at
+       0, or bit 0 of the last bin inverted
+     - r12, r19
      - Equivalent. The third gap of a cycle follows a terminate in the same
        cycle, so it is at most 48 octets, and a deviation is never larger than
        its gap.
    * - ``gap_histogram.sv:238``
      - ``s2_valid`` set by the reset
+     - r12
      - Equivalent. Its one extra write, in the first cycle after the reset,
        comes before the clear round that the reset starts, which rewrites every
        word.
    * - ``gap_histogram.sv:207``
      - ``s0_valid`` held at 1 in the reset
+     - r12
      - Equivalent. It adds a write of a word's own value, also before the clear
        round.
    * - ``port_registers.sv:193``
      - ``read_request`` left out of the reset
+     - r12
      - Equivalent. ``read_pending`` takes the reset ahead of ``read_request``,
        and the partition's reset lasts three edges or more, so a request cut by
        the reset never reaches the drain.
    * - ``frame_tracker.sv:351``
      - bit 15 of the reset value of ``since_start``
+     - r12
      - Equivalent. ``since_start`` is read only for a terminate in frame, and
        every frame after a reset begins with a start that reloads it.
    * - ``boundary_encoder.sv:182``
-     - ``slot_valid`` left out of the reset
-     - Equivalent. ``frame_end`` is reset at the first edge of the reset, so
-       ``slot_valid`` is 0 from the second, and the registers that it feeds are
-       reset or reloaded before the reset ends.
+     - ``slot_valid`` or ``live_out`` left out of the reset
+     - r12, r19
+     - Equivalent. ``frame_end`` and ``live`` are reset at the first edge of
+       the reset, so both registers are 0 from the second, and the registers
+       that they feed are reset or reloaded before the reset ends.
    * - ``record_ring.sv:177``
      - ``rec_last`` set by the reset
+     - r12
      - Equivalent at the top. ``rec_last`` is wrong only while ``rec_valid`` is
        0, and the relay station takes it only with ``rec_valid``.
    * - ``clock_gate.sv:13`` and ``port_counters.sv:65``, counter gates
      - gate of one counter always open
+     - r12, r19
      - Equivalent. In a cycle in which the gate would stay shut, the counter
        loads its own value.
    * - ``gap_histogram.sv:237``
      - ``s3_clear`` stuck at 0
-     - HIST_CLEAR_BUSY falls one cycle early, and a bin read can then take the
-       slot behind the round's last write, which it still sees. No run reads
-       STATUS in that one cycle.
+     - r12
+     - ``check-mutant-tests``, case ``histogram_clear_end``. HIST_CLEAR_BUSY
+       falls one cycle early, while the round's last write is still in the
+       pipeline, and a bin read then still sees that write. A register read
+       cannot be placed in one given ``clk`` cycle through the register
+       port, so the unit test watches the bins when the flag falls.
    * - ``record_former.sv:93``
      - bit 3 of the saturated duration inverted
-     - Not reached. A saturated duration needs a train of 2^24 octets, which
-       takes 349,526 cycles, over 10 s of simulation.
+     - r12
+     - ``check-mutant-tests``, case ``record_duration_bit3``. A saturated
+       duration needs a train of 2^24 octets (349,526 cycles).
    * - ``hist_sram.sv:31``
      - bit 19 or 41 of the read data stuck at 0
-     - Not reached. Bit 19 of a bin is set after 174,763 cycles of three gaps,
-       and bit 41 never in a run.
+     - r12
+     - ``check-mutant-tests``, cases ``histogram_read_bit19`` and
+       ``histogram_read_bit41``. Bit 19 of a bin is set after 174,763 cycles
+       of three gaps, bit 41 never in a run.
    * - ``port_registers.sv:102``
      - a write also taken as a read
-     - Not reached. The fabric drops its second answer, and the snapshot that
-       it reloads holds 0 until a count passes 2^32.
+     - r12
+     - |snapshot_carry|. The write reloads the snapshot of its partition,
+       which must keep the value that a high-word read returned before it.
+       The value differs from the reload only as left by power-up, because
+       no count of a run reaches 2^32. The mutant runs start all registers
+       at 1, so the run sees it there, but not from a start of zeros.
    * - ``reg_fabric.sv:233``
      - reset inverted in the gate of the top's snapshot
-     - Not reached. The snapshot then follows TIMEBASE[47:32] in every cycle,
-       which stays 0 for 2^32 cycles.
+     - r12
+     - ``check-mutant-tests``, case ``fabric_snapshot_gate``. The snapshot
+       then follows TIMEBASE[47:32], which stays 0 for 2^32 cycles.
    * - ``gap_histogram.sv:79`` and ``:89``
      - one bin's increment or pre-count kept through a clear
-     - Not reached. Each changes one bin of one port, and only for gaps binned
-       just before a clear. |core_reset| holds an increment at a clear for bin
-       6p + r of port p in round r, 48 of the 384 pairs of port and bin.
+     - r12
+     - |hist_clear| for bins 0 to 39 and |hist_read| for bins 40 to 63, on
+       every port. Each bin is cleared while it has an increment and a
+       pre-count pending. GAPS, cleared at the same edge, locates the clear
+       in the bench's log of gaps, and the bin must hold exactly the gaps of
+       its own behind it.
+   * - ``train_tracker.sv:103`` and ``:144``
+     - frame count's carry into bit 15 lost
+     - r18, ECO A partition
+     - |hist_clear|, a train of 32,800 frames of 64 octets. Under ECO A the
+       trains of shorter frames that saturate the count in the base design
+       form no record.
+   * - ``boundary_encoder.sv:164``
+     - ``abort_last`` stuck at 0
+     - r18, ECO A partition
+     - |hist_clear|, the same train ended by a frame aborted in the last block
+       of a cycle. Its record must arrive before any other event closes the
+       train.
+   * - ``boundary_encoder.sv:207``
+     - ``trail_gap_valid_out`` inverted in port 3
+     - r18, ECO A top
+     - |hist_clear|, a train of five frames of 64 octets closed by a start
+       behind a gap above TRAIN_THRESHOLD. The ports run it 24 cycles apart,
+       so the record latency of each is measured.
+   * - ``gap_histogram.sv:79``
+     - the reset left out of every increment register
+     - r19, partition, seed 3
+     - Equivalent. ``bin_valid`` is reset at the first edge of the reset, so
+       every increment is 0 from the second edge, and the pre-counts take
+       the reset at every edge.
+   * - ``gap_measure.sv:228``
+     - ``first_valid`` set by the reset
+     - r19, partition, seed 3
+     - Equivalent. The train tracker is held closed through the reset. In
+       the first cycle after it the restart opens a train of at most three
+       frames, which the next frame closes without a record, since that
+       frame has no gap and cannot join.
+   * - ``gap_measure.sv:103``
+     - bit 8 of the span of slots 1 and 2 stuck at 0
+     - r19, partition, seed 4
+     - Equivalent. The second and third frame ends of a cycle belong to
+       frames that start in that cycle, so their two spans add up to less
+       than 96.
+   * - ``port_counters.sv:74``
+     - bit 17 of RING_DROPS stuck at 0
+     - r19, partition, seed 4
+     - ``check-mutant-tests``, case ``counter_bit17``. The bit is set after
+       131,072 dropped records.
+   * - ``frame_tracker.sv:370``
+     - ``open_gap_valid`` never loaded
+     - r19, partition, seed 4
+     - ``check-mutant-tests``, case ``frame_gap_valid_load``. The register has
+       no reset and keeps its power-up value. The mutant runs start every
+       register at 1, where each carried frame's gap is valid and a frame
+       without a gap never meets an open train. From 0 or from the unknown
+       start of the unit test no carried frame joins a train.
+   * - ``frame_tracker.sv:304`` and ``:276``
+     - overflow of the 21-bit block count since the start not taken, or
+       taken for the wrong source
+     - r19, partition, seed 4, and top, seed 3
+     - ``check-mutant-tests``, cases ``frame_length_wrap`` and
+       ``frame_length_source``. The overflow needs a frame of 2^21 blocks
+       (349,526 cycles).
+   * - ``train_tracker.sv:100``
+     - join inverted in the overflow of the octet count
+     - r19, top, seed 4
+     - ``check-mutant-tests``, case ``train_octets_over``. The carry out of
+       the top bit needs a train of 2^23 octets.
+   * - ``gap_measure.sv:261``
+     - bit 9 of the prefix's largest gap stuck at 0
+     - r19, top, seed 3
+     - |hist_clear|, trains with gaps of 600 to 4095 octets under a
+       TRAIN_THRESHOLD of 4095. No run had set a threshold above 64.
+   * - ``bin_decoder.sv:23``, first decoder
+     - bit 13 of HIST_NOMINAL stuck at 0
+     - r19, top, seed 3
+     - |hist_read|, gaps 10 octets above HIST_NOMINAL 0xAAAA and 0x5555, which
+       set and clear every bit once. A second or third gap of a cycle is at
+       most 48 octets, so in those decoders a lost bit shows only where
+       HIST_NOMINAL without it is below 49, which no run sets.
+   * - ``record_ring.sv:141``
+     - gate of link buffer entry 0 always open
+     - r19, top, seed 3
+     - |hist_clear|, seven records a port while ``rec_ready`` is held low,
+       so that both entries of every port's link buffer fill.
+   * - ``gap_histogram.sv:186``
+     - a bin read issued while its bin is in flight
+     - r19, top, seed 4
+     - |hist_read|, 32 reads of a counting bin on every port, then the bin
+       must equal GAPS. The reads had run on port 0 only.
+   * - ``reset_sync.sv:16``
+     - the core reset synchronizer's second stage without its reset
+     - r19, top, seed 4
+     - |core_reset|, a record held on the stream into a reset. The reset
+       reaches the collector one edge later, and the monitor now requires
+       ``rec_valid`` low from the third edge after ``rst_n`` falls.
+   * - ``reg_fabric.sv:68``
+     - ``busy`` stuck at 1 in the completion of an access
+     - r19, top, seed 3
+     - Equivalent. Every answer of a partition or of the top's registers
+       arrives while the access that asked for it is still busy.
+   * - ``reg_port.sv:93``
+     - ``reg_ack`` stuck at 1 in the release of the acknowledge
+     - r19, top, seed 4
+     - Equivalent. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and every
+       acknowledge meets a request that is still high, so the extra clears
+       write 0 over 0.
+   * - ``record_collector.sv:111``
+     - ``!rec_valid`` stuck at 0
+     - r18, ECO B top
+     - Not caught. The output register then stays empty while ``rec_ready``
+       is low, so one record fewer is held before a drop. Only |overflow|
+       shows it, and the run set of ECO B leaves that run out.
+
+The unit tests run in the simulator on the RTL of one module, or of the
+partition, and start the state that a run cannot reach within its time close
+to the limit. The following table gives them with the cases of
+``check-mutant-tests``. Each case is a patch in ``tests/cases/mutants`` that
+puts one survivor into a copy of the RTL, and the check passes only if the
+clean RTL passes every test and each case fails its test with the case's own
+FAIL line.
+
+===========  ===============================================  ==============================
+Test         Start and check                                  Cases
+===========  ===============================================  ==============================
+histogram    bins loaded just below the carries into bits     ``histogram_read_bit19``,
+             19, 32 and 42, near the top of the count and     ``histogram_read_bit41``,
+             in alternating patterns, then counted and read;  ``histogram_clear_end``
+             every bin written by a clear round before
+             HIST_CLEAR_BUSY falls
+record       the record former's counts at, just past and     ``record_duration_bit3``
+             far beyond the saturation of each field, and
+             with each sticky overflow
+fabric       TIMEBASE 128 cycles below its carry into bit     ``fabric_snapshot_gate``
+             32, its low word read before the carry and
+             the high word after it
+counters     all twelve port counters below the carries       ``counter_bit17``
+             into bits 17, 32 and 47, below the wrap at
+             2^48 and in alternating patterns
+port         the partition from the simulator's unknown       ``frame_gap_valid_load``,
+             start: a train of carried frames; a train's      ``train_octets_over``,
+             counts set to carry out of their top bits in     ``frame_length_wrap``,
+             consecutive joins; frames whose block count      ``frame_length_source``
+             is set 16 blocks short of its wrap, ending in
+             each block of a cycle
+===========  ===============================================  ==============================
