@@ -370,9 +370,10 @@ release draws of the ECO revisions, and r19 for the draws of seeds 3 and 4.
      - r12
      - ``check-mutant-tests``, case ``histogram_clear_end``. HIST_CLEAR_BUSY
        falls one cycle early, while the round's last write is still in the
-       pipeline, and a bin read then still sees that write. A register read
-       cannot be placed in one given ``clk`` cycle through the register
-       port, so the unit test watches the bins when the flag falls.
+       pipeline, and a bin read then still sees that write. The
+       specification does not fix the ``clk`` cycle in which a register read
+       samples STATUS, so no run can expect the flag in that one cycle, and
+       the unit test watches the bins when the flag falls.
    * - ``record_former.sv:93``
      - bit 3 of the saturated duration inverted
      - r12
