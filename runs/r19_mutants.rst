@@ -108,9 +108,9 @@ ECO B top stays uncaught, because ECO B's run set leaves out ``overflow``.
 
 The following table gives the mutants caught, all and control, for each
 configuration and draw. Seed 1 is the draw of the release run, and "before"
-is r18. The first draws of seeds 3 and 4 ran with the bench of commit
-f350d04, which held the changes of the first paragraph of section 1, and
-"after" is the bench of commit 8792427.
+is r18. For seed 2 it is the last draw of r12. The first draws of seeds 3 and
+4 ran with the bench of commit f350d04, which held the changes of the first
+paragraph of section 1, and "after" is the bench of commit 8792427.
 
 ===============================  ==============  ==============
 Configuration, draw              before          after
@@ -119,6 +119,8 @@ Configuration, draw              before          after
 ``steatite_gap``, seed 1         27/30, 19/20    27/30, 20/20
 ``gap_port_eco_a``, seed 1       26/30, 16/20    28/30, 17/20
 ``steatite_gap_eco_a``, seed 1   27/30, 18/20    27/30, 20/20
+``gap_port``, seed 2             28/30, 19/20    28/30, 19/20
+``steatite_gap``, seed 2         27/30, 17/20    28/30, 19/20
 ``gap_port``, seed 3             30/30, 17/20    30/30, 17/20
 ``gap_port``, seed 4             27/30, 18/20    27/30, 18/20
 ``steatite_gap``, seed 3         25/30, 19/20    27/30, 20/20
@@ -149,7 +151,8 @@ signoff/gap_port.toml --only lock,design,mutants --seed 3 --out
 build/r19_gap_port_seed3 -j 3``, the same with ``--seed 4`` into
 ``build/r19_gap_port_seed4`` and for the top into
 ``build/r19_steatite_gap_seed3`` and ``build/r19_steatite_gap_seed4``, one
-at a time. The first draws ran in the same way into ``build/so_*``
+at a time, and the draws of seed 2 in the same way into
+``build/r19_gap_port_seed2`` and ``build/r19_steatite_gap_seed2``. The first draws ran in the same way into ``build/so_*``
 folders, and with the bench of commit f350d04 the three configurations of
 seed 1 had already given 28/30 and 17/20, 27/30 and 20/20, and 28/30 and
 17/20 there. Every run gave SIGNOFF PARTIAL with each check that ran
@@ -168,4 +171,4 @@ from two more and from all ones. With the top's netlist all twelve runs
 passed from one random start and from all ones. ``hist_clear`` took about
 40 s with the partition's netlist, against 5 s in r18. Both levels of ECO B
 were not run through the sign-off command, and their benches passed on the
-patched sources only. The draw of seed 2 was not repeated.
+patched sources only.
