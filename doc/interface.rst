@@ -437,8 +437,9 @@ snapshot register, and the top has one more. A read of any low word loads the
 snapshot of its partition, or of the top, with the upper bits of the same value
 at the same edge. A read of any high word of that partition or of the top
 returns the snapshot, whatever low word was read last, and leaves it unchanged.
-The snapshot has no reset. It keeps its value through both resets, and before
-the first low-word read after power-up its value is not defined.
+A partition's snapshot has no reset. It keeps its value through both resets,
+and before the first low-word read after power-up its value is not defined.
+The top's snapshot is cleared by the core reset.
 
 ========================
 7. Clock gating and scan

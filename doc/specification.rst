@@ -833,8 +833,8 @@ table gives what each port does then.
      - ``rec_valid`` 0, ``rec_ready`` ignored
      - unaffected
 
-``rec_valid`` at the top is 0 from the second ``clk`` edge after ``rst_n``
-falls, so a stream transfer can still complete at the first edge. The
+``rec_valid`` at the top is 0 from the third ``clk`` edge after ``rst_n``
+falls, so a stream transfer can still complete at the first two edges. The
 partition's ports follow one edge later.
 
 =====================
