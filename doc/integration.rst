@@ -20,8 +20,9 @@ signals on M1 to M7 and carries its supply mesh on M8 and M9. The partition
 routes on M1 to M6.
 
 Both levels of the three revisions ``base``, ``eco_a`` and ``eco_b`` gave
-SIGNOFF PASS in the release run r18, and the project's own checks passed on
-each; the README keeps the figures and what stays open. The views of section 2
+SIGNOFF PASS with the release bars in the release run r21, and the
+project's own checks passed on each, with the partition outline open; the
+README keeps the figures and what stays open. The views of section 2
 carry no verdict of their own. Memory timing views are typical only, so every figure
 that rests on a memory path is an estimate.
 
@@ -157,7 +158,7 @@ straps form the pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``), and
 each bump of the plan in the top's ``bumps.csv`` is a further port of its rail
 with ``CLASS BUMP``. A bump port covers the part of the M9 strap under the
 bump's 16 um pad, where the IR analysis feeds the grid. The following table gives the pins of the release
-run r18 layout.
+run r21 layout.
 
 ======  ===================================  ================================
 Pin     Ports                                Layer
@@ -194,9 +195,9 @@ delays (clock to output) do not, and take the integrator's derates. Each view
 counts its inputs and outputs from its ``clk`` and ``reg_clk`` pins, so the
 integrator cannot claim the clock reconvergence credit that the top's own
 timing takes between the register that stands for the logic outside and the
-launching register. That credit is 20.7 ps on the record stream outputs at FF
-(run r18), where the hold slack of the view is 0.5 ps in ``func`` and
--4.3 ps in ``shift`` against the top's 21.3 ps and 16.4 ps.
+launching register. That credit is 8.4 ps on the record stream outputs at FF
+(run r21), where the hold slack of the view is 18.7 ps in ``func`` and
+14.8 ps in ``shift`` against the top's 27.1 ps and 25.2 ps.
 
 2.5 Checks by use
 -----------------
@@ -229,13 +230,13 @@ arrival is added to an input's maximum delay and the early arrival to its
 minimum, and the early arrival is taken off an output's maximum delay and the
 late arrival off its minimum. The arrivals are read on
 the routed top at each corner and listed in ``ports_<mode>_<corner>.rpt``.
-The following table gives them for run r18.
+The following table gives them for run r21 in ``func``.
 
 ============  ==================  ==================  ==================
 Clock         SS (ps)             TT (ps)             FF (ps)
 ============  ==================  ==================  ==================
-``clk``       361.5 to 419.2      278.2 to 319.7      231.2 to 266.2
-``reg_clk``   171.0 to 195.6      122.5 to 142.1      97.5 to 113.0
+``clk``       357.5 to 412.2      273.8 to 314.1      227.9 to 259.9
+``reg_clk``   158.4 to 181.8      115.8 to 132.5      91.1 to 104.8
 ============  ==================  ==================  ==================
 
 The top's figure is taken without its clock reconvergence credit (section
@@ -249,14 +250,14 @@ register and no counterpart in the view, and are left out.
 A clocked group must agree with the top within 5 ps. That covers the input
 drivers of the SDC, which in the view drive the view's pin capacitance rather
 than the port's wire and buffer, and the interpolation of the view's tables.
-The largest difference was 2.5 ps in all three revisions of run r18. A bounded
+The largest difference of the base revision was 3.2 ps in run r21. A bounded
 group must agree within 30 ps, because the view keeps one setup value for all
 the registers behind a pin, and the writing session counts their clock
 arrival differently from the top's path ends. In ``shift`` at SS the worst
 register of ``reg_rst_n`` in the top is the clock gate of the register port's
-read data, and the view's setup value of the pin is 27.0 ps larger than that
-path less the gate's clock arrival. The difference was 27.0 ps at SS, 18.0 ps
-at TT and 12.8 ps at FF in ``shift``, and at most 7.0 ps in ``func``.
+read data, and the view's setup value of the pin is larger than that path
+less the gate's clock arrival. The difference was 23.8 ps at SS, 16.8 ps at
+TT and 12.1 ps at FF in ``shift``, and at most 7.1 ps in ``func`` (run r21).
 
 The following table gives the bad inputs of ``make handoff-bad``, made from
 the revision's own views, and the line with which each check must fail.
@@ -298,7 +299,7 @@ partition is annotated from each of its eight copies in turn, and the copy
 that draws most feeds its drop. Each copy's power, with the 4 mW locked in its
 memories, is what the top draws for it. An analysis in which the workload
 leaves more than a tenth of the pins without an activity of their own fails.
-In run r18, 99.3% of the partition's pins and 95.6% of the top's were
+In run r21, 99.3% of the partition's pins and 95.4% of the top's were
 annotated.
 
 2.7 Reports
@@ -611,7 +612,7 @@ The static drop limit of 3% per rail is shared as 1.0% inside a partition and
 2.0% at the top. The hand-off computes each drop at TT twice, with the
 activity of the testbench's workload run (section 2.6) and with the timer's
 default activity. The following table gives the drops of the base revision
-from the hand-off of the run r18 layouts, beside sign-off's of the same run.
+from the hand-off of the run r21 layouts, beside sign-off's of the same run.
 Sign-off takes the kit's layer resistances, where the hand-off sets those of
 the extraction rules on M8 and M9, so its figures differ.
 
@@ -621,54 +622,54 @@ the extraction rules on M8 and M9, so its figures differ.
 
    * - Level
      - Rail
-     - Hand-off r18, workload
-     - Hand-off r18, default
-     - Sign-off r18, workload
+     - Hand-off r21, workload
+     - Hand-off r21, default
+     - Sign-off r21, workload
      - Limit
    * - partition
      - VDD
      - 0.29%
-     - 0.59%
+     - 0.55%
      - 0.36%
      - 1.0%
    * - partition
      - VSS
      - 0.40%
-     - 0.53%
+     - 0.54%
      - 0.36%
      - 1.0%
    * - top
      - VDD
-     - 0.89%
-     - 1.01%
+     - 0.83%
+     - 0.84%
      - 1.20%
      - 2.0%
    * - top
      - VSS
-     - 0.74%
+     - 0.81%
      - 1.63%
-     - 1.57%
+     - 1.58%
      - 2.0%
    * - both, added
      - VDD
-     - 1.18%
-     - 1.60%
+     - 1.12%
+     - 1.39%
      - 1.56%
      - 3.0%
    * - both, added
      - VSS
-     - 1.14%
-     - 2.16%
-     - 1.93%
+     - 1.21%
+     - 2.17%
+     - 1.94%
      - 3.0%
 
 The revisions ``eco_a`` and ``eco_b`` gave the same workload drops to 0.01%.
-The partition draws 33.9 mW at TT by its cell and memory views with the
+The partition draws 31.0 mW at TT by its cell and memory views with the
 default activity, and the memories' locked 4 mW come on top. Each copy is
 given 34 mW at the top. With the workload's activity the partition draws
 11.4 mW, 15.4 mW with the locked power, and the top's own cells 1.9 mW, so
-that the block draws 125.1 mW against sign-off's 124.9 mW. The whole block
-drew 282 mW at TT with the default activity in run r18.
+that the block draws 125.4 mW against sign-off's 125.3 mW. The whole block
+draws 282 mW at TT with the default activity (run r21).
 
 =========
 6. Resets
@@ -710,7 +711,7 @@ first global placement. Each scan flop shifts from ``SI`` to ``QN``, so a
 chain inverts once for each flop on it.
 
 The following table gives the chains of the base revision, traced from
-``scan_in`` to ``scan_out`` through the routed netlists of run r18
+``scan_in`` to ``scan_out`` through the routed netlists of run r21
 (``gap_port.v`` and ``steatite_gap.v``).
 
 .. list-table::
@@ -749,7 +750,7 @@ scan ports are at the west end of the spine. Chains 0 to 32 are timed on
 ``clk`` and chain 33 on ``reg_clk``, with 3.0 ns each way in ``shift``. The
 project's shift simulation (``make check-scan``) shifts a random pattern
 through every chain of both levels. It passed on the layouts of all three
-revisions in run r18.
+revisions in run r21.
 
 ============
 8. Revisions
