@@ -493,7 +493,7 @@ partition, and the top's own registers hang on branches delayed to the
 partitions' mean internal insertion (specification, section 4.1). The
 following table gives the insertion from ``clk`` of the base revision at each
 corner, as the project's clock tree and flat timing checks read it with the
-sign-off command's parasitics (run r20). A mean is that of the early and late
+sign-off command's parasitics (run r21). A mean is that of the early and late
 arrival, as the port budgets take it.
 
 .. list-table::
@@ -505,25 +505,25 @@ arrival, as the port budgets take it.
      - TT
      - FF
    * - partition clock pins, eight
-     - 226.5 to 229.2
-     - 179.5 to 182.4
-     - 155.2 to 158.2
+     - 217.9 to 221.4
+     - 176.7 to 180.0
+     - 155.6 to 158.9
    * - registers inside a partition, from its clock pin
-     - 150.0 to 169.6
-     - 111.0 to 125.6
-     - 87.9 to 101.1
+     - 154.0 to 172.7
+     - 113.2 to 127.0
+     - 89.5 to 101.4
    * - every register of both levels
-     - 369.3 to 420.2
-     - 279.5 to 327.0
-     - 228.4 to 275.9
+     - 361.0 to 412.6
+     - 275.3 to 324.5
+     - 226.5 to 276.2
    * - top's own registers (3,413), mean
-     - 401.7
-     - 310.8
-     - 261.0
+     - 392.6
+     - 307.5
+     - 260.8
    * - partition registers that capture the PCS, mean per partition
-     - 383.5 to 386.5
-     - 296.3 to 299.3
-     - 248.9 to 252.1
+     - 371.8 to 375.4
+     - 290.9 to 294.3
+     - 247.1 to 250.4
 
 The port budgets of section 3.1 count from the mean arrival at the top's own
 registers, the reference in the table. The receive PCS blocks are built to
@@ -533,7 +533,7 @@ clock net. The crossing holds over a window around it. The following table
 gives, for each corner, how far before and after the reference the PCS may
 launch while every PCS input meets setup and hold, with the PCS taking at
 most the 380 ps budget from its clock edge to the port and holding its data
-for no less than 0 ps (run r20).
+for no less than 0 ps (run r21).
 
 .. list-table::
    :header-rows: 1
@@ -544,31 +544,31 @@ for no less than 0 ps (run r20).
      - Earliest launch
      - Latest launch
    * - SS
-     - 401.7
-     - 93.5 ps before
-     - 237.2 ps after
+     - 392.6
+     - 95.3 ps before
+     - 236.4 ps after
    * - TT
-     - 310.8
-     - 59.4 ps before
-     - 337.0 ps after
+     - 307.5
+     - 61.1 ps before
+     - 336.3 ps after
    * - FF
-     - 261.0
-     - 35.7 ps before
-     - 390.2 ps after
+     - 260.8
+     - 35.9 ps before
+     - 388.2 ps after
 
 In the balanced case, a PCS launching at the mean arrival of the partition
-registers that capture it (9 to 12 ps before the reference at FF, 15 to 18 ps
-at SS), the worst PCS input keeps 26.6 ps of hold at FF and 253.5 ps of setup
-at SS. Each PCS port meets an ``HB3xp67`` delay cell in the edge channel in
+registers that capture it (10 to 14 ps before the reference at FF, 17 to 21
+ps at SS), the worst PCS input keeps 25.1 ps of hold at FF and 254.0 ps of
+setup at SS. Each PCS port meets an ``HB3xp67`` delay cell in the edge channel in
 front of its partition. With a plain buffer there (release 1.0), the shortest
 PCS paths kept only 13 ps of hold at FF, and a PCS launching 15 ps early would
 have missed hold on six inputs of partitions 2 and 6.
 
 The logic on the record stream works to the same reference. The register
 port's budgets count from the mean arrival at its 143 registers on
-``reg_clk``, 172.3 ps at SS and 100.4 ps at FF. The limits are 590 ps of
+``reg_clk``, 171.2 ps at SS and 98.8 ps at FF. The limits are 590 ps of
 insertion and 100 ps of skew across the hierarchy (specification, section
-4.1), against 420.2 ps and 50.8 ps at SS.
+4.1), against 412.6 ps and 51.5 ps at SS.
 
 ===================
 5. Supply and bumps

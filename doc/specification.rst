@@ -424,7 +424,7 @@ the same clock, and the logic outside is built to that arrival (integration
 notes, section 4). The project's flat timing check reads the budgets from the
 same registers, so that it compares with the top's sign-off path by path. It
 then counts the PCS budgets again from the partition registers that capture
-them, which lie 9 to 12 ps earlier at FF and 15 to 18 ps at SS. That is the
+them, which lie 10 to 14 ps earlier at FF and 17 to 21 ps at SS (run r21). That is the
 balanced crossing that the requirements ask for. It also requires that the PCS
 may launch at least 15 ps ahead of the reference at every corner. With a
 plain buffer at each PCS port, the shortest PCS paths kept only 13 ps of hold
