@@ -41,8 +41,15 @@ r18_release (eco_a)                gap_port   sign-off      +40.0    0        +9
 r18_release (eco_a)                top        sign-off      +65.6    0        +11.3     0     3,256, DRC 0
 r18_release (eco_b)                gap_port   sign-off      +31.6    0        +9.1      0     3,063, DRC 0
 r18_release (eco_b)                top        sign-off      +65.5    0        +11.3     0     3,256, DRC 0
+r19_mutants                        both       function      n/a      n/a      n/a       n/a   mutants, seeds 1 to 4
 r20_limits_crossing                gap_port   sign-off      +29.8    0        +9.4      0     3,157, DRC 0
 r20_limits_crossing                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
+r21_release (base)                 gap_port   sign-off      +29.8    0        +9.4      0     3,157, DRC 0
+r21_release (base)                 top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
+r21_release (eco_a)                gap_port   sign-off      +19.1    0        +9.4      0     3,161, DRC 0
+r21_release (eco_a)                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
+r21_release (eco_b)                gap_port   sign-off      +14.5    0        +9.4      0     3,165, DRC 0
+r21_release (eco_b)                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

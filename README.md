@@ -10,53 +10,93 @@ eight hardened `gap_port` partitions, each with a 256x128 record ring and a
 
 ![steatite_gap after routing](doc/images/steatite_gap.png)
 
-The routed top of run r18: eight partitions in two rows, the spine between
-them with the top's own logic, PCS buffers along the south and north edges.
-The picture is written by `make doc/images/steatite_gap.png DESIGN=steatite_gap`.
+The routed top of run r21: eight partitions in two rows, the spine between
+them with the top's own logic, PCS delay cells along the south and north
+edges. The picture is written by `make doc/images/steatite_gap.png DESIGN=steatite_gap`.
 
-Release 1.0 was built and judged by one `make signoff` from a clean
-checkout of commit 902b9e5 (run r18, `runs/r18_release.rst`). It gave
-SIGNOFF PASS for `gap_port` and `steatite_gap` in each of the three
-revisions `base`, `eco_a` and `eco_b`, and the project's own checks and the
-hand-off views passed for each. One target of the specification is missed
-and stays open, so not every target is met: the partition outline is 1.29:1
-against near 2:1 (section "Status").
+Release 1.1 was built and judged by one `make signoff` in release mode from
+a clean checkout of commit c081251 (run r21, `runs/r21_release.rst`).
+It gave SIGNOFF PASS for `gap_port` and `steatite_gap` in each of the three
+revisions `base`, `eco_a` and `eco_b`, with the release bars applied. The
+project's own checks and the hand-off views passed for each revision. One
+target of the specification is missed and stays open, so not every target
+is met: the partition outline is 1.29:1 against near 2:1, which `make
+checks` and the verdict of `make signoff` show as open (section "Status").
 
 ## Targets and results
 
-Every figure below comes from run r18 (`runs/r18_release.rst`): "sign-off"
-from the `signoff` command, "own check" from `make checks`, "bench" from
-the testbench inside sign-off. Slack is at SS (setup) and FF (hold), with
-5% OCV and extracted parasitics.
+Every figure below comes from run r21 (`runs/r21_release.rst`): "sign-off"
+from the `signoff` command, "own check" from `make checks`, "hand-off" from
+`make handoff-all`, and "bench" from the testbench inside sign-off. Slack is
+at SS (setup) and FF (hold), with 5% OCV and extracted parasitics.
 
 | Target | Limit | base | eco_a | eco_b | Source |
 |---|---|---|---|---|---|
-| Partition setup / hold slack at 0.952 ns | >= 0 | +40.9 / +9.1 ps | +40.0 / +9.1 ps | +31.6 / +9.1 ps | sign-off |
-| Top setup / hold slack | >= 0 | +65.5 / +11.3 ps | +65.6 / +11.3 ps | +65.5 / +11.3 ps | sign-off |
-| Flat setup / hold across the hierarchy | >= 0 | +40.6 / +9.1 ps | +39.6 / +9.1 ps | +31.4 / +9.1 ps | own check |
-| Insertion from the top clock pin | <= 590 ps | 428.0 ps (SS) | 428.0 ps | 428.0 ps | own check |
-| Skew across the hierarchy | <= 100 ps | 66.2 ps (SS) | 66.2 ps | 66.2 ps | own check |
-| Insertion, skew within a partition | <= 350, <= 80 ps | 181.6, 22.4 ps (SS) | 181.7, 22.4 ps | 181.6, 22.4 ps | own check |
-| Clock slew at register pins (TT) | <= 60 ps | 39.7 ps partition, 49.4 ps top | same | same | sign-off |
+| Partition setup / hold slack at 0.952 ns | >= 0 | +29.8 / +9.4 ps | +19.1 / +9.4 ps | +14.5 / +9.4 ps | sign-off |
+| Top setup / hold slack | >= 0 | +91.8 / +15.0 ps | +91.8 / +15.0 ps | +91.8 / +15.0 ps | sign-off |
+| Flat setup / hold, top reference | >= 0 | +29.77 / +9.44 ps | +17.94 / +9.41 ps | +14.25 / +9.44 ps | own check |
+| Flat setup / hold, PCS from its capturing registers | >= 0 | +29.77 / +9.44 ps | +17.94 / +9.41 ps | +14.25 / +9.44 ps | own check |
+| PCS launch window at FF, around the reference | opens >= 15 ps early | -35.9 to +388.2 ps | -35.9 to +388.3 ps | -35.9 to +388.3 ps | own check |
+| Insertion from the top clock pin | <= 590 ps | 412.6 ps (SS) | 412.6 ps (SS) | 412.6 ps (SS) | own check |
+| Skew across the hierarchy | <= 100 ps | 51.5 ps (SS) | 51.5 ps (SS) | 51.5 ps (SS) | own check |
+| Insertion, skew within a partition | <= 350, <= 80 ps | 172.7, 18.7 ps (SS) | 172.7, 18.7 ps (SS) | 172.8, 18.7 ps (SS) | own check |
+| Clock slew, every clock pin, SS (whole block) | <= 90 ps | 70.3 ps | 70.3 ps | 70.3 ps | own check |
+| Clock slew at register pins (TT) | <= 60 ps | 36.6 ps partition, 46.5 ps top | 36.7 ps partition, 46.5 ps top | 36.6 ps partition, 46.5 ps top | sign-off |
+| Data transition at SS, partition / top | <= 160 ps | 131.2 / 129.5 ps | 131.2 / 129.5 ps | 131.2 / 129.5 ps | sign-off |
+| Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
+| Views of `steatite_gap` against the GDS and the top's timing | within 5 ps (30 ps bounded) | pass, 3.2 ps / 23.8 ps at most | pass | pass | hand-off |
+| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 1.12 / 1.21% | 1.12 / 1.21% | 1.12 / 1.21% | hand-off |
 | Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
 | PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | bench |
-| Partition utilization | 46% | 48.6% routed | 48.6% | 48.7% | own check |
+| Partition utilization | 46% | 49.7% | 49.7% | 49.7% | own check |
 | Partition outline | near 2:1 | 1.29:1 | 1.29:1 | 1.29:1 | own check (open) |
-| Top channels | <= 12 um | 4.32 to 5.40 um | same | same | own check |
-| SLVT share of cells, whole block | <= 35% | 6.2% | 6.2% | 6.2% | own check |
+| Top channels | <= 12 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | own check |
+| SLVT share of cells, whole block | <= 35% | 4.3% | 4.4% | 4.3% | own check |
 | Static IR drop, partition (VDD / VSS) | <= 1.0% | 0.36 / 0.36% | 0.36 / 0.36% | 0.36 / 0.36% | sign-off |
-| Static IR drop, top (VDD / VSS) | <= 2.0% | 1.20 / 1.57% | 1.20 / 1.57% | 1.20 / 1.57% | sign-off |
-| Static IR drop, both levels added | <= 3% per rail | 1.56 / 1.93% | 1.56 / 1.93% | 1.56 / 1.93% | sum of the two |
-| Routing overflow, router violations, DRC | 0 | 0, 0, 0 at both levels | same | same | sign-off |
+| Static IR drop, top (VDD / VSS) | <= 2.0% | 1.20 / 1.58% | 1.20 / 1.58% | 1.20 / 1.58% | sign-off |
+| Static IR drop, both levels added | <= 3% per rail | 1.56 / 1.94% | 1.56 / 1.93% | 1.56 / 1.94% | sum of the two |
+| Routing overflow, router violations, DRC | 0 | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | sign-off |
 | Scan chains shifted through | all 34 | 34 (38,152 flops) | 34 | 34 | own check |
-| Mutants caught, all / control | >= 85% / 70% | 93 / 85% partition, 90 / 95% top | 87 / 80%, 90 / 90% top | 97 / 85%, 87 / 95% top | sign-off |
-| ECO cells added plus moved | <= 297 (1.5% of 19,818) | | 42 + 0 | 80 + 0 | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93 / 85% partition, 90 / 100% top | 93 / 85% partition, 90 / 100% top | 97 / 85% partition, 87 / 100% top | sign-off (release bench) |
+| ECO cells added plus moved | <= 315 (1.5% of 21,016) | | 51 + 0 | 71 + 0 | sign-off |
 
-The ECOs also removed cells (4 in `eco_a`, 2 in `eco_b`) and resized none.
-ECO A left the train-state loop at +209.1 ps of slack at SS (the
-specification reserves 95 ps); ECO B took the deviation path from +40.5 ps
-to +25.5 ps (runs r13, r14). Memory timing views are typical only, so every
-figure that rests on a memory path is an estimate.
+ECO A added 51 cells and removed 7, and ECO B added 71 and removed 1,
+against 315 (1.5% of the base's 21,016); neither moved or resized a base
+cell. Memory timing views are typical only, so every figure that rests on a
+memory path is an estimate.
+
+## Changes from release 1.0
+
+- Every mode's constraints of both levels set a data transition limit of
+  160 ps, a clock path limit of 90 ps and a fanout limit of 32, derived in
+  the specification, section 4.4. The top's clock gates are sized to ICGx3,
+  the trunk's repeaters stand 100 um apart, and the ring's memory gate is an
+  ICGx5, so that the clock path limit holds at SS. The project's clock slew
+  check now measures at every pin of the clock network, at each corner and
+  mode, and fails where a constraint sets no limit.
+- Each PCS port meets a delay cell in the top's edge channel, and the flat
+  timing check counts the PCS budgets both from the top's own registers and
+  from the partition registers that capture the PCS (the balanced crossing).
+  The PCS may launch from 35.9 ps before to 388.2 ps after the top's
+  reference at FF (integration notes, section 4).
+- `make handoff` builds a LEF abstract and Liberty views (three corners, two
+  modes) of `steatite_gap`, checks them by use against the top's GDS and its
+  own timing, and computes the hand-off IR drop from the workload's activity.
+- Tests reach the mutants that no run reached: the bench clears every pair
+  of port and bin, saturates a train of 64-octet frames and holds the
+  snapshot through writes, and `make check-mutant-tests` runs unit tests at
+  the counting limits, each against its mutant (design review, section 4).
+- The ECO stage repairs the nets that a patch changes, since ECO B gave one
+  register 40 loads.
+- The outline check reports the missed aspect ratio as open under its
+  pending row, and `make signoff` also runs the own checks and the view
+  checks on their bad inputs.
+
+Commits after the release add bench tests only (`tb/`, the unit tests at
+the counting limits and their cases) and documents. The layouts, constraints
+and scripts are those of the release. Their benches, coverage and mutants
+are judged by CI, and their scores are in run r19. The gate-level runs of
+sign-off have not been repeated with them.
 
 ## Status
 
@@ -65,33 +105,37 @@ Closed:
 - Specification, interface, integration notes and review table (`doc/`),
   reference models (`model/`), full-size RTL of both levels (`rtl/`), and
   the self-checking testbench (`tb/`).
-- Layout of both levels to GDS, signed off in three revisions; ECO A and
-  ECO B as scripted stages on the routed base partition; hand-off views of
-  every level and revision (`make handoff-all`).
+- Layout of both levels to GDS, signed off in three revisions with the
+  release bars; ECO A and ECO B as scripted stages on the routed base
+  partition; hand-off views of every level and revision, the whole block
+  included (`make handoff-all`).
 
 Open and weaknesses:
 
 - Partition outline 1.29:1 against near 2:1: an upright 84 um ring sets
   the least core height at 46% utilization (specification, section 3.1;
-  `signoff/pending`).
-- DRC ran on a drawn sample of windows, as the sign-off command does: 231
-  of the top's 1,152 and 36 of the partition's 108 in run r18. The other
-  windows were not checked.
-- The project's own clock slew check finds no clock-path slew limit in the
-  SDCs and skips at every corner; clock slew is judged by sign-off alone.
-- Flat hold inside the block has 9.1 ps of margin with the budgets counted
-  from the top's own registers. The PCS blocks must launch within that of
-  the insertion in the integration notes, section 4; counted from the mean
-  over all registers, partitions 2 and 6 miss hold by 1.1 ps on six PCS
-  inputs (run r18).
-- The ECO A bench cannot reach record-field saturation, and its mutant
-  score (87% / 80%) stands closest to the bars; the ECO A testbench patch
-  leaves one unused expected-record computation.
+  `signoff/pending`). `make checks` prints `CHECKS OPEN` for it.
+- DRC ran on drawn samples of windows, as the sign-off command does: the
+  release draw and the draws of seeds 3 and 4 each covered 231 of the top's
+  1,152 windows and 36 of the partition's 108, all clean. Windows outside
+  the three draws were not checked.
+- The views of `steatite_gap` cannot claim the top's clock reconvergence
+  credit, so the record stream's output hold reads lower from them than in
+  the top's own timing (integration notes, section 2).
 - The cycle-level model's 17-bit wrap for ECO B is fixed only in
   `eco/eco_b/model.patch`.
-- Hand-off: one extraction rules set serves all corners, the top has no
-  LEF or Liberty of its own, and IR reports use default activity.
+- Hand-off: one extraction rules set serves all corners. Memory views are
+  typical only.
 - Results repeat exactly only at the pinned thread count (`THREADS=8`).
+- Mutants: `record_collector.sv:111` at the ECO B top stays uncaught,
+  because the ECO B run set leaves out `overflow`. HIST_NOMINAL bits reach
+  only the first bin decoder in the bench. Five survivors need more events
+  than a run holds and are caught only by `make check-mutant-tests`, which
+  sign-off does not count (run r19, design review section 4).
+- The design review's run descriptions (section 2) do not yet list what
+  `hist_clear`, `hist_read`, `snapshot_carry` and `core_reset` gained in
+  run r19. The bench requires a clear to cut a bin's gaps exactly, which is
+  stricter than the specification, section 6.5, allows.
 
 ## Building and testing
 
@@ -100,13 +144,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test; the sign-off command's `lock`, `design`,
-`bench`, `coverage` and `mutants` checks at both levels; the benches of
-both ECO revisions on their patched sources; a check that the committed
-cases equal a new draw of their generators; the partition's flow through
+`bench`, `coverage` and `mutants` checks at both levels, side by side; the
+benches of both ECO revisions on their patched sources; a check that the
+committed cases equal a new draw of their generators; the unit tests at the
+counting limits against their mutants; the partition's flow through
 detailed placement with its constraint, memory and supply checks; the
 floorplan check (and its failing case); equivalence of the placed netlist
-with the RTL; and the early sign-off of both levels. It passed in 20
-minutes on a clean clone of commit 779af98.
+with the RTL; and the early sign-off of both levels. It passed in 18.6
+minutes on a clean clone of commit 963a9a6, while other runs loaded the
+machine.
 
 Other targets:
 
@@ -117,10 +163,14 @@ Other targets:
 | `make eco REVISION=eco_a` | ECO A on the routed partition, and likewise `eco_b` |
 | `make checks REVISION=base` | the project's own checks on a revision's final databases |
 | `make checks-bad` | each own check on its failing input |
-| `make handoff-all` | GDS, LEF, Liberty, netlists, SPEF, SDC and reports of every revision |
+| `make check-mutant-tests` | unit tests at the counting limits, each against its mutant |
+| `make handoff-all` | GDS, LEF, Liberty, netlists, SPEF, SDC and reports of every revision, the whole block included |
+| `make handoff-bad` | each view check on its failing input |
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
+| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, where an open item fails |
 
-`make signoff` took 88 minutes at `THREADS=8` (run r18). Runs use eight
+`make signoff` took 109 minutes at `THREADS=8` (run r21), while other runs
+shared the machine. Runs use eight
 threads; results repeat exactly only at the same thread count. Build output
 goes to `build/`, which may be a link to a scratch folder.
 
