@@ -150,9 +150,8 @@ committed cases equal a new draw of their generators; the unit tests at the
 counting limits against their mutants; the partition's flow through
 detailed placement with its constraint, memory and supply checks; the
 floorplan check (and its failing case); equivalence of the placed netlist
-with the RTL; and the early sign-off of both levels. It passed in 18.6
-minutes on a clean clone of commit 963a9a6, while other runs loaded the
-machine.
+with the RTL; and the early sign-off of both levels. It passed in 14.9
+minutes on a clean clone of commit 5a66762.
 
 Other targets:
 
