@@ -31,6 +31,12 @@ CORE_ROWS        = 319
 CORE_SITES       = 2076
 MACRO_HALO       = 2.0
 
+# Record ring in the north-east corner, histogram memory in the north-
+# west, each turned with its pins to the logic
+MEMORY_PLACEMENT = fakeram_256x128:east fakeregfile_64x64:west
+MEMORY_ROW       = south
+MEMORY_CHANNEL   = 0
+
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 

@@ -13,16 +13,26 @@ set halo $::env(MACRO_HALO)
 # ==================================================================
 
 # Each memory is found by its master and placed flush with the north
-# edge and its own side of the core (further ones of a kind stack
-# southwards), turned so that its pin edge faces
-# the logic. FinFET rows allow R0, R180, MX and MY only.
+# edge and its own side of the core, turned so that its pin edge faces
+# the logic. Further ones of a kind go in MEMORY_ROW from the first,
+# MEMORY_CHANNEL apart, in reverse order of their names (the ring's
+# upper half takes the corner). FinFET rows allow R0, R180, MX and MY
+# only.
 proc place_memory {master_name side} {
     global block dbu core halo
     set placed {}
     set top [expr {double([$core yMax]) / $dbu}]
+    set west_edge [expr {double([$core xMin]) / $dbu}]
+    set east_edge [expr {double([$core xMax]) / $dbu}]
+    set insts {}
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend insts [list [$inst getName] $inst]
+        }
+    }
+    foreach entry [lsort -decreasing -index 0 $insts] {
+        set inst [lindex $entry 1]
         set master [$inst getMaster]
-        if {[$master getName] ne $master_name} continue
 
         # Pin edge of the master, from its signal pins
         set pin_x 0.0
@@ -40,13 +50,19 @@ proc place_memory {master_name side} {
         # Snap down to the M4 track pitch: the memories' pins lie on M4, and
         # off-track pins leave the router with no access point (DRT-0073).
         set y [expr {floor(($top - $height) / 0.048) * 0.048}]
-        set top [expr {$y - 2 * $halo}]
         if {$side eq "east"} {
-            set x [expr {double([$core xMax]) / $dbu - $width}]
+            set x [expr {$east_edge - $width}]
             set orientation [expr {$pins_west ? "R0" : "MY"}]
         } else {
-            set x [expr {double([$core xMin]) / $dbu}]
+            set x $west_edge
             set orientation [expr {$pins_west ? "MY" : "R0"}]
+        }
+        if {$::env(MEMORY_ROW) eq "south"} {
+            set top [expr {$y - 2 * $halo}]
+        } elseif {$side eq "east"} {
+            set east_edge [expr {$x - $::env(MEMORY_CHANNEL)}]
+        } else {
+            set west_edge [expr {$x + $width + $::env(MEMORY_CHANNEL)}]
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
@@ -64,7 +80,9 @@ proc place_memory {master_name side} {
 }
 
 # Record ring in the north-east, histogram memories in the north-west
-place_memory fakeram_256x128 east
-place_memory fakeregfile_64x64 west
+foreach entry $::env(MEMORY_PLACEMENT) {
+    lassign [split $entry :] master_name side
+    place_memory $master_name $side
+}
 
 write_db $::env(OUTPUT_DB)

@@ -18,6 +18,8 @@ set west [expr {double([$core xMin]) / $dbu}]
 set east [expr {double([$core xMax]) / $dbu}]
 set north_west $west
 set north_east $east
+set south_east $east
+set south [expr {double([$core yMin]) / $dbu}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -27,6 +29,11 @@ foreach inst [$block getInsts] {
         set north_west [expr {max($north_west, $x_max)}]
     } else {
         set north_east [expr {min($north_east, $x_min)}]
+        # A memory that reaches down to the south rows closes the south
+        # edge below it too.
+        if {double([$box yMin]) / $dbu - $::env(MACRO_HALO) - $south < 10.0} {
+            set south_east [expr {min($south_east, $x_min)}]
+        }
     }
 }
 
@@ -43,7 +50,7 @@ place_pin -pin_name $::env(CLOCK_PORT) -layer $pin_layer -location [list $die_x_
 # ==================================================================
 
 # South ports in bit order from west to east, evenly spread over the
-# span that the north-east memory leaves free below it.
+# span that the north-east memories leave free below them.
 set south_ports {}
 foreach pattern $::env(SOUTH_PORTS) {
     set bits {}
@@ -61,7 +68,7 @@ foreach pattern $::env(SOUTH_PORTS) {
     }
 }
 set die_y_min [expr {double([$die yMin]) / $dbu}]
-set pitch [expr {($north_east - $west) / [llength $south_ports]}]
+set pitch [expr {($south_east - $west) / [llength $south_ports]}]
 set x [expr {$west + $pitch / 2}]
 foreach port $south_ports {
     place_pin -pin_name $port -layer $pin_layer -location [list $x $die_y_min] -force_to_die_boundary

@@ -45,7 +45,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ==================================================================
 
 # The ring's M4 supply bars join the core's M5 straps above them.
-define_pdn_grid -name ring -voltage_domains CORE -macro -cells fakeram_256x128 \
+set ring_masters {}
+foreach master_name $::env(MACROS) {
+    if {[string match fakeram_* $master_name]} {
+        lappend ring_masters $master_name
+    }
+}
+define_pdn_grid -name ring -voltage_domains CORE -macro -cells $ring_masters \
     -orient {R0 R180 MX MY} -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid ring -layers {M4 M5}
 
