@@ -25,7 +25,7 @@ WORK          = $(BUILD)/$(DESIGN)
 export DESIGN PLATFORM_DIR FLOW_DIR PLACE_SITE TAP_CELL SDC_FILE THREADS
 export MACROS RESET_INPUTS BLACKBOXES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export LAYOUT_FREE_PORTS LAYOUT_FREE_DELAY
-export CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN CORE_ROWS CORE_SITES MACRO_HALO
+export CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN CORE_ROWS CORE_SITES MACRO_HALO MEMORY_PLACEMENT MEMORY_ROW MEMORY_CHANNEL
 export CLOCK_PORT SOUTH_PORTS PIN_LAYER PIN_LAYER_HORIZONTAL
 export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_ROW_BAND SCAN_OUT_BUFFER
 export PLACE_DENSITY CELL_PAD
@@ -94,7 +94,7 @@ $(WORK)/2_2_scan_swap.odb: $(WORK)/2_2_scan_swap.stamp
 	$(call layout_stage,scan_swap,$(WORK)/2_1_floorplan.odb)
 
 $(WORK)/2_3_macros.stamp: $(WORK)/2_2_scan_swap.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/macros.tcl FORCE
-	$(call stamp,$(MACRO_HALO))
+	$(call stamp,$(MACRO_HALO) $(MEMORY_PLACEMENT) $(MEMORY_ROW) $(MEMORY_CHANNEL))
 
 $(WORK)/2_3_macros.odb: $(WORK)/2_3_macros.stamp
 	$(call layout_stage,macros,$(WORK)/2_2_scan_swap.odb)
@@ -289,7 +289,7 @@ check-read-snapshot-bad:
 # stages and databases. Synthesis, scan swap, placement and repair are
 # shared. The partition views are inputs of every stage from the
 # floorplan on.
-ifeq ($(DESIGN),steatite_gap)
+ifneq ($(filter steatite_gap steatite_gap_split,$(DESIGN)),)
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
@@ -407,3 +407,4 @@ doc/images/$(DESIGN).png: $(WORK)/final.png
 endif
 
 include flow/eco.mk
+include flow/split.mk

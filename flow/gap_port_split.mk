@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# gap_port_split.mk
+# Layout settings of the split-ring gap_port partition
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Design
+# ==================================================================
+
+# The base partition with the ring in two 256x64 halves. Every setting
+# not given here is the base partition's.
+RTL_FILES = $(addprefix rtl/,lane_classifier.sv frame_tracker.sv \
+              boundary_encoder.sv gap_measure.sv train_tracker.sv record_former.sv \
+              record_ring.sv ring_sram_split.sv gap_histogram.sv bin_decoder.sv hist_sram.sv \
+              port_counters.sv port_registers.sv clock_gate.sv sync_cell.sv reset_sync.sv) \
+            $(BUILD)/split/src/rtl/gap_port_split.sv
+
+include flow/gap_port.mk
+
+MACROS = fakeram_256x64 fakeregfile_64x64
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# A ring half (42.0 um) and its halo set the least core height, well
+# below the height of a 2:1 core at 46%. The outline is the one derived
+# in the specification from the placed area at RTL freeze: 258 rows
+# (69.66 um) by 2,580 sites (139.32 um).
+CORE_MIN_HEIGHT = 44.0
+CORE_ROWS       = 258
+CORE_SITES      = 2580
+
+# Both halves on the north edge at the east end, the upper bits in the
+# corner, with a channel for the corner half's pins and output registers
+MEMORY_PLACEMENT = fakeram_256x64:east fakeregfile_64x64:west
+MEMORY_ROW       = west
+MEMORY_CHANNEL   = 8.0
+
+# ==================================================================
+# Fill and final reports
+# ==================================================================
+
+MACRO_POWER_MW = fakeram_256x64 2.0 fakeregfile_64x64 1.0

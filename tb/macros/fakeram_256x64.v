@@ -1,0 +1,31 @@
+// ------------------------------------------------------------------
+// fakeram_256x64.v
+// Simulation model of the 256x64 single-port SRAM
+// ------------------------------------------------------------------
+
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // Write replaces the word
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Registered read, held through write and idle cycles
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
