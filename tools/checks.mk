@@ -5,10 +5,14 @@
 
 # A revision other than base takes its own partition and the base top
 # layout, and writes its results into a folder of its own.
+# The split-ring derivative has levels and memories of its own.
 REVISION ?= base
 ifeq ($(REVISION),base)
 REVISION_SUFFIX =
 CHECK_DIR       = $(BUILD)/checks
+else ifeq ($(REVISION),split)
+REVISION_SUFFIX =
+CHECK_DIR       = $(BUILD)/checks/$(REVISION)
 else
 REVISION_SUFFIX = _$(REVISION)
 CHECK_DIR       = $(BUILD)/checks/$(REVISION)
@@ -22,8 +26,14 @@ CHECK_CORNERS   = slow fast typical
 CHECK_MODES     = func shift
 BAD_CASES       = tests/cases
 
+ifeq ($(REVISION),split)
+PARTITION_LEVEL = gap_port_split
+TOP_LEVEL       = steatite_gap_split
+MACROS          = fakeram_256x64 fakeregfile_64x64
+else
 PARTITION_LEVEL = gap_port
 TOP_LEVEL       = steatite_gap
+endif
 PARTITION_FINAL = $(BUILD)/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
 TOP_FINAL       = $(BUILD)/$(TOP_LEVEL)
 PARTITION_SIGNOFF = $(BUILD)/signoff/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
@@ -270,8 +280,8 @@ check-layout-top: LAYOUT_ARGUMENTS = --partition $(PARTITION_LEVEL) --partition-
                                      --partition-lef $(PARTITION_FINAL)/$(PARTITION_LEVEL).lef --top $(TOP_LEVEL) \
                                      --top-def $(TOP_FINAL)/final.def --top-netlist $(TOP_FINAL)/final.v
 check-layout-top:
-	$(call require,$(PARTITION_FINAL)/final.v $(PARTITION_FINAL)/$(PARTITION_LEVEL).lef $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v)
-	python3 checks/layout.py --macros $(MACROS) $(LAYOUT_ARGUMENTS)
+	$(call require,$(PARTITION_FINAL)/final.v $(PARTITION_FINAL)/$(PARTITION_LEVEL).lef $(TOP_FINAL)/final.def $(TOP_FINAL)/final.v signoff/pending)
+	python3 checks/layout.py --macros $(MACROS) --pending signoff/pending $(LAYOUT_ARGUMENTS)
 
 # Clock slew is measured against each mode's clock path limit, which
 # every SDC must set.
