@@ -139,12 +139,12 @@ ci-early:
 # sign-off command on each level, the partitions first, then the
 # project's own checks and the hand-off views of each revision, whose
 # checks must also fail on their bad inputs. Levels
-# of different revisions run side by side: the three partitions at once
-# on five cores each, the tops two at a time on seven, since three tops
+# of different revisions run side by side: the four partitions at once
+# on three cores each, the tops two at a time on seven, since three tops
 # at once ran out of the machine's 47 GB. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-SIGNOFF_REVISIONS = base $(ECO_REVISIONS)
-SIGNOFF_JOBS      = 5
+SIGNOFF_REVISIONS = base $(ECO_REVISIONS) split
+SIGNOFF_JOBS      = 3
 SIGNOFF_TOP_JOBS  = 7
 SIGNOFF_ARGS     ?=
 SIGNOFF_LOGS      = $(BUILD)/signoff_logs
@@ -156,10 +156,10 @@ signoff_name = $(1)$(if $(filter base,$(2)),,_$(2))
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory signoff-layouts
-	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-gap_port-$(revision))
+	-$(MAKE) --no-print-directory -k -j 4 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-gap_port-$(revision))
 	-$(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
 	    $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
-	-$(MAKE) --no-print-directory -k -j 3 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
+	-$(MAKE) --no-print-directory -k -j 4 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
 	-$(MAKE) --no-print-directory checks-bad > $(SIGNOFF_LOGS)/checks_bad.log 2>&1
 	-$(MAKE) --no-print-directory handoff-all > $(SIGNOFF_LOGS)/handoff.log 2>&1
 	-$(MAKE) --no-print-directory handoff-bad > $(SIGNOFF_LOGS)/handoff_bad.log 2>&1
@@ -171,10 +171,17 @@ signoff:
 signoff-layouts:
 	$(MAKE) --no-print-directory final abstract DESIGN=gap_port
 	$(MAKE) --no-print-directory signoff-layout-top $(foreach revision,$(ECO_REVISIONS),signoff-layout-$(revision))
+	$(MAKE) --no-print-directory signoff-layout-split
 
 signoff-layout-top:
 	$(MAKE) --no-print-directory final DESIGN=steatite_gap > $(SIGNOFF_LOGS)/layout_steatite_gap.log 2>&1 \
 	    || { tail -20 $(SIGNOFF_LOGS)/layout_steatite_gap.log; exit 1; }
+
+# The derivative builds both of its levels from its own sources.
+signoff-layout-split:
+	{ $(MAKE) --no-print-directory final abstract DESIGN=gap_port_split \
+	    && $(MAKE) --no-print-directory final DESIGN=steatite_gap_split; } > $(SIGNOFF_LOGS)/layout_split.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_LOGS)/layout_split.log; exit 1; }
 
 signoff-layout-%:
 	$(MAKE) --no-print-directory eco REVISION=$* > $(SIGNOFF_LOGS)/layout_$*.log 2>&1 \
@@ -187,6 +194,9 @@ signoff-run-gap_port-% signoff-run-steatite_gap-%:
 
 signoff-checks-%:
 	$(MAKE) --no-print-directory checks REVISION=$* > $(SIGNOFF_LOGS)/checks_$*.log 2>&1
+
+signoff-checks-split:
+	$(MAKE) --no-print-directory checks REVISION=split DESIGN=gap_port_split > $(SIGNOFF_LOGS)/checks_split.log 2>&1
 
 # Only SIGNOFF PASS at every level of every revision, with the own
 # checks and the hand-off views complete, passes. An own target listed

@@ -25,6 +25,7 @@ UTILIZATION_TARGET  = 0.46
 UTILIZATION_MARGIN  = 0.05
 CHANNEL_MAX_UM      = 12.0
 SLVT_MAX_SHARE      = 0.35
+MACRO_COUNT_TARGET  = 16
 
 
 # ==================================================================
@@ -271,7 +272,7 @@ def main():
     sizes = read_lef_sizes(lefs)
     report = Report(pending)
 
-    partition_counts, _ = flavor_counts(args.partition_netlist, args.partition)
+    partition_counts, partition_masters = flavor_counts(args.partition_netlist, args.partition)
     if args.partition_def:
         check_partition(report, read_def(args.partition_def), sizes, args.partition)
         check_flavors(report, args.partition, partition_counts)
@@ -285,6 +286,13 @@ def main():
         for flavor, count in partition_counts.items():
             chip[flavor] += copies * count
         check_flavors(report, f"{args.top} with {copies} {args.partition}", chip)
+
+        # Memories of the whole block, each partition copy's and the top's own
+        memories = copies * sum(count for master, count in partition_masters.items() if master.startswith("fake"))
+        memories += sum(count for master, count in top_masters.items() if master.startswith("fake"))
+        report.target(f"{args.top}/macros", memories == MACRO_COUNT_TARGET,
+                      f"{memories} memory macros in {copies} {args.partition} and the top (target {MACRO_COUNT_TARGET})",
+                      "split_macro_count")
 
     sys.exit(1 if report.failures else 0)
 

@@ -8,11 +8,11 @@
 # ==================================================================
 
 REVISION  ?= base
-REVISIONS  = base eco_a eco_b
+REVISIONS  = base eco_a eco_b split
 
 HANDOFF_DIR             = $(BUILD)/handoff
-HANDOFF_PARTITION_LEVEL = gap_port
-HANDOFF_TOP_LEVEL       = steatite_gap
+HANDOFF_PARTITION_LEVEL = $(if $(filter split,$(REVISION)),gap_port_split,gap_port)
+HANDOFF_TOP_LEVEL       = $(if $(filter split,$(REVISION)),steatite_gap_split,steatite_gap)
 
 # An ECO revision changes the partition alone. Its top keeps the base
 # layout, timed with the ECO partition's views, and only its GDS is
@@ -27,15 +27,26 @@ HANDOFF_PARTITION_eco_b = $(BUILD)/gap_port_eco_b
 HANDOFF_TOP_eco_b       = $(BUILD)/steatite_gap
 HANDOFF_TOP_GDS_eco_b   = $(BUILD)/steatite_gap_eco_b
 
+# The split-ring derivative has its own layouts at both levels.
+HANDOFF_PARTITION_split = $(BUILD)/gap_port_split
+HANDOFF_TOP_split       = $(BUILD)/steatite_gap_split
+HANDOFF_TOP_GDS_split   = $(BUILD)/steatite_gap_split
+
 # Sources of each revision's testbench and cases, for its workload run
 HANDOFF_SOURCE_base     = .
 HANDOFF_SOURCE_eco_a    = $(BUILD)/eco_a/src
 HANDOFF_SOURCE_eco_b    = $(BUILD)/eco_b/src
+HANDOFF_SOURCE_split    = .
+HANDOFF_DESIGN_split    = $(BUILD)/split/design.json
 
 HANDOFF_PARTITION ?= $(HANDOFF_PARTITION_$(REVISION))
 HANDOFF_TOP       ?= $(HANDOFF_TOP_$(REVISION))
 HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP_GDS_$(REVISION))
 HANDOFF_SOURCE    ?= $(HANDOFF_SOURCE_$(REVISION))
+HANDOFF_DESIGN    ?= $(HANDOFF_DESIGN_$(REVISION))
+
+# The partition layout that the revision's top was built with
+HANDOFF_TOP_PARTITION = $(if $(filter split,$(REVISION)),$(HANDOFF_PARTITION_split),$(HANDOFF_PARTITION_base))
 
 .PHONY: handoff handoff-all handoff-level handoff-activity handoff-bad
 
@@ -44,7 +55,7 @@ HANDOFF_SOURCE    ?= $(HANDOFF_SOURCE_$(REVISION))
 # its views and draws its workload power.
 handoff:
 	@[ -n "$(HANDOFF_PARTITION)" ] || { echo "handoff: no layouts are known for revision '$(REVISION)'"; exit 1; }
-	$(MAKE) --no-print-directory handoff-activity REVISION=$(REVISION)
+	$(MAKE) --no-print-directory handoff-activity REVISION=$(REVISION) DESIGN=$(HANDOFF_PARTITION_LEVEL)
 	$(MAKE) --no-print-directory handoff-level REVISION=$(REVISION) DESIGN=$(HANDOFF_PARTITION_LEVEL) \
 	    HANDOFF_LAYOUT=$(HANDOFF_PARTITION) HANDOFF_GDS=$(HANDOFF_PARTITION)
 	$(MAKE) --no-print-directory handoff-level REVISION=$(REVISION) DESIGN=$(HANDOFF_TOP_LEVEL) \
@@ -84,7 +95,7 @@ $(HANDOFF_CELL_MODELS): checks/cell_models.py
 # the revision's.
 $(HANDOFF_ACTIVITY_DIR)/inputs.stamp: FORCE
 	@mkdir -p $(HANDOFF_ACTIVITY_DIR)
-	python3 flow/handoff_bench.py --source $(HANDOFF_SOURCE) --default +cases=tests/cases \
+	python3 flow/handoff_bench.py --source $(HANDOFF_SOURCE) $(if $(HANDOFF_DESIGN),--design $(HANDOFF_DESIGN)) --default +cases=tests/cases \
 	    --files $(HANDOFF_ACTIVITY_DIR)/bench.f --top $(HANDOFF_ACTIVITY_DIR)/bench.top
 	@{ sha256sum $(HANDOFF_ACTIVITY_NETLISTS) $(filter-out $(HANDOFF_CELL_MODELS),$(HANDOFF_ACTIVITY_MODELS)) \
 	      $$(grep -v '^+' $(HANDOFF_ACTIVITY_DIR)/bench.f) && cat $(HANDOFF_ACTIVITY_DIR)/bench.f; } > $@.new \
@@ -142,7 +153,7 @@ HANDOFF_SOURCES += $(HANDOFF_BUMPS) $(HANDOFF_BUMP_PLAN) $(PARTITION_DIR)/final.
                    $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef \
                        $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_DIR)/$(partition)_$(corner).lib))
 HANDOFF_VT_PARTITION = --partition $(PARTITIONS) --partition-netlist $(PARTITION_DIR)/final.v
-HANDOFF_FROZEN_LEFS  = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef:$(HANDOFF_PARTITION_base)/$(partition).lef)
+HANDOFF_FROZEN_LEFS  = $(foreach partition,$(PARTITIONS),$(PARTITION_DIR)/$(partition).lef:$(HANDOFF_TOP_PARTITION)/$(partition).lef)
 HANDOFF_TIMING_CORNERS = $(HANDOFF_CORNERS)
 HANDOFF_VIEWS    = $(HANDOFF_OUT)/$(DESIGN).lef \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).lib))

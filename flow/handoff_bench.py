@@ -14,6 +14,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="root of the revision's sources, holding design.json")
+    parser.add_argument("--design", help="design description, if not the one in the root")
     parser.add_argument("--run", default="workload", help="part of the name of the run whose activity is taken")
     parser.add_argument("--default", nargs="*", default=[], help="plusargs that the run gets unless it names them")
     parser.add_argument("--files", required=True, help="list of bench files and plusargs to write")
@@ -21,9 +22,10 @@ def main():
     args = parser.parse_args()
 
     root = os.path.abspath(args.source)
-    with open(os.path.join(root, "design.json")) as handle:
+    description = args.design or os.path.join(root, "design.json")
+    with open(description) as handle:
         design = json.load(handle)
-    bench = design.get("bench") or sys.exit(f"handoff bench: no bench in {root}/design.json")
+    bench = design.get("bench") or sys.exit(f"handoff bench: no bench in {description}")
 
     # The run is picked as sign-off picks it: the one named after the
     # workload, else the first.
