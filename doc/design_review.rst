@@ -192,10 +192,13 @@ specification.
        does not fix. After clears during traffic an exact comparison with the
        model fails.
      - low
-     - None in the design. The outcomes are bounded (section 6.5 and the
-       interface specification, section 8), and exact comparisons follow a
-       reset or clears made while no gap is measured.
-     - |hist_clear|, |mixed|
+     - The histogram clear zeroes every increment and pre-count at the edge
+       at which COUNTER_CLEAR zeroes GAPS, so one write of both cuts the bins
+       and GAPS at the same PCS cycle (section 6.5 and the interface
+       specification, section 8.1). The edge is not fixed against the
+       register port, so exact comparisons after a clear in traffic locate
+       the cut from GAPS.
+     - |hist_clear|, |hist_read|, |core_reset|
    * - S5
      - A high-word read before any low-word read after power-up returns the
        snapshot, which has no reset, so its value is unknown.

@@ -468,12 +468,17 @@ address or resource, or states that the order is free.
        cycle are counted later, so none is lost or counted twice. If the bin
        is in flight in the drain pipeline, the read waits until it has left.
    * - Register read of a bin against a clear round
-     - The read waits until the round has ended and returns the count since
-       the clear (specification, section 6.5).
+     - The read waits until the round has ended and returns the gaps counted
+       from the cut (section 8.1).
+   * - HIST_CLEAR against counting
+     - Every bin is cut at the same PCS cycle, whatever its drain slot
+       (section 8.1).
    * - HIST_CLEAR written during a clear round
-     - The round starts again from its first slot.
+     - The round starts again from the slot that the drain chooses next, and
+       the cut of the new write applies.
    * - HIST_CLEAR and COUNTER_CLEAR in one write
-     - Both take effect from the same write.
+     - Both take effect from the same write and cut the bins and GAPS at the
+       same PCS cycle.
    * - Low-word read, then high-word read of the same partition
      - The high word is the upper part of the value that the low-word read
        returned, even if the value has changed in between.
@@ -527,3 +532,79 @@ address or resource, or states that the order is free.
      - The order of the two resets is free. ``reg_ack`` rises only after the
        core has left reset and the wait of the register side has ended,
        whichever comes last.
+
+8.1 Histogram clear
+-------------------
+
+A write of 1 to CONTROL.HIST_CLEAR cuts the gaps of its partition at one PCS
+cycle. A gap belongs to the cycle that holds its start, and cycles are named
+by the ``clk`` edge at which the partition's input register samples them. Let
+V be the edge at which the partition samples ``csr_valid`` of the write. The
+gaps of cycles sampled at V - 3 or later are counted, and those of earlier
+cycles are dropped. After the clear round every bin holds exactly its gaps
+from the cut on, whatever its drain slot, and a read returns them up to the
+read's own slot.
+
+COUNTER_CLEAR zeroes GAPS at the same cut. When one write sets both bits, the
+sum of all bins equals GAPS once the line has stopped, also for a write in
+traffic. Bits written in separate accesses cut at the V of each.
+
+Seen at the top, V falls at one ``clk`` edge between the rise of ``reg_req``
+and the rise of ``reg_ack`` and is not otherwise fixed, so a test at the top
+locates the cut from GAPS cleared in the same access. The cycle sampled at
+V - 3 begins after the rise of ``reg_req``, because the request passes two
+``reg_clk`` registers and a two-flop synchronizer on its way. A bin therefore
+never holds a gap of a cycle before the access began, and in particular none
+measured more than one drain period (64 cycles plus read slots) before the
+round. Tests that do not locate the cut may use that bound.
+
+The write takes effect at the following edges of ``clk``. W is the number of
+words of a count memory, 64 except for a memory that holds 32 bins (``BINS``
+of 32, and the second memory at 96). With two memories HIST_CLEAR_BUSY falls
+with the last write of the longer round.
+
+==========  ==========================================================================
+Edge        Event
+==========  ==========================================================================
+V           the request register samples ``csr_valid``
+V + 1       the register block raises the clear to the histogram and the counters
+V + 2       increments and pre-counts of every bin zeroed, which drops the gaps of
+            cycles sampled up to V - 4, and HIST_CLEAR_BUSY rises
+V + 3       gaps of the cycle sampled at V - 3 reach the increment registers
+V + 2 + k   round slot k chosen, k = 0 to W - 1, with no read slot in the round
+V + W + 5   last round write to the memory, HIST_CLEAR_BUSY falls (V + 69 at W = 64)
+==========  ==========================================================================
+
+A slot chosen at edge c takes the bin's pre-count at c + 1 and writes the
+memory at c + 4. Let P be the pointer of round slot 0, so that round slot k
+serves bin P + k (modulo W) of the memory. The following table gives what each
+bin holds after its slot, including the three bins whose slots came just
+before the round and whose write-backs land in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 34 26
+
+   * - Bins
+     - Slot chosen at
+     - Memory word written with
+     - Pre-counter after the slot
+   * - P - 3 to P - 1
+     - V - 1 to V + 1
+     - the old count plus the pre-count, or the pre-count alone in a slot
+       of an earlier round, later overwritten by round slots W - 3 to W - 1
+     - zeroed at V + 2
+   * - P and P + 1
+     - V + 2 and V + 3
+     - 0
+     - gaps from V - 3 on
+   * - P + k, k = 2 to W - 1
+     - V + 2 + k
+     - gaps of cycles V - 3 to V + k - 5
+     - gaps from V + k - 4 on
+
+After its round slot every bin's memory word and pre-counter together hold
+exactly the gaps from cycle V - 3 on. A write of HIST_CLEAR during a round
+starts the same sequence from its own V. After a core reset every pre-counter
+is 0 and the round starts with bin 0 at E4, so the bins hold every gap from
+the first PCS cycle processed (specification, section 2).

@@ -741,15 +741,17 @@ configuration while the line carries no frame.
 
 A write of 1 to CONTROL.HIST_CLEAR, and the end of each core reset, start a
 clear round. For one full round the drain writes each bin's pre-count alone
-and ignores the data read, so no drain slot is lost and no increment is
-dropped. STATUS.HIST_CLEAR_BUSY is 1 during the round. A write of HIST_CLEAR
-during a round restarts it.
+and ignores the data read, so no drain slot is lost. STATUS.HIST_CLEAR_BUSY
+is 1 during the round. A write of HIST_CLEAR during a round restarts it.
 
-After the round a bin holds the gaps binned to it since its last drain slot
-before the round, which can include gaps measured up to one drain period
-(64 cycles plus read slots) before the round started. After a software clear,
-the sum of all bins equals GAPS only if both were cleared while no gap was
-measured.
+The write also zeroes the increment and the pre-count of every bin at one
+edge, which cuts the gaps at one PCS cycle. After the round each bin holds
+exactly its gaps from that cycle on, whatever its drain slot, and no later
+increment is lost. COUNTER_CLEAR cuts GAPS at the same cycle. After a write
+of both bits the sum of all bins therefore equals GAPS with the line stopped,
+even if the write met traffic, while two separate writes cut at two cycles.
+The cycle, the edges of the round and the bound that follows for tests that
+do not locate the cut are given in the interface specification, section 8.1.
 
 =========
 7. Resets

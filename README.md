@@ -134,8 +134,7 @@ Open and weaknesses:
   sign-off does not count (run r19, design review section 4).
 - The design review's run descriptions (section 2) do not yet list what
   `hist_clear`, `hist_read`, `snapshot_carry` and `core_reset` gained in
-  run r19. The bench requires a clear to cut a bin's gaps exactly, which is
-  stricter than the specification, section 6.5, allows.
+  run r19.
 
 ## Building and testing
 
