@@ -218,8 +218,9 @@ specification.
 2. Testbench runs
 =================
 
-The runs named in the table are testbench runs, and their names are defined
-only here. The following table gives what each run drives.
+The runs named in the tables are runs of the top-level testbench, chosen by
+``+test=NAME``, and their names are defined only here. The sign-off of each
+level runs all twelve on the whole top.
 
 .. |workload| replace:: ``workload``
 .. |mixed| replace:: ``mixed``
@@ -234,40 +235,195 @@ only here. The following table gives what each run drives.
 .. |hist_clear| replace:: ``hist_clear``
 .. |hist_read| replace:: ``hist_read``
 
-=================  ==============================================================
-Run                Traffic and checks
-=================  ==============================================================
-|workload|         S, T, S, T, S, T on all eight ports with ``pcs_valid`` always
-                   high, line rate and record latency, all results
-                   against the model
-|mixed|            random frames, gaps, idle stretches and register reads during
-                   traffic, address and data changed at the request edge
-|errors|           lost and stray terminates, invalid sync headers and block
-                   types, aborts by S, C and E, and trains with frames of 8,000
-                   octets and more
-|overflow|         ``rec_ready`` held low until the ring overflows
-|idle_close|       long stretches of ``pcs_valid`` low in mid-train, IDLE_LIMIT
-                   of 0, 1 and its reset value
-|reg_reset|        ``reg_rst_n`` alone in mid-access and mid-traffic, then an
-                   access in the first ``reg_clk`` cycle after it, the wait of
-                   a request held through it, timed to the cycle, and top
-                   accesses timed at four phases of ``clk``
-|core_reset|       ``rst_n`` alone in mid-access and mid-traffic, then an access
-                   in the first ``reg_clk`` cycle after it, and both clears and
-                   ``rst_n`` while bins 0 to 47 have increments pending
-|reset_min|        both resets at their minimum lengths, alone and together, in
-                   either order
-|reset_sweep|      each reset at each cycle of a register transfer between the
-                   clocks, from a random start state
-|snapshot_carry|   register map, widths and reset values, low and high word order
-                   and the snapshot's source, writes to counters
-|hist_clear|       S, T, S, T, S, T from reset and across a software clear
-|hist_read|        bin reads against drain slots, bins in flight and clear rounds
-=================  ==============================================================
+Every run starts with both resets from power-up and reads the bin count from
+ID. Two monitors watch the top's ports in every run. On the record stream,
+``rec_valid`` must stay 1 with ``rec_data`` unchanged until the record is
+taken, and must be 0 from the third ``clk`` edge after ``rst_n`` falls until
+E4 after its release. On the register port, ``reg_ack`` must not rise without
+a request or later than 30 ns into a core reset, and must not fall while
+``reg_req`` is high. ``reg_rdata`` must hold while ``reg_ack`` is 1 and be 0
+for a write and while ``reg_ack`` is 0, and both must be 0 from the second
+``reg_clk`` edge of a register port reset. Accesses change address, data and
+direction at the ``reg_clk`` edge that raises ``reg_req`` and invert them
+when it falls, except those of |reg_reset| that are raised at the falling
+edge of ``reg_clk``.
 
-All twelve runs pass at both levels (run records r05 and later). Sign-off
-steps named in the table are runs of the sign-off command at partition and
-top level.
+Records are compared with an expected queue for each port, one for one and
+in order, except in the bursts of |hist_clear| and |hist_read|, whose records
+are collected instead. Each record that met no contention gives its latency
+from the close cycle to the ring write, and every such latency of a run must
+be the same. INVALID_CYCLES counts on while the testbench reads, so it is
+held between the testbench's own count of invalid cycles at the request, less
+24, and its count at the acknowledge. The other counters and the bins must
+match exactly.
+
+The first five runs take their stimulus and expected results from the case
+files in ``tests/cases``, which are written from the functional model after
+the cycle-level model has been checked against it. The case's register
+writes come first, ``rec_ready`` is 1 outside the case's window, and all
+records, counters, bins and STATUS of every port are compared after the
+case. The other runs drive their own traffic, where they have any, and
+compare with the testbench's port model, which follows the specification. The following table gives
+what each run drives and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Traffic and accesses
+     - Checks and limits reached
+   * - |workload|
+     - 3,002 cycles of S, T, S, T, S, T with ``pcs_valid`` always high on
+       all eight ports, with frames of 0 to 7 octets and gaps of 9 to 16
+       that join or break trains, TRAIN_THRESHOLD 10 to 14 and HIST_SHIFT 1
+       on port 3.
+     - 1,750 records, all counters and bins. Three boundaries in every
+       cycle give the line rate over the case's valid cycles and the record
+       latency (403.36 Gb/s and 8 cycles in run r21).
+   * - |mixed|
+     - 2,026 cycles of frames of 64 to 1,518 octets, in trains of 4 to 10
+       behind gaps up to TRAIN_THRESHOLD (32 to 64) and in groups of 1 to 3
+       behind gaps up to 200. ``pcs_valid`` falls for 1 to 11 cycles before
+       some frames, for 1 to 7 inside some frames and for 40 to 139 after
+       some groups, with IDLE_LIMIT 48 to 100 and HIST_SHIFT 1 to 3.
+     - 103 records, all counters and bins. Trains close by the running gap,
+       at a start behind a long gap and at IDLE_LIMIT.
+   * - |errors|
+     - 2,780 cycles with IDLE_LIMIT 40 and HIST_SHIFT 1. Port 0 has invalid
+       sync headers and block types in and out of frame, port 1 a frame of
+       65,600 octets inside a train, runts, and each block class in block 4
+       behind every sequence of S, T, C and D in blocks 0 to 3. Port 2 has a
+       gap of over 65,535 octets and fragments, port 3 stray terminates (six
+       in one cycle), frames of about 8,000 octets ending in each block of a
+       cycle and one of about 65,200, each followed by two frames of 0
+       octets. Port 4 has six starts in one cycle inside a frame, port 5
+       lost terminates ended by idle blocks or kept open across 40, 41 or 60
+       cycles of ``pcs_valid`` low, and ports 6 and 7 random mixtures.
+     - 146 records, all counters and bins. Frame length and gap saturate
+       at 65,535, and aborts by S, C and E close trains and clear the gap
+       reference.
+   * - |overflow|
+     - Port 0 closes 420 trains of four frames, one every 4/3 cycles under
+       TRAIN_THRESHOLD 12, while ``rec_ready`` is held low for 627 cycles
+       from the first case cycle. The other ports carry idle blocks.
+     - The ring fills. The first 262 records arrive in order (256 in the
+       ring and 6 in the link buffer, relay and collector), with RING_DROPS
+       158 and TRAINS 420.
+   * - |idle_close|
+     - 906 cycles of trains of 5 to 8 frames of 64 to 420 octets behind gaps
+       of 20 to 48, TRAIN_THRESHOLD 60 and HIST_SHIFT 2. Each train has one
+       stretch of ``pcs_valid`` low after a frame or, in alternate rounds,
+       inside one. IDLE_LIMIT is 0, 1, 2, 3, 4, 6, 8 and 12 on ports 0 to 7.
+     - 105 records, all counters and bins. The stretches last one cycle
+       less than, exactly and one cycle more than IDLE_LIMIT (taken as at
+       least 1), and 3 x IDLE_LIMIT + 20 cycles.
+   * - |core_reset|
+     - ``rst_n`` for its minimum of 8 cycles after 1,500 cycles of random
+       traffic, then a read of SCRATCH in the first ``reg_clk`` cycle after
+       it. Then 6,000
+       cycles of random traffic with errors, outages around IDLE_LIMIT (0 on
+       port 3), HIST_SHIFT 0 to 7 and ``rec_ready`` low one cycle in eight.
+       Then a record held on the stream into a reset of 300 cycles, with a
+       read of ID raised in the reset. Then six rounds in which every port
+       bins one gap of 48 octets a cycle into a bin of its own (bins 0 to
+       47) while both clears and then ``rst_n`` meet the traffic.
+     - SCRATCH reads its reset value, and the random traffic's records,
+       counters and every bin match the model. ``rec_valid`` falls by the
+       third edge of the reset, and the ID read completes only after it.
+       Each bin equals GAPS after the clears and is empty after the reset.
+   * - |reg_reset|
+     - Random traffic throughout. ``reg_rst_n`` for its minimum of 4
+       ``reg_clk`` cycles at three points of a slow bin read, each followed
+       at once by a write.
+       Five top accesses raised at four phases of ``clk``, and a write
+       request held high through a register port reset of 20 cycles.
+     - Each write after a reset is acknowledged no sooner than 30 ``reg_clk``
+       cycles after the release and reads back. Top accesses take the same
+       time at every phase. The held request waits for the 32 cycles of the
+       register side and then takes effect. Records, counters and every bin
+       match the model at the end.
+   * - |reset_min|
+     - Three rounds of random traffic in which both resets at their minimum
+       lengths (8 ``clk`` and 4 ``reg_clk`` cycles) start together 0, 7 and
+       14 edges into a write of SCRATCH, each followed by 600 cycles of
+       traffic.
+     - SCRATCH holds its reset value or the written one. After each reset
+       the records and counters of every port match the model, with the bins
+       of ports 0 and 7, and of every port in the last round.
+   * - |reset_sweep|
+     - No traffic. ``rst_n`` for 8 cycles from every ``clk`` edge of a slow
+       bin read and of a write, over the read's length plus 6, and
+       ``reg_rst_n`` for 4 cycles from every ``reg_clk`` edge of the slow
+       read, followed by a write. Both resets together from every second
+       ``clk`` edge of a write.
+     - The cut read completes after the reset and returns the empty bin. A
+       write acknowledged before ``rst_n`` falls is cleared by the reset, and
+       one acknowledged more than 10 cycles after its release holds. Every
+       write after a register port reset or after both resets reads back,
+       and ID reads correctly after each reset of one clock.
+   * - |snapshot_carry|
+     - No traffic. Reads and writes of the registers of the top and of
+       each partition, of unmapped selects and addresses, and of values
+       wider than each register.
+     - ID, SCRATCH, every reset value, and writes that keep only each
+       field's width. Unmapped addresses read 0 and ignore writes. A high
+       word read before any low word keeps its value through writes to a
+       counter's and a bin's low word, and a write to a counter does not
+       clear it. TIMEBASE lies between its values at the request and the
+       acknowledge, and the snapshot follows the last low word of its own
+       partition.
+   * - |hist_clear|
+     - S, T, S, T, S, T on every port from before the release of a reset,
+       for 3,000 cycles. In a second burst, HIST_CLEAR twice in a row on
+       port 1, COUNTER_CLEAR alone on port 2 and both on ports 3 to 7. A
+       train of 32,800 frames of 64 octets ended by a frame aborted in the
+       last block of a cycle, then a train of five closed by a start behind
+       a gap of 40, 24 cycles later on each port than on the one before.
+       Seven trains a port while ``rec_ready`` is held low, then a train with
+       gaps of 600 to 4,095 under TRAIN_THRESHOLD 4,095. Clears of both bits
+       in directed traffic until each of bins 0 to 39 of every port has met
+       a clear once with an increment and once with a pre-count pending,
+       with the traffic moved against ``reg_clk`` between rounds.
+     - After the reset INVALID_CYCLES is 0 on every port, and on ports 0, 3
+       and 6 FRAMES is three a cycle, every gap lies in bin 0 and the
+       burst's one record matches field by field. After the clears, port 1's
+       bin lies within one drain period of the clear, port 2's counters lie
+       within their window and its uncleared bins are exact, and each bin of
+       ports 3 to 7 equals GAPS. The trains' records match the model with
+       their latency, with the frame count saturated, both link buffer
+       entries of every port full, and gap fields at 4,095. After each
+       directed clear GAPS locates the cut in the model's log of gaps, the
+       cut must fall between two PCS cycles, and each bin that holds or
+       should hold gaps must hold exactly its gaps behind the cut (interface
+       specification, section 8.1).
+   * - |hist_read|
+     - S, T, S, T, S, T that hit one bin three times a cycle. Six reads of
+       that bin on port 0, a HIST_CLEAR, a read in the round and 12 more
+       reads. Directed clears as in |hist_clear| for bins 40 to 63. 32
+       reads of a counting bin on every port after both clears, and a gap
+       10 octets above HIST_NOMINAL of 0xAAAA and of 0x5555.
+     - Each read is larger than the one before and lies within the gaps
+       counted between its request and acknowledge, and after the clear
+       within one drain period of it. Port 3's uncleared bin is exact. Bins
+       40 to 63 are cut exactly as in |hist_clear|, those above 48 with one
+       gap a frame of 56 or 64 octets. After the 32 reads the bin equals
+       GAPS, so a read issued while its bin is in flight fails the run. The
+       gap above HIST_NOMINAL must be the one gap in bin 10, which sets and
+       clears every bit of HIST_NOMINAL once in the first bin decoder.
+
+The ECO revisions run the same names on their patched sources. Under ECO A,
+|workload|, |errors| and |overflow| read the revision's case files, |mixed|
+runs its directed case, the testbench's model ends a train at a frame
+shorter than 64 octets, and |hist_clear| expects no record from its first
+burst. Under ECO B, |workload|, |errors| and |idle_close| read the
+revision's case files, |mixed| runs twice, with its random case and with its
+directed case, |overflow| is left out, and the model rounds the deviation.
+The directed cases are given in the specification, section 8.
+
+Every run of each set passes at both levels of the three revisions in
+release run r21. Sign-off steps named in the findings are runs of the
+sign-off command at partition and top level.
 
 ======================
 3. Proof of wide reads

@@ -132,9 +132,6 @@ Open and weaknesses:
   only the first bin decoder in the bench. Five survivors need more events
   than a run holds and are caught only by `make check-mutant-tests`, which
   sign-off does not count (run r19, design review section 4).
-- The design review's run descriptions (section 2) do not yet list what
-  `hist_clear`, `hist_read`, `snapshot_carry` and `core_reset` gained in
-  run r19.
 
 ## Building and testing
 
