@@ -5,9 +5,9 @@
 
 CI_DIR = $(BUILD)/ci
 
-.PHONY: check-place ci ci-model ci-function ci-eco ci-cases check-cases ci-place ci-floorplan ci-equiv ci-early
+.PHONY: check-place ci ci-model ci-function ci-eco ci-cases check-cases ci-place ci-floorplan ci-equiv ci-early ci-split
 
-ci: ci-model ci-function ci-eco ci-cases check-mutant-tests ci-place ci-floorplan ci-equiv ci-early
+ci: ci-model ci-function ci-eco ci-cases check-mutant-tests ci-place ci-floorplan ci-equiv ci-early ci-split
 	@echo "CI PASS"
 
 # ==================================================================
@@ -130,6 +130,31 @@ ci-early:
 	signoff run signoff/gap_port.toml --early $(BUILD)/gap_port/3_4_detail_place.def --out $(CI_DIR)/gap_port_early -j 4
 	$(MAKE) synth DESIGN=steatite_gap
 	signoff run signoff/steatite_gap.toml --early $(BUILD)/steatite_gap/1_synth.v --out $(CI_DIR)/steatite_gap_early -j 4
+
+# ==================================================================
+# Split-ring derivative
+# ==================================================================
+
+# Its partition through placement with the same checks as the base's,
+# the early sign-off of both of its levels, and the equivalence of its
+# placed netlist with its RTL
+ci-split:
+	$(MAKE) --no-print-directory split-source
+	$(MAKE) place DESIGN=gap_port_split
+	@mkdir -p $(CI_DIR)/place_split
+	INPUT_DB=$(BUILD)/gap_port_split/3_4_detail_place.odb REPORT_DIR=$(CI_DIR)/place_split DESIGN=gap_port_split \
+	    $(MAKE) --no-print-directory check-place > $(CI_DIR)/place_split/check_place.log 2>&1 \
+	    || { cat $(CI_DIR)/place_split/check_place.log; exit 1; }
+	@grep -E "^(pass|FAIL|PLACE)" $(CI_DIR)/place_split/check_place.log
+	@! grep -E "WARNING.*(not found|matches no|no matching)" $(CI_DIR)/place_split/check_place.log
+	python3 flow/check_floorplan.py --def $(BUILD)/gap_port_split/3_4_detail_place.def --settings flow/gap_port_split.mk \
+	    --level gap_port_split
+	signoff run signoff/gap_port_split.toml --early $(BUILD)/gap_port_split/3_4_detail_place.def \
+	    --out $(CI_DIR)/gap_port_split_early -j 4
+	$(MAKE) synth DESIGN=steatite_gap_split
+	signoff run signoff/steatite_gap_split.toml --early $(BUILD)/steatite_gap_split/1_synth.v \
+	    --out $(CI_DIR)/steatite_gap_split_early -j 4
+	$(MAKE) equiv DESIGN=gap_port_split
 
 # ==================================================================
 # Full sign-off, outside CI

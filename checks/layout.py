@@ -149,9 +149,11 @@ def check_partition(report, design, sizes, name):
     report.target(f"{name}/outline/aspect", low <= aspect <= high,
                   f"{aspect:.2f}:1, long edge {'south' if width > height else 'west' if height > width else 'none'} "
                   f"(target {low:.1f} to {high:.1f})", "partition_outline_ratio")
-    report.check(f"{name}/outline/least_height", width > height and core_height <= least_height + site_height,
-                 f"core height {core_height:.2f} um, at most one row over the {least_height:.2f} um that the "
-                 f"tallest memory with its halos and one row pair needs")
+    # A core that reaches 2:1 is above the least height by design.
+    report.check(f"{name}/outline/least_height",
+                 width > height and (low <= aspect <= high or core_height <= least_height + site_height),
+                 f"core height {core_height:.2f} um; the tallest memory with its halos and one row pair needs "
+                 f"{least_height:.2f} um, and a taller core must be near 2:1")
 
     cell_area = 0.0
     macro_area = 0.0

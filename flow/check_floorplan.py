@@ -16,17 +16,24 @@ PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef"]
 LEGAL_ORIENTATIONS = {"N", "S", "FN", "FS"}
+PARTITION_LEVELS = ("gap_port", "gap_port_split")
+MEMORY_COUNT = {"gap_port": 2, "gap_port_split": 3, "steatite_gap": 0}
 
 
 # ==================================================================
 # Readers
 # ==================================================================
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """Assignments of a make include, with the files it includes read in place."""
+    settings = {} if settings is None else settings
     pattern = re.compile(r"^\s*([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$")
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"^include\s+(\S+\.mk)\s*$", line)
+            if included:
+                read_settings(included.group(1), settings)
+                continue
             match = pattern.match(line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -149,10 +156,11 @@ def check_outline(report, design, settings, sizes, dbu):
     return (core_x0, core_y0, core_x1, core_y1)
 
 
-def check_macros(report, design, sizes, core, dbu):
+def check_macros(report, design, sizes, core, dbu, level):
     die = [value / dbu for value in design["die"]]
     macros = {name: value for name, value in design["components"].items() if value[0].startswith("fake")}
-    report.check("macros/count", len(macros) == 2, f"{len(macros)} memories (2)")
+    expected = MEMORY_COUNT[level]
+    report.check("macros/count", len(macros) == expected, f"{len(macros)} memories ({expected})")
     centre_x = (core[0] + core[2]) / 2
     centre_y = (core[1] + core[3]) / 2
     for name, (master, location) in sorted(macros.items()):
@@ -166,8 +174,8 @@ def check_macros(report, design, sizes, core, dbu):
         inside = x >= die[0] and y >= die[1] and x + width <= die[2] and y + height <= die[3]
         report.check(f"macros/{master}/inside", inside, f"at ({x:.2f}, {y:.2f})")
         top_half = y + height / 2 >= centre_y - 1.0
-        if "256x128" in master:
-            report.check(f"macros/{master}/corner", x + width / 2 > centre_x and top_half, "north-east")
+        if master.startswith("fakeram"):
+            report.check(f"macros/{name}/corner", x + width / 2 > centre_x and top_half, "north-east")
         else:
             report.check(f"macros/{master}/corner", x + width / 2 < centre_x and top_half, "north-west")
     return macros
@@ -206,7 +214,7 @@ def check_pins(report, design, settings, dbu, level):
         is_south = any(re.fullmatch(pattern.replace("*", ".*"), re.sub(r"\[\d+\]$", "", name) + "*" if pattern.endswith("*") else name)
                        for pattern in south_patterns)
         edge = "south" if abs(y - die[1]) < 1.0 else "north" if abs(y - die[3]) < 1.0 else "side"
-        if level == "gap_port":
+        if level in PARTITION_LEVELS:
             expected = "south" if is_south else "north"
             if edge != expected:
                 wrong_side.append(f"{name} {edge}")
@@ -219,7 +227,7 @@ def check_pins(report, design, settings, dbu, level):
     report.check("pins/layers", not wrong_layer, f"{len(wrong_layer)} pins above {max_layer}")
     south.sort()
     ordered = all(south[i][1] < south[i + 1][1] for i in range(len(south) - 1))
-    if level == "gap_port":
+    if level in PARTITION_LEVELS:
         report.check("pins/pcs_order", len(south) == 396 and ordered, f"{len(south)} pcs_data pins, west to east")
         clock = design["pins"].get(settings.get("CLOCK_PORT", "clk"))
         centre = (die[0] + die[2]) / 2
@@ -228,7 +236,7 @@ def check_pins(report, design, settings, dbu, level):
 
 
 def check_layers(report, settings, level):
-    expected = {"gap_port": "M6", "steatite_gap": "M7"}[level]
+    expected = {"gap_port": "M6", "gap_port_split": "M6", "steatite_gap": "M7"}[level]
     report.check("layers/signal", settings.get("MAX_ROUTING_LAYER") == expected,
                  f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} ({expected})")
 
@@ -307,14 +315,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--level", choices=["gap_port", "steatite_gap"], default="gap_port")
+    parser.add_argument("--level", choices=["gap_port", "gap_port_split", "steatite_gap"], default="gap_port")
     arguments = parser.parse_args()
 
     report = Report()
     try:
         settings = read_settings(arguments.settings)
         lefs = [os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS]
-        lefs += [os.path.join(PLATFORM, "lef", name) for name in ("fakeram_256x128.lef", "fakeregfile_64x64.lef")]
+        lefs += [os.path.join(PLATFORM, "lef", name)
+                 for name in ("fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef")]
         sizes = read_lef_sizes(lefs)
         design = read_def(arguments.def_file)
     except (OSError, ValueError, IndexError) as error:
@@ -326,7 +335,7 @@ def main():
         return 1
 
     core = check_outline(report, design, settings, sizes, dbu)
-    macros = check_macros(report, design, sizes, core, dbu)
+    macros = check_macros(report, design, sizes, core, dbu, arguments.level)
     check_keepouts(report, design, sizes, macros, float(settings.get("MACRO_HALO", "0")), dbu)
     check_pins(report, design, settings, dbu, arguments.level)
     check_layers(report, settings, arguments.level)
