@@ -41,6 +41,10 @@ eco:
 eco-all:
 	for revision in $(ECO_REVISIONS); do $(MAKE) --no-print-directory eco REVISION=$$revision || exit 1; done
 
+# The split-ring derivative is a revision built from its own sources,
+# not from a patch, so none of the rules below serve it.
+ifneq ($(REVISION),split)
+
 # ==================================================================
 # Patched sources
 # ==================================================================
@@ -235,3 +239,5 @@ eco-top: $(ECO_TOP_WORK)/final.gds
 eco-equiv: THREADS = $(ECO_THREADS)
 
 include tools/eco.mk
+
+endif

@@ -66,6 +66,7 @@ def main():
         "rtl/steatite_gap.sv": write_source("rtl/steatite_gap.sv", source_dir, "rtl/steatite_gap_split.sv"),
         "tb/steatite_gap_tb.sv": write_source("tb/steatite_gap_tb.sv", source_dir, "tb/steatite_gap_tb.sv"),
     }
+    write_source("checks/reset_unknown_tb.sv", source_dir, "checks/reset_unknown_tb.sv")
 
     levels = (
         ("designs/gap_port.json", "gap_port_split"),
