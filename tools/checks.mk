@@ -30,9 +30,11 @@ ifeq ($(REVISION),split)
 PARTITION_LEVEL = gap_port_split
 TOP_LEVEL       = steatite_gap_split
 MACROS          = fakeram_256x64 fakeregfile_64x64
+RESET_BENCH     = $(BUILD)/split/src/checks/reset_unknown_tb.sv
 else
 PARTITION_LEVEL = gap_port
 TOP_LEVEL       = steatite_gap
+RESET_BENCH     = checks/reset_unknown_tb.sv
 endif
 PARTITION_FINAL = $(BUILD)/$(PARTITION_LEVEL)$(REVISION_SUFFIX)
 TOP_FINAL       = $(BUILD)/$(TOP_LEVEL)
@@ -158,7 +160,7 @@ RESET_SOURCES = $(shell test -f $(DESIGN_SOURCES) && python3 -c 'import json; pr
 
 define reset_check
 	@mkdir -p $(CHECK_DIR)/reset/$(RESET_NAME)
-	@$(CHECK_SIMULATOR) -v $(CHECK_MODELS) $(MEMORY_MODELS) $(RESET_SOURCES) checks/reset_unknown_tb.sv $(RESET_OPTIONS) \
+	@$(CHECK_SIMULATOR) -v $(CHECK_MODELS) $(MEMORY_MODELS) $(RESET_SOURCES) $(RESET_BENCH) $(RESET_OPTIONS) \
 	    --top reset_unknown_tb > $(CHECK_DIR)/reset/$(RESET_NAME)/sim.log 2>&1; status=$$?; \
 	    grep -E "^(pass|FAIL)|ERROR|unknown at" $(CHECK_DIR)/reset/$(RESET_NAME)/sim.log \
 	        || tail -20 $(CHECK_DIR)/reset/$(RESET_NAME)/sim.log; \
