@@ -1110,3 +1110,140 @@ covers 10,088 um2 and the top die 113,934 um2. From RTL freeze on, a change of
 the RTL needs a reason from a report, a review or a failing test, and the
 functional changes ECO A and ECO B are made on the routed database. The memory
 figures rest on typical-only timing views and are estimates.
+
+10. Split-ring derivative
+=========================
+
+The derivative ``split`` is the same block with the record ring built from two
+shorter memories, so that its partition reaches 2:1 at 46%. It is a second
+product option beside the base design, and not the release that meets the
+requirements, because it holds 24 memory macros against the 16 that they
+name. Clocks, modes, ports, registers, resets, function, pipeline and latency
+are those of the base, and so are its testbench and models. Only the ring
+wrapper, the floorplans of both levels and the power grid around the memories
+differ. The base, ``eco_a`` and ``eco_b`` keep their netlists and layouts.
+
+The following table names the derivative's levels.
+
+==========  ======================  =============================================
+Level       Module                  Sign-off configuration
+==========  ======================  =============================================
+partition   ``gap_port_split``      signoff/gap_port_split.toml
+top         ``steatite_gap_split``  signoff/steatite_gap_split.toml
+==========  ======================  =============================================
+
+The derivative's partition and top carry names of their own, so that no
+hand-off view of the derivative shares a cell name with a released view of
+another size. The flow writes them from the base RTL before synthesis, with
+the ring wrapper of the derivative in place of the base's.
+
+10.1 Memories
+-------------
+
+The following table gives the derivative's memories in each partition.
+
+=====================================  ========================  ============  =====  ==============
+Use                                    Macro                     Size (um)     Count  Power (locked)
+=====================================  ========================  ============  =====  ==============
+record ring, bits [127:64]             ``fakeram_256x64``        16.72 x 42.0  1      2 mW
+record ring, bits [63:0]               ``fakeram_256x64``        16.72 x 42.0  1      2 mW
+histogram counts                       ``fakeregfile_64x64``     8.36 x 28.0   1      1 mW
+=====================================  ========================  ============  =====  ==============
+
+The two halves share address, chip enable and write enable, so they act as
+one 256x128 single-port ring with the same write-wins rule and read latency.
+Each half has its own clock gate on the shared enable, placed beside its
+clock pin. One gate driving both 25 fF pins and the wire between them would
+see about 54 fF, which misses the clock path limit of section 4.4 at SS. The
+output registers of each half have their own data clock gate, so that each
+bank stands beside its half. Each half is locked at 2 mW, since each has its
+own periphery.
+
+10.2 Partition outline
+----------------------
+
+The rule of section 3.1 applies with the new least height. A half with its
+halos needs 42.0 + 2 x 2.0 = 46.0 um, while a 2:1 core at 46% of the placed
+area at RTL freeze (about 4,440 um2, macros included, since the two halves
+cover the same 1,404.5 um2 as one ring) is about 69.7 um high. The core is
+therefore 2:1, with the following figures.
+
+======================================  ==================  ========================
+Figure                                  Value               Derivation
+======================================  ==================  ========================
+core area at 46%                        9,650 um2           4,440 / 0.46
+core, rows x sites                      258 x 2,580         sqrt(9,650 / 2), rounded up
+core, width x height                    139.32 x 69.66 um   2:1
+outline, width x height                 141.48 x 71.82 um   core and 1.08 um margin
+outline area                            10,161 um2          goal 10,204 um2
+======================================  ==================  ========================
+
+The flow keeps the outline at 258 rows by 2,580 sites, as the base keeps its
+own. The first synthesis of the derivative derived 258 rows by 2,577 sites
+from its own cell area.
+
+10.3 Macro and pin placement
+----------------------------
+
+Both ring halves stand in R0 on the north edge at the east end, the bits
+[127:64] half in the north-east corner and the bits [63:0] half west of it,
+with an 8 um channel between them for the corner half's pins and its output
+registers. The west half's pins face the record former directly. The
+histogram memory stays in the north-west corner in MY. The following table
+gives the placement of run r24.
+
+===========================  =================  ===========  ================
+Macro                        Lower-left (um)    Orientation  Pins face
+===========================  =================  ===========  ================
+ring, bits [127:64]          123.68, 28.70      R0           west, channel
+ring, bits [63:0]            98.96, 28.70       R0           west, logic
+histogram memory             1.08, 42.72        MY           east, logic
+===========================  =================  ===========  ================
+
+The halves end 28.7 um above the core's south edge, so the 397 PCS pins
+spread over the whole south edge (1.08 to 140.40 um), 0.351 um apart on
+average. The 173 other pins lie on the north edge between the halos of the
+histogram memory and the west half (11.44 to 96.96 um), with ``clk`` at the
+centre of the edge. Data flow from south to north and east as in the base,
+in a band that is shallower and wider.
+
+.. figure:: images/gap_port_split.png
+   :width: 100%
+
+   Figure 2. Routed partition ``gap_port_split`` (run r24): memories, pins,
+   cells coloured by unit, and signal wires, with the supply grid, fill and
+   taps hidden.
+
+The grid over each half is that of the base ring, with the half's M4
+supply bars joined to the core's M5 straps above them.
+
+10.4 Top
+--------
+
+The top places two rows of four derivative partitions with the base's
+channels, spine and edge channels, the north row mirrored. The column pitch
+is 141.48 + 4.32 rounded up to the 0.432 um grid, 146.016 um. The die is
+therefore 4.32 + 3 x 146.016 + 141.48 + 4.536 = 588.384 um wide and
+5.40 + 71.82 + 50.22 + 71.82 + 5.40 = 204.66 um high, 120,418 um2 against the
+goal of 120,781 um2. The spine carries the same wires as the base's, so its
+width is unchanged, and the PCS delay cells stand in the edge channels as in
+the base.
+
+The spine is 109 um longer than the base's. The trunk runs from the clock pin
+at the west end to the spine centre (294.1 um) and the H-tree from there to
+the partition clock pins at 75.1, 221.1, 367.1 and 513.1 um, with SLVT
+repeaters at most 100 um apart as in the base, 12 cells in all. The top's
+register taps at each column, at the centre and at the east end are delayed
+to the partitions' mean internal insertion as in the base. The relay stations
+and the column stages of the timebase and register fabric stand under their
+columns, found from their partition pins, so they follow the wider pitch
+without a change of the scripts. The budgets of section 4 hold unchanged.
+
+10.5 Listed miss
+----------------
+
+The derivative holds 24 memory macros (three in each of eight partitions)
+against the 16 of the requirements. The project's layout check counts the
+memories of every partition copy and of the top, and shows the count open
+under the pending row ``split_macro_count``. The derivative trades the base's
+outline miss for this one, and is offered as an option beside the base.
