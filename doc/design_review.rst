@@ -705,3 +705,60 @@ port         the partition from the simulator's unknown       ``frame_gap_valid_
              is set 16 blocks short of its wrap, ending in
              each block of a cycle
 ===========  ===============================================  ==============================
+
+=========================
+5. Split-ring derivative
+=========================
+
+The derivative ``split`` (specification, section 10) was reviewed for faults
+that can be shown with a concrete case before it was built. The following
+table gives each finding with its fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The two ring halves share one gated clock. The ICGx5 that drives the
+       base ring's one 25 fF clock pin would drive about 54 fF (two pins and
+       25 um of wire). Its transition at SS is already 114 ps at 46 fF, over
+       the clock path limit of 90 ps, so the clock slew check fails on every
+       derivative partition.
+     - medium
+     - One clock gate for each half on the shared enable, each placed beside
+       its clock pin by the flow, as the base ring's gate is.
+     - the project's clock slew check at every corner and mode on the
+       derivative's layouts; sign-off's electrical check
+   * - D2
+     - The derivative holds 24 macros against the requirements' 16, and the
+       plan only said that the README mentions it. The derivative then swaps
+       the tracked outline miss for an untracked one.
+     - medium
+     - The macro count is a listed miss of the derivative (pending row
+       ``split_macro_count``) and a row of the README's table, and the
+       derivative is offered as an option beside the base.
+     - the project's layout check counts the memories of every partition
+       copy and the top, and shows the derivative's count open
+   * - D3
+     - The outline goal was rounded down (10,203 um2 against 141.534 x
+       72.09 = 10,203.2 um2 for an outline one site and one row over the
+       plan's), so the rounding that the plan allows would fail.
+     - low
+     - The goal is 10,204 um2. The built outline is 141.48 x 71.82 um
+       (10,161 um2).
+     - sign-off's goals check on ``die_area_um2`` of ``gap_port_split``
+   * - D4
+     - With only the ring wrapper changed, the derivative's partition would be
+       handed over as ``gap_port`` at 141.48 x 71.82 um beside the released
+       ``gap_port`` at 114.26 x 88.29 um, two hand-off cells of one name and
+       different sizes.
+     - medium
+     - The derivative's partition and top are named ``gap_port_split`` and
+       ``steatite_gap_split``, written from the base RTL before synthesis.
+     - the hand-off view checks of the derivative, which read its LEF and
+       Liberty views by those cell names
