@@ -187,7 +187,7 @@ signoff:
 	-$(MAKE) --no-print-directory -k -j 4 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))
 	-$(MAKE) --no-print-directory checks-bad > $(SIGNOFF_LOGS)/checks_bad.log 2>&1
 	-$(MAKE) --no-print-directory handoff-all > $(SIGNOFF_LOGS)/handoff.log 2>&1
-	-$(MAKE) --no-print-directory handoff-bad > $(SIGNOFF_LOGS)/handoff_bad.log 2>&1
+	-$(MAKE) --no-print-directory handoff-bad-all > $(SIGNOFF_LOGS)/handoff_bad.log 2>&1
 	$(MAKE) --no-print-directory signoff-verdicts
 
 # The base partition comes first, since both the base top and the ECO

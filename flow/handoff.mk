@@ -403,6 +403,18 @@ handoff-bad:
 	@$(MAKE) --no-print-directory handoff-bad-level REVISION=$(REVISION) DESIGN=$(HANDOFF_TOP_LEVEL) \
 	    HANDOFF_LAYOUT=$(HANDOFF_TOP) HANDOFF_GDS=$(HANDOFF_TOP_GDS) PARTITION_DIR=$(HANDOFF_PARTITION)
 
+# The base and the derivative have top views of their own; the ECO
+# revisions share the base top's.
+HANDOFF_BAD_REVISIONS = base split
+
+handoff-bad-all:
+	@failed=""; \
+	for revision in $(HANDOFF_BAD_REVISIONS); do \
+	    $(MAKE) --no-print-directory handoff-bad REVISION=$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF BAD FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF BAD PASS: $(HANDOFF_BAD_REVISIONS)"
+
 # Arguments: target, the FAIL line that it must print
 define expect_view_failure
 	@mkdir -p $(HANDOFF_BAD_DIR)
@@ -415,7 +427,7 @@ define expect_view_failure
 	@echo "pass  $(1): fails on its bad input, as it must"
 endef
 
-.PHONY: handoff-bad-level handoff-bad-pin handoff-bad-strap handoff-bad-corner handoff-bad-activity
+.PHONY: handoff-bad-all handoff-bad-level handoff-bad-pin handoff-bad-strap handoff-bad-corner handoff-bad-activity
 
 handoff-bad-level:
 	$(call expect_view_failure,handoff-bad-pin,^FAIL  view lef/pin rec_valid: )
