@@ -2411,6 +2411,35 @@ module steatite_gap_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Case lists
+  // ------------------------------------------------------------------
+
+  // A run may name several cases in +case, separated by commas. Each case
+  // after the first starts from both resets, as after power-up. The edge
+  // count restarts with the reset, so the marks of the last transfer and
+  // of rec_ready low go back to their start values.
+  task automatic run_case_list();
+    string names;
+    int first;
+    names = case_name;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        case_name = names.substr(first, i - 1);
+        if (first > 0) begin
+          $display("case %s from reset", case_name);
+          power_on_reset();
+          last_transfer_edge = -1;
+          ready_low_edge = -1;
+        end
+        run_case();
+        first = i + 1;
+      end
+    end
+    case_name = names;
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2442,7 +2471,7 @@ module steatite_gap_tb;
 
     case (test_name)
       "workload", "mixed", "errors", "overflow", "idle_close":
-        run_case();
+        run_case_list();
       "core_reset":
         run_core_reset();
       "reg_reset":
