@@ -10,9 +10,9 @@
 -      "+test=overflow",
 -      "+test=idle_close",
 +      "+test=workload +cases=tests/cases/eco_b",
-+      "+test=mixed +cases=tests/cases/eco_b +case=directed",
-+      "+test=mixed +cases=tests/cases/eco_b",
++      "+test=mixed +cases=tests/cases/eco_b +case=directed,mixed",
 +      "+test=errors +cases=tests/cases/eco_b",
++      "+test=overflow +cases=tests/cases/eco_b",
 +      "+test=idle_close +cases=tests/cases/eco_b",
        "+test=reg_reset",
        "+test=core_reset",
@@ -29,9 +29,9 @@
 -      "+test=overflow",
 -      "+test=idle_close",
 +      "+test=workload +cases=tests/cases/eco_b",
-+      "+test=mixed +cases=tests/cases/eco_b +case=directed",
-+      "+test=mixed +cases=tests/cases/eco_b",
++      "+test=mixed +cases=tests/cases/eco_b +case=directed,mixed",
 +      "+test=errors +cases=tests/cases/eco_b",
++      "+test=overflow +cases=tests/cases/eco_b",
 +      "+test=idle_close +cases=tests/cases/eco_b",
        "+test=reg_reset",
        "+test=core_reset",
