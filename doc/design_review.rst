@@ -266,6 +266,23 @@ All twelve runs pass at both levels (run records r05 and later). Sign-off
 steps named in the table are runs of the sign-off command at partition and
 top level.
 
+A revision's bench may change the expected results of a run but must keep
+the run, and the sign-off command accepts at most twelve runs. A run can
+therefore name several cases, which the testbench runs in turn, each from
+both resets as after power-up. The following table gives the run sets of
+the revisions, where they differ from the base design's.
+
+==========  ===================================================================
+Revision    Runs
+==========  ===================================================================
+``eco_a``   |workload|, |errors| and |overflow| with the cases of ECO A. Its
+            directed case takes the place of the mixed case in |mixed|, so
+            the mixed traffic does not run under ECO A.
+``eco_b``   |workload|, |errors|, |overflow| and |idle_close| with the cases
+            of ECO B, and |mixed| with the directed case of ECO B followed by
+            the mixed case. Every run of the base design is kept.
+==========  ===================================================================
+
 ======================
 3. Proof of wide reads
 ======================
@@ -307,10 +324,10 @@ fails as a survivor, unless its own proof shows the mutant equivalent in the
 time that it allows. An equivalent mutant changes no output of the top under
 the resets of the specification, section 7. The others are caught by a
 testbench run or by a unit test of the project that starts near a counting
-limit (``make check-mutant-tests``), except one of ECO B, whose reason is
-given. The following table gives every survivor with the run record that
-found it: r12 for the draws of seeds 1 and 2 at both levels, r18 for the
-release draws of the ECO revisions, and r19 for the draws of seeds 3 and 4.
+limit (``make check-mutant-tests``). The following table gives every
+survivor with the run record that found it: r12 for the draws of seeds 1
+and 2 at both levels, r18 for the release draws of the ECO revisions, and
+r19 for the draws of seeds 3 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -510,9 +527,9 @@ release draws of the ECO revisions, and r19 for the draws of seeds 3 and 4.
    * - ``record_collector.sv:111``
      - ``!rec_valid`` stuck at 0
      - r18, ECO B top
-     - Not caught. The output register then stays empty while ``rec_ready``
-       is low, so one record fewer is held before a drop. Only |overflow|
-       shows it, and the run set of ECO B leaves that run out.
+     - |overflow|, which the run set of ECO B had left out (run r22). The
+       output register then stays empty while ``rec_ready`` is low, so one
+       record fewer is held before a drop.
 
 The unit tests run in the simulator on the RTL of one module, or of the
 partition, and start the state that a run cannot reach within its time close

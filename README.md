@@ -127,11 +127,14 @@ Open and weaknesses:
 - Hand-off: one extraction rules set serves all corners. Memory views are
   typical only.
 - Results repeat exactly only at the pinned thread count (`THREADS=8`).
-- Mutants: `record_collector.sv:111` at the ECO B top stays uncaught,
-  because the ECO B run set leaves out `overflow`. HIST_NOMINAL bits reach
-  only the first bin decoder in the bench. Five survivors need more events
-  than a run holds and are caught only by `make check-mutant-tests`, which
-  sign-off does not count (run r19, design review section 4).
+- Mutants: HIST_NOMINAL bits reach only the first bin decoder in the
+  bench. Five survivors need more events than a run holds and are caught
+  only by `make check-mutant-tests`, which sign-off does not count (run r19,
+  design review section 4). Since run r22 the ECO B bench keeps `overflow`,
+  which catches `record_collector.sv:111` at the ECO B top (27 of 30 and
+  20 of 20 there, against 26 and 20 in r21).
+- ECO A's bench runs its directed case in place of the mixed case, so the
+  mixed traffic does not run under ECO A (design review, section 2).
 - The design review's run descriptions (section 2) do not yet list what
   `hist_clear`, `hist_read`, `snapshot_carry` and `core_reset` gained in
   run r19. The bench requires a clear to cut a bin's gaps exactly, which is
