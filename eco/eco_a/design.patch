@@ -9,7 +9,7 @@
 -      "+test=errors",
 -      "+test=overflow",
 +      "+test=workload +cases=tests/cases/eco_a",
-+      "+test=mixed +cases=tests/cases/eco_a +case=directed",
++      "+test=mixed +cases=tests/cases/eco_a +case=directed,mixed",
 +      "+test=errors +cases=tests/cases/eco_a",
 +      "+test=overflow +cases=tests/cases/eco_a",
        "+test=idle_close",
@@ -26,7 +26,7 @@
 -      "+test=errors",
 -      "+test=overflow",
 +      "+test=workload +cases=tests/cases/eco_a",
-+      "+test=mixed +cases=tests/cases/eco_a +case=directed",
++      "+test=mixed +cases=tests/cases/eco_a +case=directed,mixed",
 +      "+test=errors +cases=tests/cases/eco_a",
 +      "+test=overflow +cases=tests/cases/eco_a",
        "+test=idle_close",
