@@ -412,35 +412,35 @@ what each run drives and checks.
        gap above HIST_NOMINAL must be the one gap in bin 10, which sets and
        clears every bit of HIST_NOMINAL once in the first bin decoder.
 
-The ECO revisions run the same names on their patched sources. Under ECO A,
-|workload|, |errors| and |overflow| read the revision's case files, |mixed|
-runs its directed case, the testbench's model ends a train at a frame
-shorter than 64 octets, and |hist_clear| expects no record from its first
-burst. Under ECO B, |workload|, |errors| and |idle_close| read the
-revision's case files, |mixed| runs twice, with its random case and with its
-directed case, |overflow| is left out, and the model rounds the deviation.
-The directed cases are given in the specification, section 8.
-
-Every run of each set passes at both levels of the three revisions in
-release run r21. Sign-off steps named in the findings are runs of the
-sign-off command at partition and top level.
+The ECO revisions run the same names on their patched sources. Under ECO A
+the testbench's model ends a train at a frame shorter than 64 octets, and
+|hist_clear| expects no record from its first burst. Under ECO B the model
+rounds the deviation. The directed cases are given in the specification,
+section 8.
 
 A revision's bench may change the expected results of a run but must keep
 the run, and the sign-off command accepts at most twelve runs. A run can
 therefore name several cases, which the testbench runs in turn, each from
 both resets as after power-up. The following table gives the run sets of
-the revisions, where they differ from the base design's.
+the revisions, where they differ from the base design's. Both keep every
+run of the base design.
 
 ==========  ===================================================================
 Revision    Runs
 ==========  ===================================================================
-``eco_a``   |workload|, |errors| and |overflow| with the cases of ECO A. Its
-            directed case takes the place of the mixed case in |mixed|, so
-            the mixed traffic does not run under ECO A.
+``eco_a``   |workload|, |errors| and |overflow| with the cases of ECO A, and
+            |mixed| with the directed case of ECO A followed by the mixed
+            case. Every frame of the mixed case is 64 octets or longer, so
+            its expected results under ECO A equal the base design's.
 ``eco_b``   |workload|, |errors|, |overflow| and |idle_close| with the cases
             of ECO B, and |mixed| with the directed case of ECO B followed by
-            the mixed case. Every run of the base design is kept.
+            the mixed case.
 ==========  ===================================================================
+
+Every run of each set passes at both levels of its revision, in release
+run r21 for the base design, in run r22 for ECO B and in run r26 for ECO A.
+Sign-off steps named in the findings are runs of the sign-off command at
+partition and top level.
 
 ======================
 3. Proof of wide reads

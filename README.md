@@ -133,8 +133,6 @@ Open and weaknesses:
   design review section 4). Since run r22 the ECO B bench keeps `overflow`,
   which catches `record_collector.sv:111` at the ECO B top (27 of 30 and
   20 of 20 there, against 26 and 20 in r21).
-- ECO A's bench runs its directed case in place of the mixed case, so the
-  mixed traffic does not run under ECO A (design review, section 2).
 
 ## Building and testing
 
