@@ -51,6 +51,7 @@ r21_release (eco_a)                top        sign-off      +91.8    0        +1
 r21_release (eco_b)                gap_port   sign-off      +14.5    0        +9.4      0     3,165, DRC 0
 r21_release (eco_b)                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
 r22_eco_b_overflow (eco_b)         both       function      n/a      n/a      n/a       n/a   mutants 27 of 30 top
+r26_eco_a_mixed (eco_a)            both       function      n/a      n/a      n/a       n/a   mutants 27 of 30 top
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
