@@ -3,9 +3,9 @@
 .. Partition setup slack after the design rule limits
 .. ------------------------------------------------------------------
 
-######################################################
+#######################################################
 r23: Partition setup slack after the design rule limits
-######################################################
+#######################################################
 
 Release 1.1 (run r21) signed off the partition at +29.8 ps of setup slack at
 SS, against +40.9 ps in release 1.0 (run r18), and ECO B at +14.5 ps against
