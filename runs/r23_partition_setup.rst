@@ -196,3 +196,25 @@ equivalence, their full sign-off and their tops were not run. The project's
 own checks (``make checks``) and the hand-off views were not run. The README,
 the specification and ``runs/signoff.csv`` still give the figures of release
 1.1.
+
+5. Decision for release 1.2
+===========================
+
+The top was built once more on the new partition views, from synthesis with
+eight threads in a clean build folder. Detailed routing behaved as before: it
+reached 24 violations (18 spacing faults on M2) in its 18th round, rose to
+121 in the 19th and stood at 60 two rounds later, when the run was stopped.
+Global routing of this top and of the release 1.1 top both end with their
+tightest gcell at 135 to 137% at (429, 100) um, at the east end of the spine
+under the register fabric and the collector. The gcells around that point
+hold about 600 slew repair buffers (``load_slew``), 130 timing repair buffers
+and 76 registers of the fabric and the collector. The release 1.1 top cleared
+that spot in six rounds, and the top on the new views does not, so the
+spot is a weakness of the top's east spine that the partition's margin only
+exposes.
+
+Release 1.2 therefore keeps ``SETUP_SLACK_MARGIN = 0`` in the partition, and
+the finding stays open at +29.8 ps (ECO B +14.5 ps), with its cause found
+and its fix known. Taking the fix needs the repair buffers of the east spine
+spread first (a lower placement density there, or padding for the repair
+buffers), and then the top, the ECOs and their records built again.
