@@ -43,6 +43,20 @@ gap_port_eco_b,setup_slack_ns,0.014504
 gap_port_eco_b,synth_cells,17137
 gap_port_eco_b,timed_endpoints,17914
 gap_port_eco_b,wire_length_um,84502.6
+gap_port_split,bench_line_gbps,403.36
+gap_port_split,bench_record_latency_cycles,8
+gap_port_split,cell_area_um2,3130.87
+gap_port_split,core_area_um2,9705.03
+gap_port_split,die_area_um2,10161.1
+gap_port_split,excepted_endpoints,0
+gap_port_split,exceptions,2
+gap_port_split,hold_slack_ns,0.005757
+gap_port_split,period_ns,0.952
+gap_port_split,power_mw,16.6184
+gap_port_split,setup_slack_ns,0.04244
+gap_port_split,synth_cells,17026
+gap_port_split,timed_endpoints,17938
+gap_port_split,wire_length_um,89321
 steatite_gap,bench_line_gbps,403.36
 steatite_gap,bench_record_latency_cycles,8
 steatite_gap,cell_area_um2,3179.08
@@ -88,3 +102,18 @@ steatite_gap_eco_b,setup_slack_ns,0.091806
 steatite_gap_eco_b,synth_cells,7736
 steatite_gap_eco_b,timed_endpoints,16717
 steatite_gap_eco_b,wire_length_um,327114
+steatite_gap_split,bench_line_gbps,403.36
+steatite_gap_split,bench_record_latency_cycles,8
+steatite_gap_split,cell_area_um2,3246.43
+steatite_gap_split,core_area_um2,118623
+steatite_gap_split,die_area_um2,120419
+steatite_gap_split,excepted_endpoints,472
+steatite_gap_split,exceptions,18
+steatite_gap_split,hold_slack_ns,0.016433
+steatite_gap_split,max_delays_ns,0.95
+steatite_gap_split,period_ns,0.952
+steatite_gap_split,power_mw,134.928
+steatite_gap_split,setup_slack_ns,0.056875
+steatite_gap_split,synth_cells,7736
+steatite_gap_split,timed_endpoints,16717
+steatite_gap_split,wire_length_um,363903
