@@ -44,13 +44,17 @@ Command                              Result
 ===================================  ===============================================
 ``make handoff``                     revision ``base`` in ``build/handoff/base/``
 ``make handoff REVISION=eco_a``      revision ``eco_a``, and likewise ``eco_b``
-``make handoff-all``                 all three revisions, failing if one fails
+``make handoff REVISION=split``      the split-ring derivative (section 9)
+``make handoff-all``                 all four revisions, failing if one fails
 ``make handoff-bad``                 each check of section 2.5 run on its bad
                                      input, failing unless every one fails
+``make handoff-bad-all``             the same for ``base`` and ``split``, which
+                                     have top views of their own
 ===================================  ===============================================
 
 Each level is written to ``build/handoff/<revision>/<level>/``, where
-``<level>`` is ``gap_port`` or ``steatite_gap``. The workload's activity
+``<level>`` is ``gap_port`` or ``steatite_gap``, and ``gap_port_split`` or
+``steatite_gap_split`` for the derivative. The workload's activity
 (section 2.6) is simulated first, then the partition is made, because the top
 is timed with its views and draws its power. A revision whose layout lacks a
 view stops with a line that names every missing file, and nothing of that
