@@ -24,4 +24,6 @@ PARTITION_DIR = $(BUILD)/gap_port_split
 # Fill and final reports
 # ==================================================================
 
+# Each partition draws the base partition's 34.0 mW and the 1 mW more
+# that its two ring halves are locked at.
 MACRO_POWER_MW = gap_port_split 35.0
