@@ -112,6 +112,19 @@ memory macros                          16                  24
 
 The worst clock pin is now the lower half's memory gate, an ICGx5 beside its
 pin. Each half's gate drives one 25 fF pin, so the shared gate of case D1
-of the design review was avoided. The top's sign-off and the draws of seeds
-5 and 6 are in run r25. Not checked here: the top's own whole sign-off run,
-which needs the partition's recorded run first.
+of the design review was avoided.
+
+The top was then judged with ``--record`` and every check but ``levels``,
+which needs the partition's recorded whole run and was left to the release
+run r25. Every other check passed:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL steatite_gap_split (not signed off): 29 passed; not applicable: frozen, antenna, faults, record; not run: levels
+   figures: setup_slack_ns=0.056875 hold_slack_ns=0.016433 ir_drop_pct=1.87 clock_latency_ns=0.423 clock_skew_ns=0.062
+   mutants: 90% all, 100% control; drc: 0 violations
+
+The top's static drop of 1.87% is the closest figure to its limit (2.0%).
+The base top reads 1.58% on VSS. The derivative's die is 22% longer in x and
+14% lower, and its bumps and straps follow the base's pitch, so the rails run
+further to the partitions at the ends of each row.

@@ -55,6 +55,7 @@ r23_partition_setup (base)         gap_port   sign-off      +81.2    0        +9
 r23_partition_setup (eco_a)        gap_port   ECO, timing   +55.1    0        +9.6      n/a   49 added, 0 moved
 r23_partition_setup (eco_b)        gap_port   ECO, timing   +12.1    0        +9.6      n/a   83 added, 2 moved
 r24_split                          gap_port   sign-off      +42.4    0        +5.8      0     3,131, DRC 0
+r24_split                          top        sign-off      +56.9    0        +16.4     0     3,246, DRC 0
 r26_eco_a_mixed (eco_a)            both       function      n/a      n/a      n/a       n/a   mutants 27 of 30 top
 =================================  =========  ============  =======  =======  ========  ====  ================
 
