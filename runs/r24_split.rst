@@ -124,7 +124,7 @@ run r25. Every other check passed:
    figures: setup_slack_ns=0.056875 hold_slack_ns=0.016433 ir_drop_pct=1.87 clock_latency_ns=0.423 clock_skew_ns=0.062
    mutants: 90% all, 100% control; drc: 0 violations
 
-The top's static drop of 1.87% is the closest figure to its limit (2.0%).
-The base top reads 1.58% on VSS. The derivative's die is 22% longer in x and
-14% lower, and its bumps and straps follow the base's pitch, so the rails run
-further to the partitions at the ends of each row.
+The top's static drop of 1.87% is the closest figure to its limit (2.0%),
+against 1.58% for the base top. Its grid keeps the base's straps and bump
+pitch over a die 23% wider and 14% lower. Where the drop peaks was not
+analysed.
