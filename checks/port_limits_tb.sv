@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // port_limits_tb.sv
-// Partition trains from any start and frames past the length counter
+// Partition trains, frames and reads at their limits
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -13,6 +13,8 @@ module port_limits_tb;
   localparam int          FRAME_OCTETS   = 3;
   localparam int          LONG_FRAMES    = 5;
   localparam int          TRAINS         = 10;
+  localparam int          RING_DROPS     = 11;
+  localparam logic [11:0] IDLE_LIMIT     = 12'h002;
 
   localparam logic [65:0] BLOCK_START = {56'd0, 8'h78, 2'b01};
   localparam logic [65:0] BLOCK_IDLE  = {56'd0, 8'h1E, 2'b01};
@@ -35,6 +37,7 @@ module port_limits_tb;
   logic [3:0]   scan_out;
 
   logic [65:0]  blocks [$];
+  logic         hold_valid;
   logic [63:0]  low_beat;
   logic [127:0] records [$];
   int           failures;
@@ -78,9 +81,10 @@ module port_limits_tb;
   // PCS blocks and record link
   // ------------------------------------------------------------------
 
-  // Six queued blocks a cycle, idle blocks when the queue is empty
+  // Six queued blocks a cycle, idle blocks when the queue is empty.
+  // With hold_valid set, an empty queue gives cycles with pcs_valid low.
   always @(negedge clk) begin
-    pcs_valid = 1'b1;
+    pcs_valid = (blocks.size() > 0) || !hold_valid;
     for (int b = 0; b < 6; b++)
       pcs_data[66*b +: 66] = (blocks.size() > 0) ? blocks.pop_front() : BLOCK_IDLE;
   end
@@ -134,8 +138,40 @@ module port_limits_tb;
     value = csr_rdata;
   endtask
 
+  task automatic write_register(input logic [11:0] address, input logic [15:0] value);
+    int waited;
+    @(negedge clk);
+    csr_valid = 1'b1;
+    csr_write = 1'b1;
+    csr_addr = address;
+    csr_wdata = value;
+    @(negedge clk);
+    csr_valid = 1'b0;
+    csr_write = 1'b0;
+    waited = 0;
+    while (csr_rvalid !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic read_counter(input int index, output logic [31:0] value);
     read_register(COUNTER_BASE + 12'(2 * index), value);
+  endtask
+
+  // Blocks of one cycle each, pushed between edges so that the first
+  // string starts a cycle
+  task automatic queue_cycles(input string cycles [$]);
+    @(posedge clk);
+    foreach (cycles[cycle]) begin
+      for (int b = 0; b < 6; b++) begin
+        case (cycles[cycle][b])
+          "S": blocks.push_back(BLOCK_START);
+          "T": blocks.push_back(terminate(0));
+          default: blocks.push_back(BLOCK_IDLE);
+        endcase
+      end
+    end
   endtask
 
   task automatic check(input bit ok, input string name, input string text);
@@ -159,8 +195,12 @@ module port_limits_tb;
     logic [31:0] frames_after;
     logic [31:0] octets_after;
     logic [31:0] long_after;
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    int          records_before;
 
     failures = 0;
+    hold_valid = 1'b0;
     rst_n = 1'b0;
     csr_valid = 1'b0;
     csr_write = 1'b0;
@@ -249,6 +289,78 @@ module port_limits_tb;
             $sformatf("terminate in block %0d: %0d frames, %0d octets and %0d long frames added", block,
                       frames_after - frames_before, octets_after - octets_before, long_after - long_before));
     end
+
+    // A frame of 2^21 blocks at the head of a train saturates its span,
+    // so the record's duration must saturate too. Its terminate falls
+    // into each block of a cycle in turn, and three frames of 0 octets
+    // join it.
+    for (int block = 0; block < 6; block++) begin
+      records_before = records.size();
+      @(posedge clk);
+      blocks.push_back(BLOCK_START);
+      for (int b = 0; b < 120 + (block + 5) % 6; b++)
+        blocks.push_back(BLOCK_DATA);
+      blocks.push_back(terminate(3));
+      for (int frame = 0; frame < 3; frame++)
+        queue_frame(0, 0);
+      repeat (6)
+        @(negedge clk);
+      force dut.u_frame_tracker.since_start = 21'h1F_FFF0;
+      #0.1;
+      release dut.u_frame_tracker.since_start;
+      wait_sent();
+      repeat (40)
+        @(negedge clk);
+      check(records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'd4
+            && records[records.size() - 1][86:63] === 24'hFF_FFFF, $sformatf("train/span%0d", block),
+            $sformatf("terminate in block %0d: %0d records added, the last with frames %h and duration %h", block,
+                      records.size() - records_before, records[records.size() - 1][62:48],
+                      records[records.size() - 1][86:63]));
+    end
+
+    // An abort by a start ahead of the third frame end of a cycle. The
+    // train of the six frames before it must close with its record, and
+    // the frame after the abort has no gap, so it cannot join.
+    records_before = records.size();
+    queue_cycles('{"IISTST", "STSTIS", "TSTSST"});
+    wait_sent();
+    repeat (40)
+      @(negedge clk);
+    check(records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'd6, "train/abort",
+          $sformatf("%0d records added, the last with %0d frames", records.size() - records_before,
+                    records[records.size() - 1][62:48]));
+
+    // Idle close above bit 14 of the count of invalid cycles. A train of
+    // six frames ends in the last block of a cycle, and the line then
+    // stops. The count is set 16 cycles short of an IDLE_LIMIT of 0xC000.
+    write_register(IDLE_LIMIT, 16'hC000);
+    records_before = records.size();
+    hold_valid = 1'b1;
+    queue_cycles('{"STSTST", "STSTST"});
+    wait_sent();
+    repeat (10)
+      @(negedge clk);
+    force dut.u_frame_tracker.idle_cycles = 16'hBFF0;
+    #0.1;
+    release dut.u_frame_tracker.idle_cycles;
+    repeat (40)
+      @(negedge clk);
+    check(records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'd6, "train/idle",
+          $sformatf("%0d records added after the count passed 0xC000 with the line stopped",
+                    records.size() - records_before));
+    hold_valid = 1'b0;
+    write_register(IDLE_LIMIT, 16'd1024);
+
+    // High word of a counter above 2^32, read after its low word
+    force dut.u_port_counters.g_counter[RING_DROPS].value = 48'h5A5A_0000_0007;
+    #0.1;
+    release dut.u_port_counters.g_counter[RING_DROPS].value;
+    read_register(COUNTER_BASE + 12'(2 * RING_DROPS), low_word);
+    repeat (4)
+      @(negedge clk);
+    read_register(COUNTER_BASE + 12'(2 * RING_DROPS) + 12'd1, high_word);
+    check(low_word === 32'd7 && high_word === 32'h0000_5A5A, "snapshot/counter",
+          $sformatf("RING_DROPS set to 5a5a00000007 reads %h, then %h", low_word, high_word));
 
     if (failures > 0)
       $error("%0d port limit checks failed", failures);
