@@ -19,6 +19,7 @@ module port_limits_tb;
   localparam logic [65:0] BLOCK_START = {56'd0, 8'h78, 2'b01};
   localparam logic [65:0] BLOCK_IDLE  = {56'd0, 8'h1E, 2'b01};
   localparam logic [65:0] BLOCK_DATA  = {64'd0, 2'b10};
+  localparam logic [65:0] BLOCK_ERROR = {64'd0, 2'b00};
 
   logic         clk;
   logic         rst_n;
@@ -159,18 +160,18 @@ module port_limits_tb;
     read_register(COUNTER_BASE + 12'(2 * index), value);
   endtask
 
-  // Blocks of one cycle each, pushed between edges so that the first
-  // string starts a cycle
-  task automatic queue_cycles(input string cycles [$]);
+  // Blocks by letter, pushed between edges so that the first starts a
+  // cycle: S start, T terminate, I idle, E error. Spaces are skipped.
+  task automatic queue_blocks(input string pattern);
     @(posedge clk);
-    foreach (cycles[cycle]) begin
-      for (int b = 0; b < 6; b++) begin
-        case (cycles[cycle][b])
-          "S": blocks.push_back(BLOCK_START);
-          "T": blocks.push_back(terminate(0));
-          default: blocks.push_back(BLOCK_IDLE);
-        endcase
-      end
+    for (int index = 0; index < pattern.len(); index++) begin
+      case (pattern[index])
+        "S": blocks.push_back(BLOCK_START);
+        "T": blocks.push_back(terminate(0));
+        "I": blocks.push_back(BLOCK_IDLE);
+        "E": blocks.push_back(BLOCK_ERROR);
+        default: ;
+      endcase
     end
   endtask
 
@@ -198,6 +199,8 @@ module port_limits_tb;
     logic [31:0] low_word;
     logic [31:0] high_word;
     int          records_before;
+    string       abort_patterns [6];
+    int          abort_frames [6];
 
     failures = 0;
     hold_valid = 1'b0;
@@ -318,17 +321,39 @@ module port_limits_tb;
                       records[records.size() - 1][86:63]));
     end
 
-    // An abort by a start ahead of the third frame end of a cycle. The
-    // train of the six frames before it must close with its record, and
-    // the frame after the abort has no gap, so it cannot join.
-    records_before = records.size();
-    queue_cycles('{"IISTST", "STSTIS", "TSTSST"});
-    wait_sent();
-    repeat (40)
-      @(negedge clk);
-    check(records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'd6, "train/abort",
-          $sformatf("%0d records added, the last with %0d frames", records.size() - records_before,
-                    records[records.size() - 1][62:48]));
+    // Frames of 0 octets back to back, moved through the blocks of a cycle.
+    // Every gap is 16 octets, so each run forms one train of six frames.
+    for (int offset = 0; offset < 6; offset++) begin
+      records_before = records.size();
+      queue_blocks({{offset{"I"}}, "STSTSTSTSTST"});
+      wait_sent();
+      repeat (40)
+        @(negedge clk);
+      check(records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'd6
+            && records[records.size() - 1][86:63] === 24'd88 && records[records.size() - 1][23:0] === {12'd16, 12'd16},
+            $sformatf("train/offset%0d", offset),
+            $sformatf("first start in block %0d: %0d records added, the last %h", offset,
+                      records.size() - records_before, records[records.size() - 1]));
+    end
+
+    // Aborts by a start, an idle or an error block ahead of the first,
+    // second or third frame end of a cycle. The train before the abort
+    // must close with its record, and the frame after the abort has no
+    // gap, so it cannot join.
+    abort_patterns = '{"IISTST STSTIS TSTSST", "IISTST STSTIS TSSTII", "IISTST STISTS STIIII",
+                       "STSTST STSIST", "STSTST STSEST", "IISTST STISTS ISTIII"};
+    abort_frames = '{6, 5, 4, 4, 4, 4};
+    foreach (abort_patterns[pattern]) begin
+      records_before = records.size();
+      queue_blocks(abort_patterns[pattern]);
+      wait_sent();
+      repeat (40)
+        @(negedge clk);
+      check(records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'(abort_frames[pattern]),
+            $sformatf("train/abort%0d", pattern),
+            $sformatf("%s: %0d records added, the last with %0d frames, expected %0d", abort_patterns[pattern],
+                      records.size() - records_before, records[records.size() - 1][62:48], abort_frames[pattern]));
+    end
 
     // Idle close above bit 14 of the count of invalid cycles. A train of
     // six frames ends in the last block of a cycle, and the line then
@@ -336,7 +361,7 @@ module port_limits_tb;
     write_register(IDLE_LIMIT, 16'hC000);
     records_before = records.size();
     hold_valid = 1'b1;
-    queue_cycles('{"STSTST", "STSTST"});
+    queue_blocks("STSTST STSTST");
     wait_sent();
     repeat (10)
       @(negedge clk);
