@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // histogram_limits_tb.sv
-// Histogram counts across wide carries and clear ends
+// Histogram counts, clear ends and bin edges
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -20,13 +20,15 @@ module histogram_limits_tb;
   logic        read_done;
   logic [63:0] read_value;
   logic        clear_busy;
+  logic [15:0] nominal;
+  logic [2:0]  shift;
 
   logic [63:0] start_value [BINS];
   longint      hits [BINS];
   int          failures;
 
   // With a nominal gap of 0 and no shift, a gap of g below 63 falls into
-  // bin g.
+  // bin g. The decoder check alone changes both.
   gap_histogram #(
     .BINS (BINS)
   ) dut (
@@ -35,8 +37,8 @@ module histogram_limits_tb;
     .scan_en      (1'b0),
     .gap_valid    (gap_valid),
     .gap_value    (gap_value),
-    .nominal      (16'd0),
-    .shift        (3'd0),
+    .nominal      (nominal),
+    .shift        (shift),
     .clear_start  (clear_start),
     .read_request (read_request),
     .read_bin     (read_bin),
@@ -91,6 +93,15 @@ module histogram_limits_tb;
     end
   endtask
 
+  function automatic logic [6:0] expected_bin(input logic [15:0] gap, input logic [15:0] nominal,
+                                              input logic [2:0] shift);
+    logic [15:0] scaled;
+    if (gap < nominal)
+      return 7'd0;
+    scaled = (gap - nominal) >> shift;
+    return (scaled >= 16'(BINS - 1)) ? 7'(BINS - 1) : scaled[6:0];
+  endfunction
+
   task automatic read_count(input int bin, output logic [63:0] value);
     int waited;
     @(negedge clk);
@@ -116,8 +127,12 @@ module histogram_limits_tb;
     int          wrong;
     int          first_wrong;
     int          cycles;
+    int          tried;
+    int          later_wrong;
 
     failures = 0;
+    nominal = 16'd0;
+    shift = 3'd0;
     reset = 1'b1;
     gap_valid = 3'b000;
     gap_value = '0;
@@ -196,6 +211,48 @@ module histogram_limits_tb;
           (wrong == 0) ? $sformatf("busy for %0d cycles, every bin cleared when it fell", cycles)
                        : $sformatf("busy fell after %0d cycles with %0d of 64 bins not yet cleared, bin %0d first",
                                    cycles, wrong, first_wrong));
+
+    // Bin of every deviation bit, of the deviation just below it and of a
+    // gap just below nominal, for each shift. Only the first gap of a
+    // cycle can exceed 48 octets, so the later decoders are held to gaps
+    // up to 48.
+    wrong = 0;
+    later_wrong = 0;
+    tried = 0;
+    for (int base = 0; base < 2; base++) begin
+      nominal = (base == 0) ? 16'd0 : 16'h2AAA;
+      for (int scale = 0; scale < 8; scale++) begin
+        shift = 3'(scale);
+        for (int bit_index = 0; bit_index < 17; bit_index++) begin
+          for (int below = 0; below < 2; below++) begin
+            int          deviation;
+            logic [15:0] gap;
+            deviation = (bit_index == 16) ? -1 : (1 << bit_index) - below;
+            if (int'(nominal) + deviation < 0 || int'(nominal) + deviation > 16'hFFFF)
+              continue;
+            gap = 16'(int'(nominal) + deviation);
+            @(negedge clk);
+            gap_value = {gap, gap, gap};
+            tried++;
+            #0.1;
+            if (dut.decoded_index[0] !== expected_bin(gap, nominal, shift)) begin
+              if (wrong == 0)
+                $display("      gap %h, nominal %h, shift %0d: bin %0d, expected %0d", gap, nominal, shift,
+                         dut.decoded_index[0], expected_bin(gap, nominal, shift));
+              wrong++;
+            end
+            if (gap <= 16'd48 && (dut.decoded_index[1] !== expected_bin(gap, nominal, shift)
+                                  || dut.decoded_index[2] !== expected_bin(gap, nominal, shift)))
+              later_wrong++;
+          end
+        end
+      end
+    end
+    nominal = 16'd0;
+    shift = 3'd0;
+    gap_value = '0;
+    check(wrong == 0, "decoder/first", $sformatf("%0d of %0d gaps in the wrong bin", wrong, tried));
+    check(later_wrong == 0, "decoder/later", $sformatf("%0d gaps up to 48 octets in the wrong bin", later_wrong));
 
     if (failures > 0)
       $error("%0d histogram limit checks failed", failures);
