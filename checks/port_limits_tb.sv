@@ -199,6 +199,7 @@ module port_limits_tb;
     logic [31:0] low_word;
     logic [31:0] high_word;
     int          records_before;
+    int          stopped_records;
     string       abort_patterns [6];
     int          abort_frames [6];
 
@@ -374,6 +375,30 @@ module port_limits_tb;
           $sformatf("%0d records added after the count passed 0xC000 with the line stopped",
                     records.size() - records_before));
     hold_valid = 1'b0;
+
+    // IDLE_LIMIT lowered below the count of a running stretch. The count
+    // never reaches it again, and must stay at its saturation, so the
+    // train stays open until the line resumes. The count is set 16 cycles
+    // short of 0xFFFF.
+    records_before = records.size();
+    hold_valid = 1'b1;
+    queue_blocks("STSTST STSTST");
+    wait_sent();
+    repeat (30)
+      @(negedge clk);
+    write_register(IDLE_LIMIT, 16'd8);
+    force dut.u_frame_tracker.idle_cycles = 16'hFFF0;
+    #0.1;
+    release dut.u_frame_tracker.idle_cycles;
+    repeat (60)
+      @(negedge clk);
+    stopped_records = records.size() - records_before;
+    hold_valid = 1'b0;
+    repeat (40)
+      @(negedge clk);
+    check(stopped_records == 0 && records.size() == records_before + 1 && records[records.size() - 1][62:48] === 15'd6,
+          "train/idle_lowered", $sformatf("%0d records while the line stopped past 0xFFFF cycles, %0d after it resumed",
+                                          stopped_records, records.size() - records_before - stopped_records));
     write_register(IDLE_LIMIT, 16'd1024);
 
     // High word of a counter above 2^32, read after its low word
