@@ -200,8 +200,8 @@ module port_limits_tb;
     logic [31:0] high_word;
     int          records_before;
     int          stopped_records;
-    string       abort_patterns [6];
-    int          abort_frames [6];
+    string       abort_patterns [12];
+    int          abort_frames [12];
 
     failures = 0;
     hold_valid = 1'b0;
@@ -338,12 +338,15 @@ module port_limits_tb;
     end
 
     // Aborts by a start, an idle or an error block ahead of the first,
-    // second or third frame end of a cycle. The train before the abort
-    // must close with its record, and the frame after the abort has no
-    // gap, so it cannot join.
+    // second or third frame end of a cycle, then in each block of a cycle
+    // with no frame end after it. The train before the abort must close
+    // with its record, and a frame after the abort has no gap, so it
+    // cannot join.
     abort_patterns = '{"IISTST STSTIS TSTSST", "IISTST STSTIS TSSTII", "IISTST STISTS STIIII",
-                       "STSTST STSIST", "STSTST STSEST", "IISTST STISTS ISTIII"};
-    abort_frames = '{6, 5, 4, 4, 4, 4};
+                       "STSTST STSIST", "STSTST STSEST", "IISTST STISTS ISTIII",
+                       "IISTST STSTIS IIIIII", "IISTST STSTST SIIIII", "IISTST STSTST ISIIII",
+                       "IISTST STSTST IISEII", "IISTST STSTST IIISII", "IISTST STSTST IIIISI"};
+    abort_frames = '{6, 5, 4, 4, 4, 4, 4, 5, 5, 5, 5, 5};
     foreach (abort_patterns[pattern]) begin
       records_before = records.size();
       queue_blocks(abort_patterns[pattern]);
