@@ -485,8 +485,10 @@ the resets of the specification, section 7. The others are caught by a
 testbench run or by a unit test of the project that starts near a counting
 limit (``make check-mutant-tests``). The following table gives every
 survivor with the run record that found it: r12 for the draws of seeds 1
-and 2 at both levels, r18 for the release draws of the ECO revisions, and
-r19 for the draws of seeds 3 and 4.
+and 2 at both levels, r18 for the release draws of the ECO revisions, r19
+for the draws of seeds 3 and 4, and r27 for the draws of seeds 5 and 6 on
+the split-ring derivative, whose partition and top hold the base design's
+modules.
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +691,144 @@ r19 for the draws of seeds 3 and 4.
      - |overflow|, which the run set of ECO B had left out (run r22). The
        output register then stays empty while ``rec_ready`` is low, so one
        record fewer is held before a drop.
+   * - ``port_counters.sv:74``
+     - bit 13 of ERROR_BLOCKS stuck at 0
+     - r27, partition, seed 5
+     - ``check-mutant-tests``, case ``counter_error_bit13``. The bit is set
+       after 8,192 error blocks.
+   * - ``clock_gate.sv:13``, snapshot gate
+     - test pin inverted, so the gate is always open
+     - r27, partition, seed 5
+     - ``check-mutant-tests``, case ``snapshot_gate_test``. The snapshot
+       then takes the histogram's read value, which is 0 outside a bin read,
+       in every cycle, and a counter's high word reads 0. A high word other
+       than 0 needs 2^32 events.
+   * - ``frame_tracker.sv:342``
+     - bit 14 of the saturation of the idle count inverted
+     - r27, partition, seed 5
+     - ``check-mutant-tests``, case ``idle_count_bit14``. The count stops at
+       0xBFFF, so an IDLE_LIMIT above it never closes a train. The close
+       needs 49,152 cycles with ``pcs_valid`` low.
+   * - ``frame_tracker.sv:342``
+     - live and saturation of the idle count stuck at 1
+     - r27, top, seed 5
+     - ``check-mutant-tests``, case ``idle_count_wrap``. The count wraps
+       after 65,536 cycles with ``pcs_valid`` low, so an IDLE_LIMIT written
+       below the count of a running stretch closes the open train, where
+       the count must stay at 0xFFFF and never reach it.
+   * - ``boundary_encoder.sv:140``
+     - gap valid of the third slot inverted for block 2
+     - r27, partition, seed 5
+     - ``check-mutant-tests``, case ``slot_gap_valid_abort``. A frame can end
+       in block 2 only as the first or second of its cycle, so the third
+       frame end of a cycle always has a gap. After an abort by a start
+       ahead of it, that frame joins the train that the abort closes.
+   * - ``gap_measure.sv:72``
+     - valid frame and gap of the second slot stuck at 1 in its join
+     - r27, top, seed 5
+     - ``check-mutant-tests``, case ``joins_second_gap``. A second frame of
+       a cycle behind an abort by a start joins the train that the abort
+       closes.
+   * - ``frame_tracker.sv:107``
+     - reference set kept through a close in block 3 while the cycle began
+       out of frame
+     - r27, top, seed 5
+     - ``check-mutant-tests``, case ``prefix_close_set``. After a frame
+       that ends in block 1 and one that an idle or error block aborts in
+       block 3, the start in block 4 gets a gap from the first terminate
+       and joins the train that the abort closes.
+   * - ``boundary_encoder.sv:160``
+     - a frame end after block 0 always assumed
+     - r27, top, seed 6
+     - ``check-mutant-tests``, case ``abort_last_block0``. An abort in block
+       0 with no frame end after it in its cycle then leaves the train
+       open, and no running gap closes it, because the abort clears the
+       gap reference.
+   * - ``frame_tracker.sv:278``
+     - saturation of the span in block 3 stuck at 0
+     - r27, partition, seed 5
+     - ``check-mutant-tests``, case ``frame_span_over``. A frame of 2^24
+       octets (349,526 cycles) in a train then gives a duration far below
+       its saturation.
+   * - ``frame_tracker.sv:305``
+     - the carry of the block count since the start never taken
+     - r27, partition, seed 6
+     - ``check-mutant-tests``, case ``frame_length_over_set``, which the
+       tests of r19 already catch. The carry needs a frame of 2^21 blocks.
+   * - ``bin_decoder.sv:23``, first decoder
+     - bit 11 of the deviation stuck at 0
+     - r27, top, seed 5
+     - ``check-mutant-tests``, case ``decoder_deviation_bit11``. A gap 2,048
+       to 2,110 octets above HIST_NOMINAL then falls into bin 0 to 62 in
+       place of the last bin, at every HIST_SHIFT.
+   * - ``hist_sram.sv:31``
+     - bit 48 of the read data stuck at 0
+     - r27, partition, seed 6
+     - ``check-mutant-tests``, case ``histogram_read_bit48``, which the tests
+       of r19 already catch. The bit is never set in a run.
+   * - ``gap_histogram.sv:280``
+     - HIST_CLEAR_BUSY held by the last two stages of the round alone
+     - r27, partition, seed 6
+     - ``check-mutant-tests``, case ``histogram_busy_round``, which the
+       tests of r19 already catch. The flag falls one cycle after the round
+       starts.
+   * - ``clock_gate.sv:13``, GAPS gate
+     - clock inverted at the gate of GAPS
+     - r27, partition, seed 6
+     - Not distinguishable within the specification. GAPS then loads at the
+       falling edge with the same input and clear, half a cycle before the
+       clean counter, so a read returns the count that the clean counter
+       holds one edge later, and COUNTER_CLEAR drops the same events. The
+       interface specification, section 8, fixes the edge at which a read
+       samples a counter only to one edge during the access, and the
+       specification, section 5.7, bounds the counting latency only from
+       above.
+   * - ``frame_tracker.sv:380``
+     - ``frame_end`` left out of the reset
+     - r27, partition, seed 6
+     - Equivalent. ``s3_terminate`` is reset at the first edge of the reset,
+       so ``frame_end`` is 0 from the second, and the registers that it
+       feeds are reset or reloaded before the reset ends.
+   * - ``hist_sram.sv:18``
+     - write enable of the count memory stuck at 1
+     - r27, top, seed 5
+     - Equivalent. The extra writes fall into the reset and the first four
+       edges after it, ahead of the clear round that the reset starts,
+       which rewrites every word, and no bin read is taken before the round
+       ends.
+   * - ``reg_port.sv:91``
+     - ``!xack_sync`` stuck at 1 in the acceptance of a request
+     - r27, top, seed 5
+     - Not distinguishable within the specification. ``xack`` falls within
+       four ``clk`` cycles (3.8 ns) of ``xreq``, so ``xack_sync`` is low from
+       the second ``reg_clk`` edge after the acknowledge. The requester
+       holds ``reg_req`` until ``reg_ack`` rises, so ``reg_ack`` stays high
+       through that edge and no request is accepted before it. After a
+       register port reset, the wait of 32 ``reg_clk`` cycles outlasts every
+       acknowledge (specification, section 7.2).
+   * - ``train_tracker.sv:100``
+     - ``absorb`` stuck at 1 in the overflow of the octet count
+     - r27, top, seed 6
+     - Equivalent. Outside a join the prefix adds nothing above bit 17, so
+       the extra term is bit 23 of both the sum and the carry word. Both
+       are set only when the two words add up to 2^24 or more, and the
+       record former then saturates the octets from the carry of that sum.
+       The count only grows, so it stays saturated.
+   * - ``record_ring.sv:177``
+     - ``rec_valid`` set by the reset
+     - r27, top, seed 6
+     - Equivalent at the top. The relay station leaves reset with the
+       partition and takes one low beat as the reset ends. The collector
+       holds a low beat only until the next one replaces it, and the first
+       record of the port sends its own low beat long after.
+   * - ``lane_classifier.sv:66``
+     - ``valid_out`` set by the reset
+     - r27, top, seed 6
+     - Equivalent. The frame tracker then sees one valid cycle without
+       ``live`` and without marks after the reset, in which only
+       ``since_start`` and ``since_end`` advance. Neither is read before a
+       start or terminate reloads it, and the counts and closes take a
+       valid cycle only with ``live``.
 
 The unit tests run in the simulator on the RTL of one module, or of the
 partition, and start the state that a run cannot reach within its time close
@@ -703,24 +843,33 @@ Test         Start and check                                  Cases
 ===========  ===============================================  ==============================
 histogram    bins loaded just below the carries into bits     ``histogram_read_bit19``,
              19, 32 and 42, near the top of the count and     ``histogram_read_bit41``,
-             in alternating patterns, then counted and read;  ``histogram_clear_end``
-             every bin written by a clear round before
-             HIST_CLEAR_BUSY falls
+             in alternating patterns, then counted and read;  ``histogram_read_bit48``,
+             every bin written by a clear round before        ``histogram_clear_end``,
+             HIST_CLEAR_BUSY falls; the first decoder at      ``histogram_busy_round``,
+             every bit of the deviation and every shift       ``decoder_deviation_bit11``
 record       the record former's counts at, just past and     ``record_duration_bit3``
              far beyond the saturation of each field, and
              with each sticky overflow
 fabric       TIMEBASE 128 cycles below its carry into bit     ``fabric_snapshot_gate``
              32, its low word read before the carry and
              the high word after it
-counters     all twelve port counters below the carries       ``counter_bit17``
-             into bits 17, 32 and 47, below the wrap at
+counters     all twelve port counters below the carries       ``counter_bit17``,
+             into bits 17, 32 and 47, below the wrap at       ``counter_error_bit13``
              2^48 and in alternating patterns
 port         the partition from the simulator's unknown       ``frame_gap_valid_load``,
              start: a train of carried frames; a train's      ``train_octets_over``,
              counts set to carry out of their top bits in     ``frame_length_wrap``,
-             consecutive joins; frames whose block count      ``frame_length_source``
-             is set 16 blocks short of its wrap, ending in
-             each block of a cycle
+             consecutive joins; frames whose block count      ``frame_length_source``,
+             is set 16 blocks short of its wrap, ending in    ``frame_length_over_set``,
+             each block of a cycle, alone and at the head     ``frame_span_over``,
+             of a train; trains of back-to-back frames from   ``slot_gap_valid_abort``,
+             each block; aborts by a start, an idle or an     ``joins_second_gap``,
+             error block ahead of each frame end of a cycle   ``prefix_close_set``,
+             and in each block with no frame end after it;    ``abort_last_block0``,
+             the count of invalid cycles set short of an      ``idle_count_bit14``,
+             IDLE_LIMIT of 0xC000, and past an IDLE_LIMIT     ``idle_count_wrap``,
+             lowered below it; a counter above 2^32 read      ``snapshot_gate_test``
+             as low and high word
 ===========  ===============================================  ==============================
 
 =========================
