@@ -56,6 +56,7 @@ r23_partition_setup (eco_a)        gap_port   ECO, timing   +55.1    0        +9
 r23_partition_setup (eco_b)        gap_port   ECO, timing   +12.1    0        +9.6      n/a   83 added, 2 moved
 r24_split                          gap_port   sign-off      +42.4    0        +5.8      0     3,131, DRC 0
 r26_eco_a_mixed (eco_a)            both       function      n/a      n/a      n/a       n/a   mutants 27 of 30 top
+r27_split_mutants (split)          both       function      n/a      n/a      n/a       n/a   mutants, seeds 5 and 6
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
