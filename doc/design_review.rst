@@ -481,9 +481,11 @@ testbench checks at small counts.
 The sign-off command draws mutants of the RTL and counts each one that no run
 fails as a survivor, unless its own proof shows the mutant equivalent in the
 time that it allows. An equivalent mutant changes no output of the top under
-the resets of the specification, section 7. The others are caught by a
-testbench run or by a unit test of the project that starts near a counting
-limit (``make check-mutant-tests``). The following table gives every
+the resets of the specification, section 7. A mutant that is not
+distinguishable within the specification changes only an order or an edge
+that the specification leaves free, or shows only for inputs that it rules
+out. The others are caught by a testbench run or by a unit test of the
+project that starts near a counting limit (``make check-mutant-tests``). The following table gives every
 survivor with the run record that found it: r12 for the draws of seeds 1
 and 2 at both levels, r18 for the release draws of the ECO revisions, r19
 for the draws of seeds 3 and 4, and r27 for the draws of seeds 5 and 6 on
@@ -701,8 +703,8 @@ modules.
      - r27, partition, seed 5
      - ``check-mutant-tests``, case ``snapshot_gate_test``. The snapshot
        then takes the histogram's read value, which is 0 outside a bin read,
-       in every cycle, and a counter's high word reads 0. A high word other
-       than 0 needs 2^32 events.
+       in every cycle, so every high word reads 0. A high word other than 0
+       needs 2^32 events.
    * - ``frame_tracker.sv:342``
      - bit 14 of the saturation of the idle count inverted
      - r27, partition, seed 5
