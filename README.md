@@ -132,7 +132,10 @@ Open and weaknesses:
   only by `make check-mutant-tests`, which sign-off does not count (run r19,
   design review section 4). Since run r22 the ECO B bench keeps `overflow`,
   which catches `record_collector.sv:111` at the ECO B top (27 of 30 and
-  20 of 20 there, against 26 and 20 in r21).
+  20 of 20 there, against 26 and 20 in r21). The split-ring derivative's
+  draws of seeds 5 and 6 (run r27) left 20 survivors. Thirteen are caught
+  only by `make check-mutant-tests`, and seven are equivalent or not
+  distinguishable within the specification.
 
 ## Building and testing
 
