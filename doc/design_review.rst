@@ -901,7 +901,8 @@ table gives each finding with its fix and the check or run that covers it.
      - One clock gate for each half on the shared enable, each placed beside
        its clock pin by the flow, as the base ring's gate is.
      - the project's clock slew check at every corner and mode on the
-       derivative's layouts; sign-off's electrical check
+       derivative's layouts, 78.7 ps at worst at SS (run r25); sign-off's
+       electrical check
    * - D2
      - The derivative holds 24 macros against the requirements' 16, and the
        plan only said that the README mentions it. The derivative then swaps
@@ -911,7 +912,7 @@ table gives each finding with its fix and the check or run that covers it.
        ``split_macro_count``) and a row of the README's table, and the
        derivative is offered as an option beside the base.
      - the project's layout check counts the memories of every partition
-       copy and the top, and shows the derivative's count open
+       copy and the top, and shows the derivative's 24 open (run r25)
    * - D3
      - The outline goal was rounded down (10,203 um2 against 141.534 x
        72.09 = 10,203.2 um2 for an outline one site and one row over the
@@ -920,6 +921,7 @@ table gives each finding with its fix and the check or run that covers it.
      - The goal is 10,204 um2. The built outline is 141.48 x 71.82 um
        (10,161 um2).
      - sign-off's goals check on ``die_area_um2`` of ``gap_port_split``
+       (run r25)
    * - D4
      - With only the ring wrapper changed, the derivative's partition would be
        handed over as ``gap_port`` at 141.48 x 71.82 um beside the released
@@ -929,4 +931,4 @@ table gives each finding with its fix and the check or run that covers it.
      - The derivative's partition and top are named ``gap_port_split`` and
        ``steatite_gap_split``, written from the base RTL before synthesis.
      - the hand-off view checks of the derivative, which read its LEF and
-       Liberty views by those cell names
+       Liberty views by those cell names (run r25)

@@ -806,3 +806,86 @@ moved cells. ``make signoff`` builds and judges every level of every revision,
 and ``make handoff REVISION=eco_a`` writes the revision's views to
 ``build/handoff/eco_a/``. The change counts and sign-off figures of each
 revision are given with the results in the README.
+
+=========================
+9. Split-ring derivative
+=========================
+
+The derivative ``split`` (specification, section 10) is handed over as its
+own block, ``steatite_gap_split`` of 588.384 x 204.66 um with eight
+``gap_port_split`` partitions of 141.48 x 71.82 um. Its ports, pins by edge,
+clocks, modes, resets, budgets and registers are those of the base, and its
+views are made and checked as in section 2 by ``make handoff
+REVISION=split``. No view of the derivative shares a cell name with a view
+of the base. Its bumps follow the base's 50 um pitch over the wider die, 48
+for each rail.
+
+The following table gives the derivative's clock insertion from ``clk`` at
+each corner, as the project's clock tree and flat timing checks read it with
+the sign-off command's parasitics (run r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Clock pins reached from ``clk`` (ps)
+     - SS
+     - TT
+     - FF
+   * - partition clock pins, eight
+     - 238.4 to 248.4
+     - 195.7 to 204.6
+     - 173.6 to 181.9
+   * - registers inside a partition, from its clock pin
+     - 154.1 to 175.8
+     - 112.9 to 130.1
+     - 88.9 to 103.8
+   * - every register of both levels
+     - 392.6 to 459.2
+     - 304.1 to 361.3
+     - 251.0 to 306.4
+   * - top's own registers (3,413), mean
+     - 422.8
+     - 334.8
+     - 286.4
+   * - partition registers that capture the PCS, mean per partition
+     - 398.7 to 408.7
+     - 314.5 to 323.5
+     - 268.6 to 276.9
+
+The PCS of the derivative is built to the mean arrival at the top's own
+registers, as in the base. The following table gives the window around that
+reference in which the PCS may launch while every PCS input meets setup and
+hold, with the 380 ps budget (run r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Reference (ps)
+     - Earliest launch
+     - Latest launch
+   * - SS
+     - 422.8
+     - 84.1 ps before
+     - 238.3 ps after
+   * - TT
+     - 334.8
+     - 44.1 ps before
+     - 335.5 ps after
+   * - FF
+     - 286.4
+     - 23.4 ps before
+     - 385.6 ps after
+
+In the balanced case, a PCS launching at the mean arrival of the partition
+registers that capture it (9.5 to 17.8 ps before the reference at FF), the
+worst PCS input keeps 13.7 ps of hold at FF and 263.2 ps of setup at SS. At
+FF the window opens 23.4 ps before the reference, 8.4 ps more than the check
+requires and 12.5 ps less than in the base. The derivative's partition clock
+pins lie up to 10 ps apart, against 3.5 ps in the base; how much of the
+difference that explains was not analysed.
+The hand-off's static drop with the workload reads 0.89% (VDD) and 0.70%
+(VSS) at the top and 0.26% and 0.37% in a partition, and sign-off's reads
+1.78% and 1.87% at the top and 0.36% in a partition (run r25).

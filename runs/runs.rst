@@ -56,6 +56,14 @@ r23_partition_setup (eco_a)        gap_port   ECO, timing   +55.1    0        +9
 r23_partition_setup (eco_b)        gap_port   ECO, timing   +12.1    0        +9.6      n/a   83 added, 2 moved
 r24_split                          gap_port   sign-off      +42.4    0        +5.8      0     3,131, DRC 0
 r24_split                          top        sign-off      +56.9    0        +16.4     0     3,246, DRC 0
+r25_release (base)                 gap_port   sign-off      +29.8    0        +9.4      0     3,157, DRC 0
+r25_release (base)                 top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
+r25_release (eco_a)                gap_port   sign-off      +19.1    0        +9.4      0     3,161, DRC 0
+r25_release (eco_a)                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
+r25_release (eco_b)                gap_port   sign-off      +14.5    0        +9.4      0     3,165, DRC 0
+r25_release (eco_b)                top        sign-off      +91.8    0        +15.0     0     3,179, DRC 0
+r25_release (split)                gap_port   sign-off      +42.4    0        +5.8      0     3,131, DRC 0
+r25_release (split)                top        sign-off      +56.9    0        +16.4     0     3,246, DRC 0
 r26_eco_a_mixed (eco_a)            both       function      n/a      n/a      n/a       n/a   mutants 27 of 30 top
 r27_split_mutants (split)          both       function      n/a      n/a      n/a       n/a   mutants, seeds 5 and 6
 =================================  =========  ============  =======  =======  ========  ====  ================
