@@ -88,10 +88,16 @@ typical only, so every figure that rests on a memory path is an estimate.
   reads the derivative's settings. CI adds the derivative's partition
   through placement, the early sign-off of both of its levels and the
   equivalence of its placed netlist.
-- The ECO B bench keeps the overflow run with ECO B's expected results,
-  and the ECO A bench keeps the mixed case, each beside its directed case in
-  one run (runs r22 and r26). `record_collector.sv:111` is now caught at the
-  ECO B top.
+- The ECO B bench keeps the overflow run with ECO B's expected results
+  (run r22), and both ECO benches run the mixed case after their directed
+  case in one run, since the bench may name several cases in a run (runs
+  r22 and r26). `record_collector.sv:111` is now caught at the ECO B top.
+- The unit tests at the counting limits cover the survivors of the
+  derivative's mutant draws with seeds 5 and 6, each seen to fail on its
+  mutant, and the design review gives a reason for the others (run r27).
+- `make signoff` builds, signs off, checks and hands off the derivative
+  beside the three base revisions, and runs the view checks of both tops on
+  their bad inputs.
 - The interface specification, section 8.1, states the exact cut of a
   histogram clear by drain slot, as the RTL makes it and the bench checks
   it, and the design review's run descriptions follow the bench.
