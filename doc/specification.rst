@@ -1111,6 +1111,7 @@ the RTL needs a reason from a report, a review or a failing test, and the
 functional changes ECO A and ECO B are made on the routed database. The memory
 figures rest on typical-only timing views and are estimates.
 
+=========================
 10. Split-ring derivative
 =========================
 

@@ -63,26 +63,26 @@ top's mutant score, which rose from 87% to 90% with its overflow run (run
 r22). The following table gives the derivative's figures beside the base's.
 Slack is in ps, setup at SS and hold at FF, with 5% OCV.
 
-=====================================================  ===================  ===================
-Figure                                                 base                 split
-=====================================================  ===================  ===================
-partition setup / hold slack (sign-off)                +29.8 / +9.4         +42.4 / +5.8
-top setup / hold slack (sign-off)                      +91.8 / +15.0        +56.9 / +16.4
-flat setup / hold, top and capture reference           +29.77 / +9.44       +42.42 / +9.11
-PCS window at FF, around the reference                 -35.9 to +388.2      -23.4 to +385.6
-PCS hold at FF, balanced case                          +25.1                +13.7
-insertion, skew at SS, whole block                     412.6, 51.5          459.2, 66.6
-insertion, skew at SS, partition alone                 172.7, 18.7          182.4, 21.5
-clock slew at SS, every clock pin                      70.3                 78.7
-data transition at SS, partition / top                 131.2 / 129.5        123.8 / 77.5
-static drop, partition (VDD / VSS)                     0.36 / 0.36%         0.36 / 0.36%
-static drop, top (VDD / VSS)                           1.20 / 1.58%         1.78 / 1.87%
-hand-off drop with the workload, both levels           1.12 / 1.21%         1.15 / 1.07%
-partition outline, ratio                               114.26 x 88.29, 1.29 141.48 x 71.82, 1.97
-die                                                    479.52 x 237.60      588.38 x 204.66
-memory macros                                          16                   24 (open)
-mutants, partition / top (all, control)                93/85%, 90/100%      93/85%, 90/100%
-=====================================================  ===================  ===================
+=====================================================  =======================  =======================
+Figure                                                 base                     split
+=====================================================  =======================  =======================
+partition setup / hold slack (sign-off)                +29.8 / +9.4             +42.4 / +5.8
+top setup / hold slack (sign-off)                      +91.8 / +15.0            +56.9 / +16.4
+flat setup / hold, top and capture reference           +29.77 / +9.44           +42.42 / +9.11
+PCS window at FF, around the reference                 -35.9 to +388.2          -23.4 to +385.6
+PCS hold at FF, balanced case                          +25.1                    +13.7
+insertion, skew at SS, whole block                     412.6, 51.5              459.2, 66.6
+insertion, skew at SS, partition alone                 172.7, 18.7              182.4, 21.5
+clock slew at SS, every clock pin                      70.3                     78.7
+data transition at SS, partition / top                 131.2 / 129.5            123.8 / 77.5
+static drop, partition (VDD / VSS)                     0.36 / 0.36%             0.36 / 0.36%
+static drop, top (VDD / VSS)                           1.20 / 1.58%             1.78 / 1.87%
+hand-off drop with the workload, both levels           1.12 / 1.21%             1.15 / 1.07%
+partition outline, ratio                               114.26 x 88.29, 1.29     141.48 x 71.82, 1.97
+die                                                    479.52 x 237.60          588.38 x 204.66
+memory macros                                          16                       24 (open)
+mutants, partition / top (all, control)                93/85%, 90/100%          93/85%, 90/100%
+=====================================================  =======================  =======================
 
 The worst clock pin of the derivative at SS is the lower ring half's memory
 gate in each partition, and at TT and FF the east tap of the top's tree.
