@@ -94,12 +94,12 @@ Each derivative level was checked again with ``signoff run --only drc`` and
 ``--seed 5`` and ``--seed 6``, each with its own output folder, on the
 layouts of run r24, which are those of this run. Every draw passed:
 
-=====================  ===========  ======================  ======================
-Level                  Windows      Seed 5                  Seed 6
-=====================  ===========  ======================  ======================
-``gap_port_split``     120          36 windows, no marker   36 windows, no marker
-``steatite_gap_split`` 1,239        248 windows, no marker  248 windows, no marker
-=====================  ===========  ======================  ======================
+========================  ===========  ======================  ======================
+Level                     Windows      Seed 5                  Seed 6
+========================  ===========  ======================  ======================
+``gap_port_split``        120          36 windows, no marker   36 windows, no marker
+``steatite_gap_split``    1,239        248 windows, no marker  248 windows, no marker
+========================  ===========  ======================  ======================
 
 The mutant draws of seeds 5 and 6 of both derivative levels and the fate of
 their survivors are in run r27. Windows outside the release draw and these
