@@ -12,17 +12,17 @@ the deck's V6 spacing (30,566 markers in the M2 to M7 via stacks of the
 top's own rows). Three grids were tried from the power stage on, each with
 the same partition and eight threads. Judged at global and detailed route:
 
-===========================================  ============  ======================
-Grid change                                  Global route  Detailed route
-===========================================  ============  ======================
-none (r07)                                   overflow 0    0 violations
-M7 at 5.4 um, M8 and M9 2.0 um at 12.5 um,   overflow 2    stalled at 190
+=============================================  ============  ======================
+Grid change                                    Global route  Detailed route
+=============================================  ============  ======================
+none (r07)                                     overflow 0    0 violations
+M7 at 5.4 um, M8 and M9 2.0 um at 12.5 um,     overflow 2    stalled at 190
 V6 cut pitch 0.078 um in the M2 to M7 stacks
-M8 and M9 2.0 um at 12.5 um, V6 cut pitch    overflow 0    oscillated 123 to 196,
-0.078 um                                                   stopped
-M8 and M9 2.0 um at 12.5 um                  overflow 0    8,257 left, the router
-                                                           gave up
-===========================================  ============  ======================
+M8 and M9 2.0 um at 12.5 um, V6 cut pitch      overflow 0    oscillated 123 to 196,
+0.078 um                                                     stopped
+M8 and M9 2.0 um at 12.5 um                    overflow 0    8,257 left, the router
+                                                             gave up
+=============================================  ============  ======================
 
 The violations were M2 and M4 end-of-line, spacing and short markers, and
 the router's report put all of them in a band 0.1 um wide at x = 430.05 um,

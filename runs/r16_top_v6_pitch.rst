@@ -3,9 +3,9 @@
 .. V6 cut pitch in the top's own via stacks
 .. ------------------------------------------------------------------
 
-##############################
+###############################
 r16: V6 pitch in the top stacks
-##############################
+###############################
 
 Run r11 left 29,929 markers of rule V6.S.1-2-3 (45 nm between V6 cuts) in
 the default cut arrays of the top's own M2 to M7 via stacks, where the M2

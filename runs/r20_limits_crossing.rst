@@ -3,9 +3,9 @@
 .. Transition limits, clock slew and the PCS crossing
 .. ------------------------------------------------------------------
 
-##############################################
+####################################################
 r20: Transition limits and the balanced PCS crossing
-##############################################
+####################################################
 
 Release 1.0 set no transition or fanout limit of its own, so data pins were
 held only to the library's 320 ps, fanout not at all, and the project's clock

@@ -211,7 +211,8 @@ hold about 600 slew repair buffers (``load_slew``), 130 timing repair buffers
 and 76 registers of the fabric and the collector. The release 1.1 top cleared
 that spot in six rounds, and the top on the new views does not, so the
 spot is a weakness of the top's east spine that the partition's margin only
-exposes.
+exposes. The grid trials of run r08 stalled at the same x = 430 um, 2.6 um
+west of the east spine region.
 
 Release 1.2 therefore keeps ``SETUP_SLACK_MARGIN = 0`` in the partition, and
 the finding stays open at +29.8 ps (ECO B +14.5 ps), with its cause found
