@@ -174,8 +174,8 @@ floorplan check (and its failing case); equivalence of the placed netlist
 with the RTL; the early sign-off of both levels; and for the derivative,
 its partition through placement with the same checks, the early sign-off
 of both of its levels and the equivalence of its placed netlist. It passed
-in 18.1 minutes on a clean clone of commit d780393, with other runs sharing
-the machine.
+in 12.0 minutes on a clean clone of commit 272eb0b with an empty home
+folder.
 
 Other targets:
 
