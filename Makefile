@@ -52,7 +52,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LOAD_SCRIPTS = $(FLOW_DIR)/load.tcl $(SDC_FILE) flow/$(DESIGN).mk
+LOAD_SCRIPTS = $(FLOW_DIR)/load.tcl $(SDC_FILE) flow/$(DESIGN).mk $(LAYOUT_HOOKS)
 
 # Run a layout stage: script, input database, output database
 define layout_stage
@@ -134,7 +134,7 @@ $(WORK)/3_3_global_place.odb: $(WORK)/3_3_global_place.stamp
 	$(call layout_stage,global_place,$(WORK)/3_2_scan_stitch.odb)
 
 $(WORK)/3_4_detail_place.stamp: $(WORK)/3_3_global_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/detail_place.tcl FORCE
-	$(call stamp,$(CELL_PAD))
+	$(call stamp,$(CELL_PAD) $(CROSSTALK_REPAIR))
 
 $(WORK)/3_4_detail_place.odb: export OUTPUT_DEF = $(WORK)/3_4_detail_place.def
 $(WORK)/3_4_detail_place.odb: $(WORK)/3_4_detail_place.stamp
@@ -156,13 +156,13 @@ $(WORK)/reports/place_slack.rpt: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/report
 
 export TIMING_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW
 export MEMORY_CLOCK_GATE MEMORY_CLOCK_BUFFER MEMORY_CLOCK_TAP_LEVEL INPUT_BUFFER INPUT_BUFFER_PATTERN UNBUFFERED_PORTS PORT_BUFFER_REGISTERS
-export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CROSSTALK_REPAIR
 export REPORT_DIR = $(WORK)/reports
 
 cts: $(WORK)/4_1_cts.odb
 
 $(WORK)/4_1_cts.stamp: $(WORK)/3_4_detail_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_buffers.tcl FORCE
-	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(MEMORY_CLOCK_GATE) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_TAP_LEVEL) $(INPUT_BUFFER) $(INPUT_BUFFER_PATTERN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(MEMORY_CLOCK_GATE) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_TAP_LEVEL) $(INPUT_BUFFER) $(INPUT_BUFFER_PATTERN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CROSSTALK_REPAIR))
 
 $(WORK)/4_1_cts.odb: $(WORK)/4_1_cts.stamp
 	$(call layout_stage,cts,$(WORK)/3_4_detail_place.odb)
@@ -172,7 +172,7 @@ export CLOCK_MIN_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
 global_route: $(WORK)/5_1_global_route.odb
 
 $(WORK)/5_1_global_route.stamp: $(WORK)/4_1_cts.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_global.tcl FORCE
-	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CROSSTALK_REPAIR))
 
 $(WORK)/5_1_global_route.odb: $(WORK)/5_1_global_route.stamp
 	$(call layout_stage,route_global,$(WORK)/4_1_cts.odb)

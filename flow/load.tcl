@@ -80,3 +80,8 @@ if {[info exists ::env(INPUT_DB)]} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Settings of the layout tool itself
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

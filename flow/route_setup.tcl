@@ -44,6 +44,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* ICG*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Settings of the layout tool itself
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # ==================================================================
 # Constraints
 # ==================================================================

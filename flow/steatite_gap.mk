@@ -98,7 +98,12 @@ SCAN_OUT_BUFFER   = BUFx2_ASAP7_75t_L
 # Placement
 # ==================================================================
 
-PLACE_DENSITY = 0.50
+# The east region's west edge, where the record links, the collector's
+# input selects and the fabric's registers meet, reached 103% of its
+# routing at global route with 0.50. At 0.35 the placer spreads that
+# edge's cells and the gcell reads 95% (run r30). The spine holds the
+# top's only rows, so nothing else moves far.
+PLACE_DENSITY = 0.35
 CELL_PAD      = 0
 
 export PARTITIONS PARTITION_DIR PARTITION_COLUMNS CHANNEL_WIDTH EDGE_CHANNEL SPINE_HEIGHT
@@ -156,6 +161,13 @@ CTS_MAX_SLEW     = 40
 # from global to detailed route once the data transition limit applied.
 SETUP_SLACK_MARGIN = 60
 HOLD_SLACK_MARGIN  = 22
+
+# Repair buffers no net against crosstalk. Neither the specification
+# nor sign-off sets a limit for it, and at global route it put 5,039
+# buffers on nets into and over the partitions, about 600 of them in
+# chains of short hops at the east end of the spine, which took the
+# tightest gcell there from 99% to 137% (run r30).
+CROSSTALK_REPAIR = 0
 
 # ==================================================================
 # Routing
