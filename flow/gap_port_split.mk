@@ -31,9 +31,12 @@ CORE_MIN_HEIGHT = 44.0
 CORE_ROWS       = 258
 CORE_SITES      = 2580
 
-# Both halves on the north edge at the east end, the upper bits in the
-# corner, with a channel for the corner half's pins and output registers
-MEMORY_PLACEMENT = fakeram_256x64:east fakeregfile_64x64:west
+# Both halves at the north edge of the east end, the upper bits in the
+# corner, with a channel for the corner half's pins and output registers.
+# The halves stand 3 um below the edge. Flush with it, the wires to the
+# corner half crossed the lower half's north end on M6 alone, which global
+# route filled to 111% (run r30).
+MEMORY_PLACEMENT = fakeram_256x64:east:3.0 fakeregfile_64x64:west
 MEMORY_ROW       = west
 MEMORY_CHANNEL   = 8.0
 

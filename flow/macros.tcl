@@ -16,9 +16,10 @@ set halo $::env(MACRO_HALO)
 # edge and its own side of the core, turned so that its pin edge faces
 # the logic. Further ones of a kind go in MEMORY_ROW from the first,
 # MEMORY_CHANNEL apart, in reverse order of their names (the ring's
-# upper half takes the corner). FinFET rows allow R0, R180, MX and MY
-# only.
-proc place_memory {master_name side} {
+# upper half takes the corner). An entry may give a drop in um, which
+# lowers its memories from the north edge to open a routing channel over
+# them. FinFET rows allow R0, R180, MX and MY only.
+proc place_memory {master_name side drop} {
     global block dbu core halo
     set placed {}
     set top [expr {double([$core yMax]) / $dbu}]
@@ -49,7 +50,7 @@ proc place_memory {master_name side} {
         set height [expr {double([$master getHeight]) / $dbu}]
         # Snap down to the M4 track pitch: the memories' pins lie on M4, and
         # off-track pins leave the router with no access point (DRT-0073).
-        set y [expr {floor(($top - $height) / 0.048) * 0.048}]
+        set y [expr {floor(($top - $drop - $height) / 0.048) * 0.048}]
         if {$side eq "east"} {
             set x [expr {$east_edge - $width}]
             set orientation [expr {$pins_west ? "R0" : "MY"}]
@@ -70,9 +71,11 @@ proc place_memory {master_name side} {
         # Halo as a placement blockage
         set box [$inst getBBox]
         set margin [expr {round($halo * $dbu)}]
+        # A dropped memory keeps the channel above it free of cells.
+        set blocked_top [expr {$drop > 0 ? [$core yMax] : [$box yMax] + $margin}]
         odb::dbBlockage_create $block \
             [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+            [expr {[$box xMax] + $margin}] $blocked_top
         puts [format "macro %s (%s): %.3f %.3f %s" [$inst getName] $master_name $x $y $orientation]
         lappend placed $inst
     }
@@ -81,8 +84,8 @@ proc place_memory {master_name side} {
 
 # Record ring in the north-east, histogram memories in the north-west
 foreach entry $::env(MEMORY_PLACEMENT) {
-    lassign [split $entry :] master_name side
-    place_memory $master_name $side
+    lassign [split $entry :] master_name side drop
+    place_memory $master_name $side [expr {$drop eq "" ? 0.0 : $drop}]
 }
 
 write_db $::env(OUTPUT_DB)
