@@ -386,6 +386,16 @@ $(WORK)/final.gds: $(WORK)/6_final.odb $(FLOW_DIR)/gds.py $(WORK)/cells.gds
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ > $(WORK)/logs/gds.log 2>&1 \
 	    || { tail -30 $(WORK)/logs/gds.log; exit 1; }
 
+# Global route demand of the top, from its routing guides
+.PHONY: congestion-map
+congestion-map: $(WORK)/congestion.png
+
+$(WORK)/congestion.png: $(WORK)/5_1_global_route.odb $(FLOW_DIR)/write_guides.tcl $(FLOW_DIR)/congestion_map.py
+	INPUT_DB=$< GUIDE_FILE=$(WORK)/5_1_global_route.guide GUIDE_DEF=$(WORK)/5_1_global_route.def \
+	    $(LAYOUT) $(FLOW_DIR)/write_guides.tcl > $(WORK)/logs/guides.log 2>&1 || { tail -30 $(WORK)/logs/guides.log; exit 1; }
+	python3 $(FLOW_DIR)/congestion_map.py --guides $(WORK)/5_1_global_route.guide --def $(WORK)/5_1_global_route.def \
+	    --lef $(PARTITION_LEFS) --out $@ | tee $(WORK)/reports/congestion_map.rpt
+
 # Pictures of the routed top and of the routed partition
 $(WORK)/final.png: $(WORK)/6_final.odb $(FLOW_DIR)/top_route_image.tcl
 	DEF_FILE=$(FINAL_DEF) IMAGE_LEFS="$(PARTITION_LEFS)" IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_route_image.tcl \
