@@ -29,6 +29,8 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN CORE_ROWS CORE_S
 export CLOCK_PORT SOUTH_PORTS PIN_LAYER PIN_LAYER_HORIZONTAL
 export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_ROW_BAND SCAN_OUT_BUFFER
 export PLACE_DENSITY CELL_PAD
+export SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HIGH_KINDS SPARE_TIE_FANOUT
+export SPARE_GRID SPARE_CONES SPARE_CONE_DISTANCE SPARE_SPINE_PITCH SPARE_EAST_CLEARANCE
 
 .PHONY: synth floorplan place clean FORCE
 .DELETE_ON_ERROR:
@@ -121,11 +123,20 @@ $(WORK)/3_1_global_place.stamp: $(WORK)/2_5_power.odb $(LOAD_SCRIPTS) $(FLOW_DIR
 $(WORK)/3_1_global_place.odb: $(WORK)/3_1_global_place.stamp
 	$(call layout_stage,global_place,$(WORK)/2_5_power.odb)
 
-$(WORK)/3_2_scan_stitch.stamp: $(WORK)/3_1_global_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/scan_stitch.tcl FORCE
+# Spare cells go in before the chains are stitched, so that their
+# flops join them.
+$(WORK)/3_1_spare_cells.stamp: $(WORK)/3_1_global_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/spare_cells.tcl FORCE
+	$(call stamp,$(CLOCK_PORT) $(SCAN_ENABLE_PORT) $(SPARE_CELLS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_HIGH_KINDS) \
+	    $(SPARE_TIE_FANOUT) $(SPARE_GRID) $(SPARE_CONES) $(SPARE_CONE_DISTANCE) $(SPARE_SPINE_PITCH) $(SPARE_EAST_CLEARANCE))
+
+$(WORK)/3_1_spare_cells.odb: $(WORK)/3_1_spare_cells.stamp
+	$(call layout_stage,spare_cells,$(WORK)/3_1_global_place.odb)
+
+$(WORK)/3_2_scan_stitch.stamp: $(WORK)/3_1_spare_cells.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/scan_stitch.tcl FORCE
 	$(call stamp,$(SCAN_IN_PORT) $(SCAN_OUT_PORT) $(SCAN_CHAINS) $(SCAN_ROW_BAND) $(SCAN_OUT_BUFFER))
 
 $(WORK)/3_2_scan_stitch.odb: $(WORK)/3_2_scan_stitch.stamp
-	$(call layout_stage,scan_stitch,$(WORK)/3_1_global_place.odb)
+	$(call layout_stage,scan_stitch,$(WORK)/3_1_spare_cells.odb)
 
 $(WORK)/3_3_global_place.stamp: $(WORK)/3_2_scan_stitch.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/global_place.tcl FORCE
 	$(call stamp,$(PLACE_DENSITY) $(CELL_PAD))
@@ -323,7 +334,7 @@ $(WORK)/2_5_power.odb: $(WORK)/2_5_power.stamp
 	$(call layout_stage,top_power,$(WORK)/2_4_pins.odb)
 
 $(WORK)/3_2_scan_stitch.odb: $(WORK)/3_2_scan_stitch.stamp
-	$(call layout_stage,top_scan_stitch,$(WORK)/3_1_global_place.odb)
+	$(call layout_stage,top_scan_stitch,$(WORK)/3_1_spare_cells.odb)
 
 $(WORK)/3_4_detail_place.png: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/top_image.tcl
 	DEF_FILE=$(WORK)/3_4_detail_place.def IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_image.tcl > $(WORK)/logs/image.log 2>&1 \

@@ -63,6 +63,30 @@ SCAN_ROW_BAND    = 1.08
 SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# Clusters of kind:master:count, each with a low and a high tie cell
+# that feed at most SPARE_TIE_FANOUT inputs
+SPARE_CELLS      = nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 inv:INVx1_ASAP7_75t_L:3 \
+                   aoi21:AOI21x1_ASAP7_75t_L:2 oai21:OAI21x1_ASAP7_75t_L:2 aoi22:AOI22x1_ASAP7_75t_L:1 \
+                   oai22:OAI22x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1 \
+                   flop:SDFHx1_ASAP7_75t_L:1
+SPARE_TIE_LOW    = TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH   = TIEHIx1_ASAP7_75t_L
+SPARE_HIGH_KINDS = nor2 oai21 oai22
+SPARE_TIE_FANOUT = 32
+
+# Rows and columns of the even grid, and two clusters at each cone,
+# found by instance name as cone:pattern
+SPARE_GRID          = 4 4
+SPARE_CONES         = train:u_train_tracker.open* train:u_train_tracker.small_frames* \
+                      deviation:u_gap_histogram.bin_index* deviation:u_port_registers.hist_nominal* \
+                      length:u_gap_measure.count_long_frames* length:u_gap_measure.count_short_frames* \
+                      counters:u_port_counters.*
+SPARE_CONE_DISTANCE = 8.0
+
+# ==================================================================
 # Placement
 # ==================================================================
 

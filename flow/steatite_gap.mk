@@ -95,6 +95,27 @@ SCAN_ROW_BAND     = 1.08
 SCAN_OUT_BUFFER   = BUFx2_ASAP7_75t_L
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# Clusters of kind:master:count, each with a low and a high tie cell
+# that feed at most SPARE_TIE_FANOUT inputs
+SPARE_CELLS      = nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 inv:INVx1_ASAP7_75t_L:3 \
+                   aoi21:AOI21x1_ASAP7_75t_L:2 oai21:OAI21x1_ASAP7_75t_L:2 aoi22:AOI22x1_ASAP7_75t_L:1 \
+                   oai22:OAI22x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1 \
+                   flop:SDFHx1_ASAP7_75t_L:1
+SPARE_TIE_LOW    = TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH   = TIEHIx1_ASAP7_75t_L
+SPARE_HIGH_KINDS = nor2 oai21 oai22
+SPARE_TIE_FANOUT = 32
+
+# Clusters along the middle of the spine, SPARE_SPINE_PITCH apart. They
+# end SPARE_EAST_CLEARANCE west of the east spine region, since global
+# route is 135 to 137% full at x = 429 um, just west of it (run r23).
+SPARE_SPINE_PITCH    = 60.0
+SPARE_EAST_CLEARANCE = 32.0
+
+# ==================================================================
 # Placement
 # ==================================================================
 
