@@ -119,8 +119,11 @@ MEMORY_CLOCK_TAP_LEVEL = 2
 INPUT_BUFFER         = BUFx2_ASAP7_75t_L
 INPUT_BUFFER_PATTERN = BUF*
 
-# Hold margin at the fast corner, for the top's flat timing
-SETUP_SLACK_MARGIN = 0
+# Hold margin at the fast corner, for the top's flat timing. Setup
+# repair keeps 60 ps in hand at the slow corner, because without a
+# margin it never reached the bin decoders' adder chains, whose real
+# loads left them at +29.8 ps; with it they came to +81.2 ps (run r23).
+SETUP_SLACK_MARGIN = 60
 HOLD_SLACK_MARGIN  = 10
 
 # ==================================================================

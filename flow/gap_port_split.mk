@@ -38,6 +38,14 @@ MEMORY_ROW       = west
 MEMORY_CHANNEL   = 8.0
 
 # ==================================================================
+# Clock tree
+# ==================================================================
+
+# Setup repair keeps no margin here. The derivative's worst path had
+# +42.4 ps at sign-off without one (run r24).
+SETUP_SLACK_MARGIN = 0
+
+# ==================================================================
 # Fill and final reports
 # ==================================================================
 
