@@ -229,6 +229,15 @@ $(WORK)/final.gds: $(WORK)/6_final.odb $(FLOW_DIR)/gds.py
 	    -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_CELL_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	    -rd out_file=$@ > $(WORK)/logs/gds.log 2>&1 || { tail -30 $(WORK)/logs/gds.log; exit 1; }
 
+# Picture of the spare cell clusters in the final layout, and its copy
+# in the specification cut to 16 colours
+$(WORK)/spare_cells.png: $(WORK)/6_final.odb $(FLOW_DIR)/spare_image.py
+	klayout -zz -r $(FLOW_DIR)/spare_image.py -rd def_file=$(FINAL_DEF) -rd lef_files="$(GDS_LEF_FILES) $(PARTITION_LEFS)" \
+	    -rd pixels=1000 -rd out_file=$@ > $(WORK)/logs/spare_image.log 2>&1 || { tail -30 $(WORK)/logs/spare_image.log; exit 1; }
+
+doc/images/$(DESIGN)_spare_cells.png: $(WORK)/spare_cells.png
+	magick $< -colors 16 -strip $@
+
 # Views come from the latest layout stage that exists, unless a stage
 # is named.
 LAYOUT_STAGES    = 3_4_detail_place 4_1_cts 5_1_global_route 5_2_detail_route 5_3_fill 6_final
