@@ -21,6 +21,7 @@ LAYOUT_KINDS = [
     ("repair buffers", re.compile(r"(rebuffer|load_slew|max_length|wire|split|max_cap|fanout)\d+$")),
     ("scan output buffers", re.compile(r"scan_out_buffer_")),
     ("logic rebuilt by repair", re.compile(r"remap\d+$")),
+    ("spare cells", re.compile(r"spare_")),
     ("taps and end caps", re.compile(r"(TAP_|PHY_EDGE_ROW_)")),
     ("fill", re.compile(r"FILLER_")),
 ]
