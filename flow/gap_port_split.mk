@@ -41,8 +41,10 @@ MEMORY_CHANNEL   = 8.0
 # Clock tree
 # ==================================================================
 
-# Setup repair keeps no margin here. The derivative's worst path had
-# +42.4 ps at sign-off without one (run r24).
+# Setup repair keeps no margin here. The derivative had +42.4 ps at
+# sign-off without one (run r24). With the spare cells the flow's final
+# report gives +20.0 ps, into the first bin decoder as in the base (run
+# r28).
 SETUP_SLACK_MARGIN = 0
 
 # ==================================================================
