@@ -859,9 +859,9 @@ Revision    Content
 
 Floorplan, pins, macros, power grid and clock tree stay frozen. At most 1.5% of
 the partition's instances, about 310 of the 21,000 of section 1, may be added
-or moved. The base layout places no spare cells, so the ECO scripts add the
-cells that a change needs within that count. New flops join existing clock
-leaves and scan chains. All targets of the base design hold for each revision.
+or moved. The ECO A and ECO B scripts add the cells that their changes need
+within that count, and later changes take the spare cells of section 8.3.
+New flops join existing clock leaves and scan chains. All targets of the base design hold for each revision.
 
 Each revision is tested with the base testbench on its patched RTL. The
 expected results of its cases come from the models with the revision's rule,
@@ -1076,6 +1076,143 @@ Bins that the table does not name hold no gap.
 HIST_SHIFT 0 is left out of the directed case, because its rule is that of
 the base design. The workload of ECO B runs it on seven of its eight ports.
 
+8.3 Spare cells
+---------------
+
+Both partitions and both tops hold clusters of spare cells, so that a change
+after routing can be made in the metal and via layers alone. Every cluster
+holds the same 16 spare cells and two tie cells, all LVT, at the smallest
+drive that the library has. The following table gives them, with the counts
+and areas of the partition layouts of run r28.
+
+=====  ================  ===========  =========  ===================
+Kind   Cell              Per cluster  Partition  Area in a partition
+=====  ================  ===========  =========  ===================
+nand2  NAND2x1           2            48         4.20 um2
+nor2   NOR2x1            2            48         4.20 um2
+inv    INVx1             3            72         3.15 um2
+aoi21  AOI21x1           2            48         5.60 um2
+oai21  OAI21x1           2            48         5.60 um2
+aoi22  AOI22x1           1            24         3.50 um2
+oai22  OAI22x1           1            24         3.50 um2
+xnor2  XNOR2x1           1            24         4.20 um2
+buf    BUFx2             1            24         1.75 um2
+flop   SDFHx1            1            24         8.75 um2
+tie    TIELOx1, TIEHIx1  2            48         2.10 um2
+all                      18           432        46.54 um2
+=====  ================  ===========  =========  ===================
+
+A partition holds 24 clusters, whose 46.54 um2 are 1.5% of the 3,207 um2 of
+standard cells in the base partition. The base top holds 7 clusters (126
+cells, 13.57 um2) and the derivative's top 8. Each instance is named
+``spare_<cluster>_<kind><n>``, with n counted from 0 in each cluster and an
+underscore before it where the kind ends in a digit, for example
+``spare_g21_inv2``, ``spare_length0_aoi21_1`` and ``spare_length1_tie0``.
+The script of a later change relies on these names.
+
+The low tie (``tie0``, net ``spare_<cluster>_low``) drives the inputs of the
+NAND, AOI, inverter, buffer and XNOR cells and the flop's D, 21 pins. The
+high tie (``tie1``, net ``spare_<cluster>_high``) drives the inputs of the NOR
+and OAI cells, 14 pins. Every series stack is therefore held off, and each tie
+stays within the fanout limit of 32 (section 4.4). Outputs are left open. The
+flop's SE is on ``scan_en`` and its CLK on the core clock ahead of the tree,
+so that the tree builder hangs it on an ungated leaf. Its SI and QN are left
+to the scan stitch, which puts it on a chain like any other scan flop.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by a layout stage of their own after the first global
+placement and before the scan stitch. Each cluster fills two neighbouring
+rows, about 3.7 um long, at the legal sites nearest its target that no tap,
+memory, halo or other cluster takes. Spare cells are locked, and the gates
+and ties are dont_touch, so the second global placement, detailed placement
+and repair leave them as placed. The flop is not dont_touch, because the tree
+builder refuses a dont_touch sink.
+
+A partition has 16 grid clusters, ``g<row><column>``, with row 0 in the south
+and column 0 in the west. Their targets form an even 4 x 4 grid over the
+standard-cell area, which is the bounding box of the rows' stretches that are
+free of memories and halos. A target on a memory moves to the nearest free
+rows. In the base partition the ring's column is left out, and the grid spans
+1.08 to 94.45 um in x and 1.08 to 87.21 um in y, with targets 23.34 um by
+21.53 um apart. In the derivative it spans the whole core, with targets
+34.83 um by 17.41 um apart.
+
+Eight more clusters stand at four logic cones, two at each. Cluster
+``<cone>0`` is aimed 4 um west and ``<cone>1`` 4 um east of the centroid of
+the cone's cells after global placement. The cells are found by instance
+name, as the following table gives with the centroids of run r28.
+
+=========  ===========================================================================  =====  ============  ===============
+Cone       Cells                                                                        Count  Base (um)     Derivative (um)
+=========  ===========================================================================  =====  ============  ===============
+train      ``u_train_tracker.open*``, ``u_train_tracker.small_frames*``                 4      70.67, 56.48  80.94, 40.51
+deviation  ``u_gap_histogram.bin_index*``, ``u_port_registers.hist_nominal*``           37     35.59, 56.72  42.94, 40.08
+length     ``u_gap_measure.count_long_frames*``, ``u_gap_measure.count_short_frames*``  4      48.68, 30.26  57.47, 18.55
+counters   ``u_port_counters.*``                                                        675    19.75, 37.70  25.52, 23.42
+=========  ===========================================================================  =====  ============  ===============
+
+The train cone is the train-state loop of section 4.2. The deviation cone is
+the path from the nominal gap register through the bin decoders'
+subtractors into their ``bin_index`` registers, which holds the worst setup
+path of both partitions. The length cone is the long and short frame
+compares of the gap measure, and the counters cone is the twelve port
+counters. Figure 2 shows the clusters of the base partition.
+
+.. figure:: images/gap_port_spare_cells.png
+   :width: 100%
+
+   Figure 2. Spare cell clusters of ``gap_port`` (run r28), framed in red over
+   the standard cells (grey) and memories (blue).
+
+A top has clusters ``s<n>`` along the middle of the spine, 60 um apart from
+30 um east of the core's west edge. They end 32 um west of the east spine
+region (x = 400.4 um in the base top), because global route is fullest at
+x = 430 um, just west of that region (run r23). Their flops join the top's
+chain on ``clk``.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+A change takes the nearest cluster that has the cells it needs. Its script
+disconnects each input that it uses from the cluster's tie net, connects
+that input and the spare's output to the nets of the change, and leaves the
+cell where it stands. The wiring of every net whose pins changed is removed
+and routed again incrementally, and the fill is restored. Cells, placement
+and the base layers stay as they were. A tie whose loads have all been taken
+stays in place.
+
+A spare flop brings a register that is already clocked from a balanced,
+ungated leaf of the tree and already on a scan chain, with SE on
+``scan_en``. A change that needs a register connects its D to the new logic
+and takes the output from QN, which is inverted. The tree, the chain order
+and the scan ports stay as they are, and QN keeps driving the chain's next
+SI beside its new loads. The clock is free-running, so a register with an
+enable needs its hold path built from the cluster's gates, for example an
+AOI22 and an inverter as a multiplexer.
+
+Figures of run r28
+~~~~~~~~~~~~~~~~~~
+
+The following table gives the partitions built with the spare cells in run
+r28, from the flow's final reports and global route logs. Slack is read with
+extracted parasitics, setup at SS and hold at FF. The base partition's setup
+repair keeps a margin of 60 ps, which took the bin decoders' chains from
++29.8 ps to +81.2 ps at sign-off (run r23). The derivative's keeps none.
+
+=============================  ======================  =======================
+Figure                         ``gap_port``            ``gap_port_split``
+=============================  ======================  =======================
+setup slack at SS              +81.9 ps                +20.0 ps
+hold slack at FF               +9.4 ps                 +8.4 ps
+utilization, cells and macros  51%                     50%
+cells, spare cells included    21,694                  21,434
+placed instances               22,816                  22,771
+tightest gcell after repair    70% at (90.1, 46.7) um  104% at (99.2, 66.1) um
+detailed route violations      0                       0
+=============================  ======================  =======================
+
 ================
 9. Fixed figures
 ================
@@ -1211,7 +1348,7 @@ in a band that is shallower and wider.
 .. figure:: images/gap_port_split.png
    :width: 100%
 
-   Figure 2. Routed partition ``gap_port_split`` (run r24): memories, pins,
+   Figure 3. Routed partition ``gap_port_split`` (run r24): memories, pins,
    cells coloured by unit, and signal wires, with the supply grid, fill and
    taps hidden.
 
