@@ -1104,11 +1104,11 @@ all                      18           432        46.54 um2
 
 A partition holds 24 clusters, whose 46.54 um2 are 1.5% of the 3,207 um2 of
 standard cells in the base partition. The base top holds 7 clusters (126
-cells, 13.57 um2) and the derivative's top 8. Each instance is named
-``spare_<cluster>_<kind><n>``, with n counted from 0 in each cluster and an
-underscore before it where the kind ends in a digit, for example
-``spare_g21_inv2``, ``spare_length0_aoi21_1`` and ``spare_length1_tie0``.
-The script of a later change relies on these names.
+cells, 13.57 um2) and the derivative's top 8 (144 cells, 15.51 um2). Each
+instance is named ``spare_<cluster>_<kind><n>``, with n counted from 0 in
+each cluster and an underscore before it where the kind ends in a digit, for
+example ``spare_g21_inv2``, ``spare_length0_aoi21_1`` and
+``spare_length1_tie0``. The script of a later change relies on these names.
 
 The low tie (``tie0``, net ``spare_<cluster>_low``) drives the inputs of the
 NAND, AOI, inverter, buffer and XNOR cells and the flop's D, 21 pins. The
@@ -1195,11 +1195,13 @@ AOI22 and an inverter as a multiplexer.
 Figures of run r28
 ~~~~~~~~~~~~~~~~~~
 
-The following table gives the partitions built with the spare cells in run
-r28, from the flow's final reports and global route logs. Slack is read with
-extracted parasitics, setup at SS and hold at FF. The base partition's setup
-repair keeps a margin of 60 ps, which took the bin decoders' chains from
-+29.8 ps to +81.2 ps at sign-off (run r23). The derivative's keeps none.
+The base partition's setup repair keeps a margin of 60 ps, which took the
+bin decoders' chains from +29.8 ps to +81.2 ps at sign-off (run r23). The
+derivative's keeps none. The following table gives the partitions built with
+the spare cells in run r28, from the flow's final reports and global route
+logs. Slack is read with extracted parasitics, setup at SS and hold at FF.
+Sign-off read the base partition at +86.8 ps of setup and +9.3 ps of hold
+slack.
 
 =============================  ======================  =======================
 Figure                         ``gap_port``            ``gap_port_split``
@@ -1212,6 +1214,17 @@ placed instances               22,816                  22,771
 tightest gcell after repair    70% at (90.1, 46.7) um  104% at (99.2, 66.1) um
 detailed route violations      0                       0
 =============================  ======================  =======================
+
+Both tops were built on these partitions with their spare clusters. The
+derivative's top routed without violations, with +58.9 ps of setup and
++17.7 ps of hold slack in the flow's final report. The base top's detailed
+route stopped with 1,451 violations, 323 of them shorts, all between x = 420
+and 440 um at the east end of the spine, where global route was 140% full
+after repair, and its final report gave +1.6 ps of setup and +9.5 ps of
+hold slack. That is the spot of run r23, which the partition's setup margin
+brings back. A base top built in the same way on a partition with the
+spare cells and no margin routed without violations, so the spare cells are
+not its cause.
 
 ================
 9. Fixed figures
