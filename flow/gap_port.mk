@@ -78,7 +78,8 @@ SPARE_HIGH_KINDS = nor2 oai21 oai22
 SPARE_TIE_FANOUT = 32
 
 # Rows and columns of the even grid, and two clusters at each cone,
-# found by instance name as cone:pattern
+# SPARE_CONE_DISTANCE um apart, whose cells are found by instance name
+# as cone:pattern
 SPARE_GRID          = 4 4
 SPARE_CONES         = train:u_train_tracker.open* train:u_train_tracker.small_frames* \
                       deviation:u_gap_histogram.bin_index* deviation:u_port_registers.hist_nominal* \
@@ -120,9 +121,11 @@ INPUT_BUFFER         = BUFx2_ASAP7_75t_L
 INPUT_BUFFER_PATTERN = BUF*
 
 # Hold margin at the fast corner, for the top's flat timing. Setup
-# repair keeps 60 ps in hand at the slow corner, because without a
-# margin it never reached the bin decoders' adder chains, whose real
-# loads left them at +29.8 ps; with it they came to +81.2 ps (run r23).
+# repair keeps 60 ps in hand at the slow corner. Without a margin it
+# never reached the bin decoders' adder chains, which their real loads
+# left at +29.8 ps, and with it they came to +81.2 ps (run r23). Note
+# that the base top built on these views does not close its detailed
+# route at the east end of the spine (runs r23 and r28).
 SETUP_SLACK_MARGIN = 60
 HOLD_SLACK_MARGIN  = 10
 
