@@ -172,6 +172,12 @@ set base_cells [get_cells [dict keys $statuses]]
 set_dont_touch $base_cells
 estimate_parasitics -placement
 repair_design
+
+# The patch's cells come with the sizes that synthesis chose against
+# its own estimate, and the base cells that they replace had been
+# repaired (run r23). Setup repair sizes the patch's cells alone, up to
+# the partition's setup margin.
+repair_timing -setup -sequence size -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_touch $base_cells
 
 foreach inst [$block getInsts] {

@@ -123,9 +123,9 @@ INPUT_BUFFER_PATTERN = BUF*
 # Hold margin at the fast corner, for the top's flat timing. Setup
 # repair keeps 60 ps in hand at the slow corner. Without a margin it
 # never reached the bin decoders' adder chains, which their real loads
-# left at +29.8 ps, and with it they came to +81.2 ps (run r23). Note
-# that the base top built on these views does not close its detailed
-# route at the east end of the spine (runs r23 and r28).
+# left at +29.8 ps, and with it they came to +81.2 ps (run r23). The
+# top routes clean on these views once its crosstalk buffers are off
+# (run r30).
 SETUP_SLACK_MARGIN = 60
 HOLD_SLACK_MARGIN  = 10
 

@@ -44,11 +44,10 @@ MEMORY_CHANNEL   = 8.0
 # Clock tree
 # ==================================================================
 
-# Setup repair keeps no margin here. The derivative had +42.4 ps at
-# sign-off without one (run r24). With the spare cells the flow's final
-# report gives +20.0 ps, into the first bin decoder as in the base (run
-# r28).
-SETUP_SLACK_MARGIN = 0
+# Setup repair keeps the base partition's margin of 60 ps. Without it
+# the spare cells left the first bin decoder at +20.0 ps in the flow's
+# final report, against +42.4 ps at sign-off in run r24 (run r28).
+SETUP_SLACK_MARGIN = 60
 
 # ==================================================================
 # Fill and final reports
