@@ -121,10 +121,11 @@ SPARE_EAST_CLEARANCE = 32.0
 
 # The east region's west edge, where the record links, the collector's
 # input selects and the fabric's registers meet, reached 103% of its
-# routing at global route with 0.50. At 0.35 the placer spreads that
-# edge's cells and the gcell reads 95% (run r30). The spine holds the
-# top's only rows, so nothing else moves far.
-PLACE_DENSITY = 0.35
+# routing at global route with 0.50. Lower densities spread that edge's
+# cells: 0.35 gave 95% on the release 1.2 partitions but 100% on those
+# with spare cells and the setup margin, and 0.30 gives 95% (run r30).
+# The spine holds the top's only rows, so nothing else moves far.
+PLACE_DENSITY = 0.30
 CELL_PAD      = 0
 
 export PARTITIONS PARTITION_DIR PARTITION_COLUMNS CHANNEL_WIDTH EDGE_CHANNEL SPINE_HEIGHT
