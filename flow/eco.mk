@@ -113,7 +113,7 @@ $(ECO_WORK)/eco_patch.tcl: $(ECO_BASE)/final.v $(ECO_WORK)/1_synth.v $(ECO_WORK)
 	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE)/final.v --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) \
 	    --arrival $(ECO_WORK)/base_arrival.txt \
-	    --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) --ignore-ports '$(SCAN_OUT_PORT)\[\d+\]' \
+	    --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) --ignore-ports '$(SCAN_OUT_PORT)\[\d+\]' --spares '^spare_' \
 	    --prefix $(REVISION) --out $@ --report $(ECO_WORK)/reports/eco_patch.rpt
 
 # ==================================================================

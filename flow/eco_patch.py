@@ -308,10 +308,12 @@ def compile_cells(cells):
     return functions
 
 
-def observation_points(design, ignored_ports):
+def observation_points(design, ignored_ports, spare_pattern=None):
     """Every input that a register, clock gate or memory samples, and the output ports."""
     points = {}
     for name, instance in design.instances.items():
+        if spare_pattern and re.match(spare_pattern, name):
+            continue
         cell = design.cell(name)
         if cell.kind == "register":
             points[("register", name)] = instance.pins["D"][0]
@@ -864,7 +866,7 @@ def check_patch(args, cells, functions, new, new_points, patch, rewires, dead, s
     patched = Design(module, cells, "patched")
     patched_value = simulate(patched, check, set(args.hold), patched.order(), functions)
     new_value = simulate(new, check, set(args.hold), new.order(), functions)
-    patched_points = observation_points(patched, args.ignore_ports)
+    patched_points = observation_points(patched, args.ignore_ports, args.spares)
     return [point for point, net in new_points.items() if new_value[net] != patched_value[patched_points[point]]]
 
 
@@ -877,6 +879,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held at 0 (scan enable)")
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that scan rewires")
+    parser.add_argument("--spares", help="pattern of the base's spare cells, which sample nothing of the function")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_L")
     parser.add_argument("--xor-gate", default="XOR2x2_ASAP7_75t_L")
@@ -897,8 +900,8 @@ def main():
     base = Design(read_netlists([args.base])[args.top], cells, "base")
     new = Design(read_netlists([args.new])[args.top], cells, "new")
 
-    base_points = observation_points(base, args.ignore_ports)
-    new_points = observation_points(new, args.ignore_ports)
+    base_points = observation_points(base, args.ignore_ports, args.spares)
+    new_points = observation_points(new, args.ignore_ports, args.spares)
     only_new = sorted(set(new_points) - set(base_points))
     only_base = sorted(set(base_points) - set(new_points))
     if only_new or only_base:
