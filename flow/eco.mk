@@ -6,7 +6,7 @@
 # Each revision is made from the routed base partition with its own
 # change alone. The sources are copied and patched outside rtl/, so the
 # frozen base still rebuilds from the same checkout.
-ECO_REVISIONS    = eco_a eco_b
+ECO_REVISIONS    = eco_a eco_b eco_c
 ECO_LEVEL        = gap_port
 ECO_TOP_LEVEL    = steatite_gap
 ECO_SOURCE       = $(BUILD)/$(REVISION)/src
