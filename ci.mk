@@ -35,7 +35,7 @@ ci-function-%:
 # ==================================================================
 
 # Each revision's sources are patched into $(BUILD)/<revision>/src and its
-# model tests run there. The benches of both levels of both revisions then
+# model tests run there. The benches of both levels of every revision then
 # run two at a time, with no synthesis.
 ECO_BENCHES = $(foreach revision,$(ECO_REVISIONS),ci-eco-gap_port_$(revision) ci-eco-steatite_gap_$(revision))
 
