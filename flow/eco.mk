@@ -22,6 +22,7 @@ ECO_BASE_TOP     = $(abspath $(BUILD))/$(ECO_TOP_LEVEL)
 ECO_SOURCE_FILES = design.json designs/$(ECO_LEVEL).json
 ECO_RTL_FILES    = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_THREADS      = 6
+ECO_LOAD_GUARD_PS = 140
 
 # Every layout session of a revision runs on the pinned thread count.
 $(ECO_WORK)/%: THREADS = $(ECO_THREADS)
@@ -104,17 +105,21 @@ eco-synth: $(ECO_WORK)/1_synth.v
 # ==================================================================
 
 # The base netlist is the one written from the routed database. Cell
-# functions come from the slow Liberty, as in synthesis.
+# functions come from the slow Liberty, as in synthesis. A new load on a
+# base net costs time in the patch's choice where the net's slack is
+# under the guard. The base repairs setup to 60 ps, so its nets read up
+# to 60 ps higher than before, and a guard of 80 ps left ECO B hanging
+# its rounding on the decoders' adder chains (-38.3 ps, run r31).
 ECO_LIBERTY = $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(ECO_WORK)/eco_patch.tcl: $(ECO_BASE)/final.v $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt flow/eco_patch.py checks/netlist.py
+$(ECO_WORK)/eco_patch.tcl: $(ECO_BASE)/final.v $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt flow/eco_patch.py checks/netlist.py flow/eco.mk
 	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE)/final.v --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) \
 	    --arrival $(ECO_WORK)/base_arrival.txt \
 	    --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) --ignore-ports '$(SCAN_OUT_PORT)\[\d+\]' --spares '^spare_' \
-	    --prefix $(REVISION) --out $@ --report $(ECO_WORK)/reports/eco_patch.rpt
+	    --load-guard-ps $(ECO_LOAD_GUARD_PS) --prefix $(REVISION) --out $@ --report $(ECO_WORK)/reports/eco_patch.rpt
 
 # ==================================================================
 # Layout
