@@ -792,7 +792,7 @@ class Rectification:
             self.affected |= nets
 
 
-def dead_instances(base, rewires, added_cells):
+def dead_instances(base, rewires, added_cells, spare_pattern=None):
     """Base logic left without a load once the rewired pins leave their nets."""
     loads = {net: set(pins) for net, pins in base.loads.items()}
     for instance, pin, index, net, target in rewires:
@@ -810,6 +810,8 @@ def dead_instances(base, rewires, added_cells):
         changed = False
         for name, instance in base.instances.items():
             if name in dead or base.cell(name).kind != "logic":
+                continue
+            if spare_pattern and re.match(spare_pattern, name):
                 continue
             driven = [bits[0] for pin, bits in instance.pins.items()
                       if base.cell(name).directions.get(pin) == "output" and bits]
@@ -848,7 +850,7 @@ def build_patch(base, new, base_points, new_points, base_value, new_value, stimu
         for instance, pin, index in base.loads[base_net]:
             if load is None or load == (instance, pin):
                 rewires.append((instance, pin, index, base_net, target))
-    dead = dead_instances(base, rewires, patch.cells)
+    dead = dead_instances(base, rewires, patch.cells, args.spares)
     return changed, rectification.redriven, patch, rewires, dead
 
 
