@@ -932,3 +932,56 @@ table gives each finding with its fix and the check or run that covers it.
        ``steatite_gap_split``, written from the base RTL before synthesis.
      - the hand-off view checks of the derivative, which read its LEF and
        Liberty views by those cell names (run r25)
+
+===================================================
+6. Spare cells, ECO C and the east end of the spine
+===================================================
+
+The spare-cell provision, the metal-only revision ``eco_c`` and the fixes at
+the east end of the spine (specification, sections 8.3 and 8.4) were
+reviewed in the same way before they were built. The following table gives
+each finding with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - ECO C needs three to four gates in each of the three frame-end slots
+       (an AOI21, an inverter and an OAI21 for the complement of
+       len[4] & (len[3] | len[2] | len[1] & len[0]), or a NAND2, a NOR2, an
+       inverter and an AOI21 for the term itself), and up to seven a slot
+       where synthesis folded the term into a complex gate with len[8:5].
+       One cluster at the compares held two inverters, one AOI21 and one
+       OAI21, so the third slot was a gate short, and the missing gates
+       would come from a grid cluster 10 to 20 um away, near the reach of an
+       x1 gate within the 160 ps transition limit, with no resizing allowed.
+     - high
+     - Clusters of 16 cells with three inverters, two AOI21 and two OAI21 at
+       x1 drive, two clusters at each likely cone, the frame-length compares
+       among them, and the ECO free to take gates from several clusters
+       within the transition and fanout limits.
+     - the ECO C run on the routed base: no cell added, moved, removed or
+       resized, sign-off's frozen check of the base layers, equivalence with
+       the patched RTL, transition and timing (run r31)
+   * - E2
+     - The plan offered a top RTL change that merges a column's two record
+       links ahead of the east end. A merged 64-bit link carries one record
+       every two cycles for two ports. With both ports closing a train every
+       two cycles, each ring gains 0.25 record a cycle and fills in about
+       1,000 cycles, after which RING_DROPS counts records that the base
+       delivers. A merged link at full rate needs 131 wires, as many as the
+       two that it replaces.
+     - high
+     - The merge is not among the fixes, and the top RTL is unchanged. The
+       east end was cleared in layout: the top's repair buffers no net
+       against crosstalk, which no limit asks for, and its placement density
+       is 0.30.
+     - the base top's global route, 96% and 95% at its tightest gcell
+       (run r30), and the testbench's sustained and overflow runs at the top
+       in every revision (runs r25 and r33)

@@ -1192,39 +1192,26 @@ SI beside its new loads. The clock is free-running, so a register with an
 enable needs its hold path built from the cluster's gates, for example an
 AOI22 and an inverter as a multiplexer.
 
-Figures of run r28
-~~~~~~~~~~~~~~~~~~
+Figures of runs r28 and r30
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base partition's setup repair keeps a margin of 60 ps, which took the
-bin decoders' chains from +29.8 ps to +81.2 ps at sign-off (run r23). The
-derivative's keeps none. The following table gives the partitions built with
-the spare cells in run r28, from the flow's final reports and global route
-logs. Slack is read with extracted parasitics, setup at SS and hold at FF.
-Sign-off read the base partition at +86.8 ps of setup and +9.3 ps of hold
-slack.
+Setup repair in both partitions keeps a margin of 60 ps, which took the bin
+decoders' chains from +29.8 ps to +81.2 ps at sign-off (run r23). The
+following table gives the layouts built with the spare cells, from the
+flow's final reports and global route logs, with the top's fixes of run r30.
+Slack is read with extracted parasitics, setup at SS and hold at FF. The
+tightest gcell is given after global route and after the repair that
+follows it.
 
-=============================  ======================  =======================
-Figure                         ``gap_port``            ``gap_port_split``
-=============================  ======================  =======================
-setup slack at SS              +81.9 ps                +20.0 ps
-hold slack at FF               +9.4 ps                 +8.4 ps
-utilization, cells and macros  51%                     50%
-cells, spare cells included    21,694                  21,434
-placed instances               22,816                  22,771
-tightest gcell after repair    70% at (90.1, 46.7) um  104% at (99.2, 66.1) um
-detailed route violations      0                       0
-=============================  ======================  =======================
-
-Both tops were built on these partitions with their spare clusters. The
-derivative's top routed without violations, with +58.9 ps of setup and
-+17.7 ps of hold slack in the flow's final report. The base top's detailed
-route stopped with 1,451 violations, 323 of them shorts, all between x = 420
-and 440 um at the east end of the spine, where global route was 140% full
-after repair, and its final report gave +1.6 ps of setup and +9.5 ps of
-hold slack. That is the spot of run r23, which the partition's setup margin
-brings back. A base top built in the same way on a partition with the
-spare cells and no margin routed without violations, so the spare cells are
-not its cause.
+=============================  ============  ==================  ===============  ====================
+Figure                         ``gap_port``  ``gap_port_split``  ``steatite_gap``  ``steatite_gap_split``
+=============================  ============  ==================  ===============  ====================
+setup slack at SS              +81.9 ps      +83.9 ps            +91.3 ps         +109.5 ps
+hold slack at FF               +9.4 ps       +8.9 ps             +18.5 ps         +18.6 ps
+cells, spare cells included    21,694        21,607              21,155           23,533
+tightest gcell                 74%, 70%      99%, 95%            96%, 95%         93%, 95%
+detailed route violations      0             0                   0                0
+=============================  ============  ==================  ===============  ====================
 
 ================
 9. Fixed figures
