@@ -184,11 +184,12 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_21303_", "_21304_", "_26097_", "_26098_", "_26104_", "_26109_", "rebuffer2613"]
+except = ["_21303_", "_21304_", "_26097_", "_26098_", "_26104_", "remap4088", "remap4089"]
 reason = "gates of the base that the functional patch leaves without a load"
 
-# At most 1.5% of the base's 21,016 cells (fill, taps and memories left
-# out) may be added or moved.
+# At most 1.5% of the partition's cells (fill, taps and memories left
+# out) may be added or moved: 315 of the 21,016 before the spare cells,
+# which the bar keeps, against 325 of the 21,694 with them.
 [[goal]]
 figure = "eco_cells_added_moved"
 value  = "cells_added + cells_moved"

@@ -187,8 +187,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_30116_"]
 reason = "gates of the base that the functional patch leaves without a load"
 
-# At most 1.5% of the base's 21,016 cells (fill, taps and memories left
-# out) may be added or moved.
+# At most 1.5% of the partition's cells (fill, taps and memories left
+# out) may be added or moved: 315 of the 21,016 before the spare cells,
+# which the bar keeps, against 325 of the 21,694 with them.
 [[goal]]
 figure = "eco_cells_added_moved"
 value  = "cells_added + cells_moved"
