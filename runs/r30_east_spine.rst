@@ -72,10 +72,13 @@ region density 0.30 (regions wider)          115%           140%
 ===========================================  =============  ============
 
 Wider regions pushed the column 3 region west and moved the spot to
-x = 403 um. Density 0.35 is taken (``PLACE_DENSITY`` in
-``flow/steatite_gap.mk``). The top's cells stand only in the spine and the
-edge channels, so nothing else moves far. The derivative's top shares the
-base top's settings, and with both fixes its tightest gcell reads 88%.
+x = 403 um. Density 0.35 was taken first. Built again on the partitions of
+run r28, with their spare cells and setup margin and with the top's own
+spare clusters, the spot read 99% and 100% at 0.35, and 96% and 95% at
+0.30, which is taken (``PLACE_DENSITY`` in ``flow/steatite_gap.mk``). One
+site of padding stopped in detailed placement there. The top's cells stand
+only in the spine and the edge channels, so nothing else moves far. The
+derivative's top shares the base top's settings.
 
 3. The derivative's partition: the crossing over the lower half
 ===============================================================
@@ -98,22 +101,24 @@ keeps its memories flush with the edge.
 
 The following table gives the tightest gcell of each level at global route,
 before and after the repair that follows it, and the violations of the first
-round of detailed routing. All three layouts routed with no violation left.
+round of detailed routing, for the release 1.2 layouts and for the layouts
+of this release (spare cells, setup margin and these fixes). Every layout
+routed with no violation left.
 
-==========================  ===================  ===================  ============
-Level                       r25                  this run             first round
-==========================  ===================  ===================  ============
-steatite_gap                99% / 137%           95% / 95%            1,940 to 559
-steatite_gap_split          102% / 112%          88% / 88%            n/a to 528
-gap_port_split              112% / 111%          100% / 99%           n/a to 1,417
-gap_port                    73% / 72%            unchanged            n/a
-==========================  ===================  ===================  ============
+==========================  ===================  ===================  =======================
+Level                       r25                  release 1.3          first round, r25 to 1.3
+==========================  ===================  ===================  =======================
+steatite_gap                99% / 137%           96% / 95%            1,940 to 491
+steatite_gap_split          102% / 112%          93% / 95%            638 to 608
+gap_port_split              112% / 111%          99% / 95%            1,423 to 1,439
+gap_port                    73% / 72%            74% / 70%            unchanged
+==========================  ===================  ===================  =======================
 
 The congestion maps of both tops, before and after, are drawn from the
 routing guides by ``flow/congestion_map.py`` (``make congestion-map``). Each
 window of 2.28 um shows the demand of the fullest of M4 to M7 against its
 tracks, blue to red at 100%, white above it. The maps read higher than the
-tool's figure at the spot (160% before, 85% after in the base top), since
+tool's figure at the spot (160% before, 84% after in the base top), since
 they do not count the tracks that detailed routing can add by jogs.
 
 .. image:: images/r30_steatite_gap_before.png
@@ -124,21 +129,16 @@ they do not count the tracks that detailed routing can add by jogs.
 Sign-off timing of the base top on the release 1.2 partition views
 (``signoff run signoff/steatite_gap.toml --only timing``) passed every item.
 Setup rose from +91.8 to +109.2 ps at SS, and hold fell from +15.0 to
-+6.8 ps at FF. The worst hold paths now run from the relay stations of the
++6.8 ps at FF. The worst hold paths then ran from the relay stations of the
 east column (links 3 and 7) into the collector, which the crosstalk buffers
-had slowed by chance:
-
-.. code-block:: text
-
-   PASS  electrical   19 of 19 items passed, 95 s
-   PASS  slack        45 of 45 items passed, 96 s
-   figures: period_ns=0.952 setup_slack_ns=0.10915 hold_slack_ns=0.006773 timed_endpoints=16717
+had slowed by chance. On the partitions of release 1.3 the top reads +97.2
+ps of setup and +10.4 ps of hold, and the derivative's top +111.6 and
++10.6 ps (run r28's ``--record`` runs).
 
 5. Not checked here
 ===================
 
-These layouts were built on the release 1.2 partitions, without the spare
-cells and the partition's setup margin, which follow in run r28 and are
-taken in the release run. Only timing was signed off on the base top here.
-The maps were not drawn for the partitions, where the guides of pin access
-dominate a window and the picture says little beside the tool's figure.
+Only timing was signed off here. The full sign-off of every level is that
+of the release (run r33). The maps were not drawn for the partitions, where
+the guides of pin access dominate a window and the picture says little
+beside the tool's figure.
