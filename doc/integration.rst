@@ -19,10 +19,9 @@ the spine between the rows (specification, sections 3.4 and 9). The top routes
 signals on M1 to M7 and carries its supply mesh on M8 and M9. The partition
 routes on M1 to M6.
 
-Both levels of the three revisions ``base``, ``eco_a`` and ``eco_b`` gave
-SIGNOFF PASS with the release bars in the release run r21, and the
-project's own checks passed on each, with the partition outline open; the
-README keeps the figures and what stays open. The views of section 2
+Both levels of the revisions ``base``, ``eco_a``, ``eco_b``, ``eco_c`` and
+``split`` are signed off by one release run of ``make signoff``, and the
+README gives that run, its figures and what stays open. The views of section 2
 carry no verdict of their own. Memory timing views are typical only, so every figure
 that rests on a memory path is an estimate.
 
@@ -43,9 +42,9 @@ the commands.
 Command                              Result
 ===================================  ===============================================
 ``make handoff``                     revision ``base`` in ``build/handoff/base/``
-``make handoff REVISION=eco_a``      revision ``eco_a``, and likewise ``eco_b``
+``make handoff REVISION=eco_a``      revision ``eco_a``, and likewise ``eco_b``, ``eco_c``
 ``make handoff REVISION=split``      the split-ring derivative (section 9)
-``make handoff-all``                 all four revisions, failing if one fails
+``make handoff-all``                 all five revisions, failing if one fails
 ``make handoff-bad``                 each check of section 2.5 run on its bad
                                      input, failing unless every one fails
 ``make handoff-bad-all``             the same for ``base`` and ``split``, which

@@ -8,7 +8,7 @@
 # ==================================================================
 
 REVISION  ?= base
-REVISIONS  = base eco_a eco_b split
+REVISIONS  = base eco_a eco_b eco_c split
 
 HANDOFF_DIR             = $(BUILD)/handoff
 HANDOFF_PARTITION_LEVEL = $(if $(filter split,$(REVISION)),gap_port_split,gap_port)
@@ -26,6 +26,9 @@ HANDOFF_TOP_GDS_eco_a   = $(BUILD)/steatite_gap_eco_a
 HANDOFF_PARTITION_eco_b = $(BUILD)/gap_port_eco_b
 HANDOFF_TOP_eco_b       = $(BUILD)/steatite_gap
 HANDOFF_TOP_GDS_eco_b   = $(BUILD)/steatite_gap_eco_b
+HANDOFF_PARTITION_eco_c = $(BUILD)/gap_port_eco_c
+HANDOFF_TOP_eco_c       = $(BUILD)/steatite_gap
+HANDOFF_TOP_GDS_eco_c   = $(BUILD)/steatite_gap_eco_c
 
 # The split-ring derivative has its own layouts at both levels.
 HANDOFF_PARTITION_split = $(BUILD)/gap_port_split
@@ -36,6 +39,7 @@ HANDOFF_TOP_GDS_split   = $(BUILD)/steatite_gap_split
 HANDOFF_SOURCE_base     = .
 HANDOFF_SOURCE_eco_a    = $(BUILD)/eco_a/src
 HANDOFF_SOURCE_eco_b    = $(BUILD)/eco_b/src
+HANDOFF_SOURCE_eco_c    = $(BUILD)/eco_c/src
 HANDOFF_SOURCE_split    = .
 HANDOFF_DESIGN_split    = $(BUILD)/split/design.json
 
