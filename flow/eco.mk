@@ -23,6 +23,12 @@ ECO_SOURCE_FILES = design.json designs/$(ECO_LEVEL).json
 ECO_RTL_FILES    = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_THREADS      = 6
 
+# Revisions made in metal alone, on the spare cells of the base. The
+# mapping onto the spares takes the place of the patch, and no cell is
+# placed, moved or removed.
+ECO_METAL_REVISIONS = eco_c
+ECO_METAL           = $(filter $(REVISION),$(ECO_METAL_REVISIONS))
+
 # Every layout session of a revision runs on the pinned thread count.
 $(ECO_WORK)/%: THREADS = $(ECO_THREADS)
 $(ECO_TOP_WORK)/%: THREADS = $(ECO_THREADS)
@@ -109,12 +115,42 @@ ECO_LIBERTY = $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
                   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+ifeq ($(ECO_METAL),)
 $(ECO_WORK)/eco_patch.tcl: $(ECO_BASE)/final.v $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt flow/eco_patch.py checks/netlist.py
 	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE)/final.v --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) \
 	    --arrival $(ECO_WORK)/base_arrival.txt \
 	    --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) --ignore-ports '$(SCAN_OUT_PORT)\[\d+\]' \
 	    --prefix $(REVISION) --out $@ --report $(ECO_WORK)/reports/eco_patch.rpt
+endif
+
+# ==================================================================
+# Mapping onto spare cells
+# ==================================================================
+
+# The registers whose cone changes and the bits that it compares, by
+# name, for each metal-only revision. The compares are found in that
+# cone, one for each group of ECO_WIDTH bits, and the new function is
+# read from the netlist of the patched RTL.
+ECO_CONE_eco_c    = u_gap_measure.count_long_frames*
+ECO_SOURCES_eco_c = u_boundary_encoder\.slot_length\[(\d+)\].*
+ECO_WIDTH_eco_c   = 16
+
+# Longest net that a spare gate drives: an x1 gate reaches the
+# transition limit at SS after about 20 um of wire.
+ECO_SPARE_WIRE = 20
+
+ifneq ($(ECO_METAL),)
+$(ECO_WORK)/eco_connections.tcl: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_WORK)/1_synth.v flow/eco_spare_map.py \
+                                 flow/eco_patch.py flow/eco_changes.py checks/netlist.py
+	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
+	python3 flow/eco_spare_map.py --base $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(GDS_LEF_FILES) \
+	    --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) \
+	    --registers '$(ECO_CONE_$(REVISION))' --sources '$(ECO_SOURCES_$(REVISION))' --width $(ECO_WIDTH_$(REVISION)) \
+	    --max-wire-um $(ECO_SPARE_WIRE) --threads $(ECO_THREADS) --prefix $(REVISION) \
+	    --out $@ --report $(ECO_WORK)/reports/eco_spare_map.rpt > $(ECO_WORK)/logs/eco_spare_map.log 2>&1 \
+	    || { tail -30 $(ECO_WORK)/logs/eco_spare_map.log; exit 1; }
+endif
 
 # ==================================================================
 # Layout
@@ -132,6 +168,7 @@ endef
 
 ECO_SETUP = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/route_setup.tcl constraints/$(ECO_LEVEL)/func.sdc flow/$(ECO_LEVEL).mk
 
+ifeq ($(ECO_METAL),)
 $(ECO_WORK)/5_1_eco.odb: $(ECO_BASE)/6_final.odb $(ECO_WORK)/eco_patch.tcl $(FLOW_DIR)/eco.tcl $(ECO_SETUP)
 	$(call eco_stage,eco,$(ECO_BASE)/6_final.odb,ECO_PATCH=$(ECO_WORK)/eco_patch.tcl)
 
@@ -143,6 +180,23 @@ $(ECO_WORK)/5_3_fill.odb: $(ECO_WORK)/5_2_detail_route.odb $(FLOW_DIR)/fill.tcl
 
 $(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_3_fill.odb $(FLOW_DIR)/final.tcl $(ECO_SETUP)
 	$(call eco_stage,final,$<)
+else
+
+# The base's fill stays where it is, so the routed patch goes straight
+# to the final stage.
+$(ECO_WORK)/5_1_eco.odb: $(ECO_BASE)/6_final.odb $(ECO_WORK)/eco_connections.tcl $(FLOW_DIR)/eco_spare.tcl $(ECO_SETUP)
+	$(call eco_stage,eco_spare,$(ECO_BASE)/6_final.odb,ECO_PATCH=$(ECO_WORK)/eco_connections.tcl)
+
+# Routed nets within ECO_HOLD_MARGIN um of a touched net's cells are
+# held in place while the touched nets are routed.
+ECO_HOLD_MARGIN = 10
+
+$(ECO_WORK)/5_2_detail_route.odb: $(ECO_WORK)/5_1_eco.odb $(FLOW_DIR)/eco_spare_route.tcl $(ECO_SETUP)
+	$(call eco_stage,eco_spare_route,$<,TOUCHED_NETS=$(ECO_WORK)/reports/eco_touched.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+$(ECO_WORK)/6_final.odb: $(ECO_WORK)/5_2_detail_route.odb $(FLOW_DIR)/final.tcl $(ECO_SETUP)
+	$(call eco_stage,final,$<)
+endif
 
 $(ECO_WORK)/final.def $(ECO_WORK)/final.v: $(ECO_WORK)/6_final.odb ;
 
@@ -151,7 +205,8 @@ $(ECO_WORK)/final.gds: $(ECO_WORK)/final.def $(FLOW_DIR)/gds.py
 	    -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_CELL_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	    -rd out_file=$@ > $(ECO_WORK)/logs/gds.log 2>&1 || { tail -30 $(ECO_WORK)/logs/gds.log; exit 1; }
 
-eco-layout: $(ECO_WORK)/final.gds $(ECO_WORK)/reports/eco_changes.rpt $(ECO_WORK)/reports/eco_slack.rpt
+eco-layout: $(ECO_WORK)/final.gds $(ECO_WORK)/reports/eco_changes.rpt $(ECO_WORK)/reports/eco_slack.rpt \
+            $(if $(ECO_METAL),$(ECO_WORK)/reports/eco_spare_check.rpt)
 
 # ==================================================================
 # Counts and slack against the base
@@ -161,9 +216,25 @@ eco-layout: $(ECO_WORK)/final.gds $(ECO_WORK)/reports/eco_changes.rpt $(ECO_WORK
 # without fill, taps and memories.
 ECO_CHANGE_LIMIT_PCT = 1.5
 
+ifeq ($(ECO_METAL),)
 $(ECO_WORK)/reports/eco_changes.rpt: $(ECO_BASE)/final.def $(ECO_WORK)/final.def flow/eco_changes.py
 	python3 flow/eco_changes.py --base $(ECO_BASE)/final.def --eco $(ECO_WORK)/final.def \
 	    --limit-pct $(ECO_CHANGE_LIMIT_PCT) --out $@
+else
+
+# A metal-only revision counts fill too, allows no change of a cell,
+# and reroutes no net that the mapping leaves alone.
+$(ECO_WORK)/reports/eco_changes.rpt: $(ECO_BASE)/final.def $(ECO_WORK)/final.def flow/eco_changes.py
+	python3 flow/eco_changes.py --base $(ECO_BASE)/final.def --eco $(ECO_WORK)/final.def \
+	    --metal-only --touched $(ECO_WORK)/reports/eco_touched.txt --out $@
+
+# Transition, fanout and slack at SS and FF of every net that the
+# mapping touched, on the extracted layout
+$(ECO_WORK)/reports/eco_spare_check.rpt: $(ECO_WORK)/6_final.odb $(FLOW_DIR)/eco_spare_check.tcl $(ECO_SETUP)
+	INPUT_DB=$< TOUCHED_NETS=$(ECO_WORK)/reports/eco_touched.txt CHECK_FILE=$@ REPORT_DIR=$(ECO_WORK)/reports \
+	    $(LAYOUT) $(FLOW_DIR)/eco_spare_check.tcl > $(ECO_WORK)/logs/eco_spare_check.log 2>&1 \
+	    || { tail -30 $(ECO_WORK)/logs/eco_spare_check.log; exit 1; }
+endif
 
 # Slack at the slow corner of the paths that the ECOs change, before
 # and after, each on its own extracted layout. The base session also
