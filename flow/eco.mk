@@ -140,12 +140,20 @@ ECO_WIDTH_eco_c   = 16
 # transition limit at SS after about 20 um of wire.
 ECO_SPARE_WIRE = 20
 
+# Base nets with less setup slack than this, in ps, feed a spare only
+# where no other net of the same function serves, and where sparing
+# them costs more than ECO_TIGHT_GATES more gates. One more load with
+# 10 um of wire on a compared bit's scan flop cost 22 ps of its 96.
+ECO_LOAD_GUARD  = 150
+ECO_TIGHT_GATES = 1
+
 ifneq ($(ECO_METAL),)
-$(ECO_WORK)/eco_connections.tcl: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_WORK)/1_synth.v flow/eco_spare_map.py \
-                                 flow/eco_patch.py flow/eco_changes.py checks/netlist.py
+$(ECO_WORK)/eco_connections.tcl: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt \
+                                 flow/eco_spare_map.py flow/eco_patch.py flow/eco_changes.py checks/netlist.py
 	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
 	python3 flow/eco_spare_map.py --base $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(GDS_LEF_FILES) \
 	    --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) \
+	    --arrival $(ECO_WORK)/base_arrival.txt --load-guard-ps $(ECO_LOAD_GUARD) --tight-gates $(ECO_TIGHT_GATES) \
 	    --registers '$(ECO_CONE_$(REVISION))' --sources '$(ECO_SOURCES_$(REVISION))' --width $(ECO_WIDTH_$(REVISION)) \
 	    --max-wire-um $(ECO_SPARE_WIRE) --threads $(ECO_THREADS) --prefix $(REVISION) \
 	    --out $@ --report $(ECO_WORK)/reports/eco_spare_map.rpt > $(ECO_WORK)/logs/eco_spare_map.log 2>&1 \

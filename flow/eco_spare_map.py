@@ -26,7 +26,10 @@ from netlist import read_netlists  # noqa: E402
 SITE_CONTEXTS = 4
 MAX_SUPPORT = 6
 CANDIDATES_PER_GATE = 5
+COPY_DEPTH = 2
+TIGHT_WEIGHT = 4.0
 CHECK_BATCH = 32
+INFINITE = float("inf")
 
 
 # ==================================================================
@@ -528,6 +531,30 @@ class Slot:
         self.base_value = self.cone.simulate(self.words, self.space.mask)
         self.new_value = self.new_cone.simulate(self.words, self.space.mask)
 
+        # Buffered and inverted copies of the slot's inputs elsewhere in
+        # the base serve as literals too, which spares the inputs' own
+        # weak drivers a load.
+        design = self.cone.design
+        self.copies = {}
+        frontier = [net for net in self.cone.sources if self.cone.variable(net) in self.variables]
+        for depth in range(COPY_DEPTH):
+            following = []
+            for net in frontier:
+                word = self.base_value.get(net, self.copies.get(net))
+                for load, pin, index in design.loads.get(net, []):
+                    cell = design.cell(load)
+                    inputs = [name for name, direction in cell.directions.items() if direction == "input"]
+                    if cell.kind != "logic" or len(inputs) != 1:
+                        continue
+                    for output, bits in design.instances[load].pins.items():
+                        if cell.directions.get(output) != "output" or not bits or bits[0] in self.base_value:
+                            continue
+                        if bits[0] not in self.copies:
+                            self.copies[bits[0]] = self.cone.functions[cell.name][output](
+                                **{inputs[0]: word}, MASK=self.space.mask)
+                            following.append(bits[0])
+            frontier = following
+
     def required(self, forced=None, pins=None):
         """Value and care of a site over the slot's points, or None if no value serves."""
         mask = self.space.mask
@@ -611,7 +638,7 @@ def sites(cone, gates):
     return found
 
 
-def site_problems(slot, cone, base, support):
+def site_problems(slot, cone, base, support, slack, guard):
     """Sites whose new function some circuit over a few inputs can give, and the literals for it."""
     count = len(slot.variables)
     slot_nets = {net for gate in slot.gates for net in cone.outputs(gate)}
@@ -638,21 +665,35 @@ def site_problems(slot, cone, base, support):
             continue
 
         # Literals: the inputs and nets of the compare that the site
-        # leaves as they are, and the two ties
-        literals = []
-        names = []
-        for net in sorted(set(cone.sources) | slot_nets):
-            if net in changed_nets or not support[net] or not support[net] <= set(slot.variables):
+        # leaves as they are, copies of the inputs, and the two ties. Of
+        # nets with one function, the one with the most slack serves.
+        chosen = {}
+        for net in sorted(set(cone.sources) | slot_nets) + sorted(slot.copies):
+            if net in changed_nets:
                 continue
-            bits = bools(slot.base_value[net] & slot.space.block, slot.space.width)
-            if depends_only_on(bits, count, kept):
-                literals.append(table(project(bits, kept)))
-                names.append(net)
+            if net in slot.copies:
+                word = slot.copies[net]
+            elif support[net] and support[net] <= set(slot.variables):
+                word = slot.base_value[net]
+            else:
+                continue
+            bits = bools(word & slot.space.block, slot.space.width)
+            if not depends_only_on(bits, count, kept):
+                continue
+            function = table(project(bits, kept))
+            if function not in chosen or slack.get(net, INFINITE) > slack.get(chosen[function], INFINITE):
+                chosen[function] = net
         width = 1 << len(kept)
-        literals += [0, (1 << width) - 1]
-        names += ["constant 0", "constant 1"]
-        candidates.append({"kind": kind, "gate": name, "detail": detail, "kept": kept, "names": names,
-                           "problem": (tuple(literals), width, table(value), table(care)), "moved": moved})
+
+        # Nets with little slack are left out first, and come in only
+        # where the others need more gates.
+        loose = {function: net for function, net in chosen.items() if slack.get(net, INFINITE) >= guard}
+        for literals in ({**loose}, chosen) if len(loose) < len(chosen) else (chosen,):
+            functions = sorted(literals)
+            names = [literals[function] for function in functions] + ["constant 0", "constant 1"]
+            problem = (tuple(functions + [0, (1 << width) - 1]), width, table(value), table(care))
+            candidates.append({"kind": kind, "gate": name, "detail": detail, "kept": kept, "names": names,
+                               "problem": problem, "moved": moved, "tight": literals is chosen and len(loose) < len(chosen)})
     return candidates
 
 
@@ -680,23 +721,45 @@ def map_slot(slot, candidates, synthesis, solutions, floor, spares, used, ties, 
                             and floor.distance(floor.centre[spare], site) <= reach])
                        for master, pins, function in gates)
         problems[position] = candidate["problem"] + (limits,)
+    def ask(count, positions):
+        nonlocal undecided
+        asked = {}
+        for position in positions:
+            if (problems[position], count) not in solutions:
+                asked.setdefault(problems[position], position)
+        answers = synthesis.solve({position: problems[position] for position in asked.values()}, count)
+        for problem, position in asked.items():
+            solutions[(problem, count)] = answers[position]
+        answered = {}
+        for position in positions:
+            answer = solutions[(problems[position], count)]
+            if isinstance(answer, tuple):
+                answered[position] = answer
+            elif answer != "unsat":
+                undecided = True
+        return answered
+
+    def tight(position, circuit, root):
+        names = candidates[position]["names"]
+        sources = [source for kind, inputs in circuit for source in inputs] + [root]
+        return any(source[0] == "literal" and args.slack.get(names[source[1]], INFINITE) < args.load_guard_ps
+                   for source in sources)
+
     count = 0 if found else max(0, least - 1)
     undecided = False
     while not found and count < args.max_gates:
         count += 1
-        asked = {}
-        for position, problem in problems.items():
-            if (problem, count) not in solutions:
-                asked.setdefault(problem, position)
-        answers = synthesis.solve({position: problems[position] for position in asked.values()}, count)
-        for problem, position in asked.items():
-            solutions[(problem, count)] = answers[position]
-        for position, problem in problems.items():
-            answer = solutions[(problem, count)]
-            if isinstance(answer, tuple):
-                found[position] = answer
-            elif answer != "unsat":
-                undecided = True
+        found = ask(count, list(problems))
+
+    # Where every circuit of the fewest gates loads a net with little
+    # slack, a few more gates may spare it.
+    if found and all(tight(position, *answer) for position, answer in found.items()):
+        loose = [position for position, candidate in enumerate(candidates) if not candidate["tight"]]
+        for more in range(count + 1, min(count + args.tight_gates, args.max_gates) + 1):
+            spared = {position: answer for position, answer in ask(more, loose).items() if not tight(position, *answer)}
+            if spared:
+                found = spared
+                break
 
     best = None
     for position in sorted(found, key=lambda position: candidates[position]["moved"]):
@@ -709,8 +772,9 @@ def map_slot(slot, candidates, synthesis, solutions, floor, spares, used, ties, 
             circuit = plain
         else:
             placed = assign(candidate, circuit, root, cone, base, floor, spares, used, gates, args)
-        if placed and (best is None or placed["length"] < best["placed"]["length"]):
-            best = dict(candidate, circuit=circuit, root=root, placed=placed, undecided=undecided)
+        score = (tight(position, circuit, root), len(circuit), placed["length"] if placed else 0.0)
+        if placed and (best is None or score < best["score"]):
+            best = dict(candidate, circuit=circuit, root=root, placed=placed, undecided=undecided, score=score)
     return best
 
 
@@ -758,15 +822,21 @@ def assign(candidate, circuit, root, cone, base, floor, spares, used, gates, arg
                 if source[0] == "gate":
                     points[source].append(here)
                 elif not names[source[1]].startswith("constant"):
-                    growth.append(min([floor.distance(here, point)
-                                       for point in net_points(base, floor, names[source[1]])] or [0.0]))
+                    growth.append((names[source[1]], min([floor.distance(here, point)
+                                                          for point in net_points(base, floor, names[source[1]])]
+                                                         or [0.0])))
         if root[0] == "literal":
-            growth.extend(min([floor.distance(load, point) for point in net_points(base, floor, names[root[1]])]
-                              or [0.0]) for load in loads)
+            growth.extend((names[root[1]], min([floor.distance(load, point)
+                                                for point in net_points(base, floor, names[root[1]])] or [0.0]))
+                          for load in loads)
         spans = {key: span(value) for key, value in points.items() if key[0] == "gate"}
-        if any(length > args.max_wire_um for length in list(spans.values()) + growth):
+        if any(length > args.max_wire_um for length in list(spans.values()) + [way for net, way in growth]):
             continue
-        length = sum(spans.values()) + sum(growth)
+
+        # Wire added to a base net with little slack counts several
+        # times over, since it slows every path through that net.
+        length = sum(spans.values()) + sum(way * (TIGHT_WEIGHT if args.slack.get(net, INFINITE) < args.load_guard_ps
+                                                  else 1.0) for net, way in growth)
         if best is None or length < best["length"]:
             best = {"spares": list(choice), "length": length, "spans": spans}
     return best
@@ -988,7 +1058,7 @@ def short(variable):
     return re.sub(r"\$.*$", "", variable)
 
 
-def write_report(path, slots, mapped, check, connections, base, cone, floor, gates):
+def write_report(path, slots, mapped, check, connections, base, cone, floor, gates, slack):
     nets = {edit[3] for edit in connections} | {edit[2] for edit in connections if edit[2]}
     with open(path, "w") as out:
         out.write(f"registers        {' '.join(short(name) for name in cone.registers)}\n")
@@ -1010,9 +1080,15 @@ def write_report(path, slots, mapped, check, connections, base, cone, floor, gat
             out.write(f"  spare gates  {len(best['circuit'])} ({fewest} for a site of this slot)\n")
             for position, (kind, inputs) in enumerate(best["circuit"]):
                 spare = best["placed"]["spares"][position]
-                words = [f"g{source[1]}" if source[0] == "gate" else names_of.get(best["names"][source[1]],
-                                                                                   best["names"][source[1]])
-                         for source in inputs]
+                words = []
+                for source in inputs:
+                    net = best["names"][source[1]] if source[0] == "literal" else None
+                    if net is None:
+                        words.append(f"g{source[1]}")
+                    elif net in slack:
+                        words.append(f"{names_of.get(net, net)} [{slack[net]:.0f} ps]")
+                    else:
+                        words.append(names_of.get(net, net))
                 master, pins, function = gates[kind]
                 x, y = floor.centre[spare]
                 out.write(f"    g{position:<3} {spare:<24} {master:<22} {x:7.2f} {y:7.2f}  "
@@ -1038,7 +1114,7 @@ def bit_names(slot):
         word = slot.base_value[net] & slot.space.block
         bit = slot.space.pattern[register]
         names[net] = short(register) if word == bit else f"!{short(register)}" if word == bit ^ slot.space.block else net
-    for net, word in slot.base_value.items():
+    for net, word in list(slot.base_value.items()) + list(slot.copies.items()):
         if net in names or net in slot.cone.sources:
             continue
         word &= slot.space.block
@@ -1067,6 +1143,17 @@ def write_check(out, check):
 # Main
 # ==================================================================
 
+def read_slack(path):
+    """Setup slack of each base net at its driver, in ps."""
+    slack = {}
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                net, late, margin = line.split()
+                slack[net.replace("\\", "")] = float(margin)
+    return slack
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist written from the routed base database")
@@ -1083,6 +1170,9 @@ def main():
     parser.add_argument("--max-wire-um", type=float, default=20.0, help="longest new net of a spare gate")
     parser.add_argument("--max-gates", type=int, default=7, help="most spare gates for one slot")
     parser.add_argument("--solver-effort", type=int, default=50000000, help="Z3 resource limit of one question")
+    parser.add_argument("--arrival", help="latest arrival and setup slack of each base net, ps, from the base layout")
+    parser.add_argument("--load-guard-ps", type=float, default=150.0, help="base slack below which a new load costs")
+    parser.add_argument("--tight-gates", type=int, default=1, help="more gates allowed to spare such a net a load")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--check-contexts", type=int, default=512, help="settings of the other inputs in the check")
     parser.add_argument("--prefix", required=True)
@@ -1121,10 +1211,12 @@ def main():
         sys.exit(1 if check["failures"] else 0)
 
     spares, ties, gates = free_spares(base, spare_names, cells)
+    slack = read_slack(args.arrival)
+    args.slack = slack
     slot_sites = []
     for slot in slots:
         slot.prepare()
-        slot_sites.append(site_problems(slot, cone, base, support))
+        slot_sites.append(site_problems(slot, cone, base, support, slack, args.load_guard_ps))
     mapped = map_slots(slots, slot_sites, gates, floor, spares, ties, base, cone, args)
 
     connections = []
@@ -1134,7 +1226,7 @@ def main():
         connections.extend(edits)
         nets.extend(outputs)
     check = check_patch(base, cone, new_cone, slots, connections, functions, args)
-    write_report(args.report, slots, mapped, check, connections, base, cone, floor, gates)
+    write_report(args.report, slots, mapped, check, connections, base, cone, floor, gates, slack)
     if check["failures"]:
         raise SystemExit(f"eco spare map: {check['summary']}")
     write_tcl(args.out, nets, connections)
