@@ -29,6 +29,8 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT CORE_MARGIN CORE_ROWS CORE_S
 export CLOCK_PORT SOUTH_PORTS PIN_LAYER PIN_LAYER_HORIZONTAL
 export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_ROW_BAND SCAN_OUT_BUFFER
 export PLACE_DENSITY CELL_PAD
+export SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HIGH_KINDS SPARE_TIE_FANOUT
+export SPARE_GRID SPARE_CONES SPARE_CONE_DISTANCE SPARE_SPINE_PITCH SPARE_EAST_CLEARANCE
 
 .PHONY: synth floorplan place clean FORCE
 .DELETE_ON_ERROR:
@@ -52,7 +54,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LOAD_SCRIPTS = $(FLOW_DIR)/load.tcl $(SDC_FILE) flow/$(DESIGN).mk
+LOAD_SCRIPTS = $(FLOW_DIR)/load.tcl $(SDC_FILE) flow/$(DESIGN).mk $(LAYOUT_HOOKS)
 
 # Run a layout stage: script, input database, output database
 define layout_stage
@@ -121,11 +123,20 @@ $(WORK)/3_1_global_place.stamp: $(WORK)/2_5_power.odb $(LOAD_SCRIPTS) $(FLOW_DIR
 $(WORK)/3_1_global_place.odb: $(WORK)/3_1_global_place.stamp
 	$(call layout_stage,global_place,$(WORK)/2_5_power.odb)
 
-$(WORK)/3_2_scan_stitch.stamp: $(WORK)/3_1_global_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/scan_stitch.tcl FORCE
+# Spare cells go in before the chains are stitched, so that their
+# flops join them.
+$(WORK)/3_1_spare_cells.stamp: $(WORK)/3_1_global_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/spare_cells.tcl FORCE
+	$(call stamp,$(CLOCK_PORT) $(SCAN_ENABLE_PORT) $(SPARE_CELLS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_HIGH_KINDS) \
+	    $(SPARE_TIE_FANOUT) $(SPARE_GRID) $(SPARE_CONES) $(SPARE_CONE_DISTANCE) $(SPARE_SPINE_PITCH) $(SPARE_EAST_CLEARANCE))
+
+$(WORK)/3_1_spare_cells.odb: $(WORK)/3_1_spare_cells.stamp
+	$(call layout_stage,spare_cells,$(WORK)/3_1_global_place.odb)
+
+$(WORK)/3_2_scan_stitch.stamp: $(WORK)/3_1_spare_cells.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/scan_stitch.tcl FORCE
 	$(call stamp,$(SCAN_IN_PORT) $(SCAN_OUT_PORT) $(SCAN_CHAINS) $(SCAN_ROW_BAND) $(SCAN_OUT_BUFFER))
 
 $(WORK)/3_2_scan_stitch.odb: $(WORK)/3_2_scan_stitch.stamp
-	$(call layout_stage,scan_stitch,$(WORK)/3_1_global_place.odb)
+	$(call layout_stage,scan_stitch,$(WORK)/3_1_spare_cells.odb)
 
 $(WORK)/3_3_global_place.stamp: $(WORK)/3_2_scan_stitch.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/global_place.tcl FORCE
 	$(call stamp,$(PLACE_DENSITY) $(CELL_PAD))
@@ -134,7 +145,7 @@ $(WORK)/3_3_global_place.odb: $(WORK)/3_3_global_place.stamp
 	$(call layout_stage,global_place,$(WORK)/3_2_scan_stitch.odb)
 
 $(WORK)/3_4_detail_place.stamp: $(WORK)/3_3_global_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/detail_place.tcl FORCE
-	$(call stamp,$(CELL_PAD))
+	$(call stamp,$(CELL_PAD) $(CROSSTALK_REPAIR))
 
 $(WORK)/3_4_detail_place.odb: export OUTPUT_DEF = $(WORK)/3_4_detail_place.def
 $(WORK)/3_4_detail_place.odb: $(WORK)/3_4_detail_place.stamp
@@ -156,13 +167,13 @@ $(WORK)/reports/place_slack.rpt: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/report
 
 export TIMING_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW
 export MEMORY_CLOCK_GATE MEMORY_CLOCK_BUFFER MEMORY_CLOCK_TAP_LEVEL INPUT_BUFFER INPUT_BUFFER_PATTERN UNBUFFERED_PORTS PORT_BUFFER_REGISTERS
-export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CROSSTALK_REPAIR
 export REPORT_DIR = $(WORK)/reports
 
 cts: $(WORK)/4_1_cts.odb
 
 $(WORK)/4_1_cts.stamp: $(WORK)/3_4_detail_place.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_buffers.tcl FORCE
-	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(MEMORY_CLOCK_GATE) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_TAP_LEVEL) $(INPUT_BUFFER) $(INPUT_BUFFER_PATTERN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(MEMORY_CLOCK_GATE) $(MEMORY_CLOCK_BUFFER) $(MEMORY_CLOCK_TAP_LEVEL) $(INPUT_BUFFER) $(INPUT_BUFFER_PATTERN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CROSSTALK_REPAIR))
 
 $(WORK)/4_1_cts.odb: $(WORK)/4_1_cts.stamp
 	$(call layout_stage,cts,$(WORK)/3_4_detail_place.odb)
@@ -172,7 +183,7 @@ export CLOCK_MIN_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
 global_route: $(WORK)/5_1_global_route.odb
 
 $(WORK)/5_1_global_route.stamp: $(WORK)/4_1_cts.odb $(LOAD_SCRIPTS) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_global.tcl FORCE
-	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call stamp,$(TIMING_CORNERS) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CROSSTALK_REPAIR))
 
 $(WORK)/5_1_global_route.odb: $(WORK)/5_1_global_route.stamp
 	$(call layout_stage,route_global,$(WORK)/4_1_cts.odb)
@@ -217,6 +228,15 @@ $(WORK)/final.gds: $(WORK)/6_final.odb $(FLOW_DIR)/gds.py
 	klayout -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEF_FILES)" -rd gds_files="$(GDS_CELL_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	    -rd out_file=$@ > $(WORK)/logs/gds.log 2>&1 || { tail -30 $(WORK)/logs/gds.log; exit 1; }
+
+# Picture of the spare cell clusters in the final layout, and its copy
+# in the specification cut to 16 colours
+$(WORK)/spare_cells.png: $(WORK)/6_final.odb $(FLOW_DIR)/spare_image.py
+	klayout -zz -r $(FLOW_DIR)/spare_image.py -rd def_file=$(FINAL_DEF) -rd lef_files="$(GDS_LEF_FILES) $(PARTITION_LEFS)" \
+	    -rd pixels=1000 -rd out_file=$@ > $(WORK)/logs/spare_image.log 2>&1 || { tail -30 $(WORK)/logs/spare_image.log; exit 1; }
+
+doc/images/$(DESIGN)_spare_cells.png: $(WORK)/spare_cells.png
+	magick $< -colors 16 -strip $@
 
 # Views come from the latest layout stage that exists, unless a stage
 # is named.
@@ -323,7 +343,7 @@ $(WORK)/2_5_power.odb: $(WORK)/2_5_power.stamp
 	$(call layout_stage,top_power,$(WORK)/2_4_pins.odb)
 
 $(WORK)/3_2_scan_stitch.odb: $(WORK)/3_2_scan_stitch.stamp
-	$(call layout_stage,top_scan_stitch,$(WORK)/3_1_global_place.odb)
+	$(call layout_stage,top_scan_stitch,$(WORK)/3_1_spare_cells.odb)
 
 $(WORK)/3_4_detail_place.png: $(WORK)/3_4_detail_place.odb $(FLOW_DIR)/top_image.tcl
 	DEF_FILE=$(WORK)/3_4_detail_place.def IMAGE_FILE=$@ $(PICTURE) $(FLOW_DIR)/top_image.tcl > $(WORK)/logs/image.log 2>&1 \
@@ -385,6 +405,16 @@ $(WORK)/final.gds: $(WORK)/6_final.odb $(FLOW_DIR)/gds.py $(WORK)/cells.gds
 	    -rd lef_files="$(GDS_LEF_FILES) $(abspath $(PARTITION_LEFS))" -rd gds_files="$(WORK)/cells.gds" \
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ > $(WORK)/logs/gds.log 2>&1 \
 	    || { tail -30 $(WORK)/logs/gds.log; exit 1; }
+
+# Global route demand of the top, from its routing guides
+.PHONY: congestion-map
+congestion-map: $(WORK)/congestion.png
+
+$(WORK)/congestion.png: $(WORK)/5_1_global_route.odb $(FLOW_DIR)/write_guides.tcl $(FLOW_DIR)/congestion_map.py
+	INPUT_DB=$< GUIDE_FILE=$(WORK)/5_1_global_route.guide GUIDE_DEF=$(WORK)/5_1_global_route.def \
+	    $(LAYOUT) $(FLOW_DIR)/write_guides.tcl > $(WORK)/logs/guides.log 2>&1 || { tail -30 $(WORK)/logs/guides.log; exit 1; }
+	python3 $(FLOW_DIR)/congestion_map.py --guides $(WORK)/5_1_global_route.guide --def $(WORK)/5_1_global_route.def \
+	    --lef $(PARTITION_LEFS) --out $@ | tee $(WORK)/reports/congestion_map.rpt
 
 # Pictures of the routed top and of the routed partition
 $(WORK)/final.png: $(WORK)/6_final.odb $(FLOW_DIR)/top_route_image.tcl

@@ -6,7 +6,7 @@
 # Each revision is made from the routed base partition with its own
 # change alone. The sources are copied and patched outside rtl/, so the
 # frozen base still rebuilds from the same checkout.
-ECO_REVISIONS    = eco_a eco_b
+ECO_REVISIONS    = eco_a eco_b eco_c
 ECO_LEVEL        = gap_port
 ECO_TOP_LEVEL    = steatite_gap
 ECO_SOURCE       = $(BUILD)/$(REVISION)/src
@@ -22,6 +22,7 @@ ECO_BASE_TOP     = $(abspath $(BUILD))/$(ECO_TOP_LEVEL)
 ECO_SOURCE_FILES = design.json designs/$(ECO_LEVEL).json
 ECO_RTL_FILES    = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_THREADS      = 6
+ECO_LOAD_GUARD_PS = 140
 
 # Revisions made in metal alone, on the spare cells of the base. The
 # mapping onto the spares takes the place of the patch, and no cell is
@@ -110,18 +111,22 @@ eco-synth: $(ECO_WORK)/1_synth.v
 # ==================================================================
 
 # The base netlist is the one written from the routed database. Cell
-# functions come from the slow Liberty, as in synthesis.
+# functions come from the slow Liberty, as in synthesis. A new load on a
+# base net costs time in the patch's choice where the net's slack is
+# under the guard. The base repairs setup to 60 ps, so its nets read up
+# to 60 ps higher than before, and a guard of 80 ps left ECO B hanging
+# its rounding on the decoders' adder chains (-38.3 ps, run r31).
 ECO_LIBERTY = $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))) \
               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 ifeq ($(ECO_METAL),)
-$(ECO_WORK)/eco_patch.tcl: $(ECO_BASE)/final.v $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt flow/eco_patch.py checks/netlist.py
+$(ECO_WORK)/eco_patch.tcl: $(ECO_BASE)/final.v $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt flow/eco_patch.py checks/netlist.py flow/eco.mk
 	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
 	python3 flow/eco_patch.py --base $(ECO_BASE)/final.v --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) \
 	    --arrival $(ECO_WORK)/base_arrival.txt \
-	    --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) --ignore-ports '$(SCAN_OUT_PORT)\[\d+\]' \
-	    --prefix $(REVISION) --out $@ --report $(ECO_WORK)/reports/eco_patch.rpt
+	    --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) --ignore-ports '$(SCAN_OUT_PORT)\[\d+\]' --spares '^spare_' \
+	    --load-guard-ps $(ECO_LOAD_GUARD_PS) --prefix $(REVISION) --out $@ --report $(ECO_WORK)/reports/eco_patch.rpt
 endif
 
 # ==================================================================
@@ -140,20 +145,19 @@ ECO_WIDTH_eco_c   = 16
 # transition limit at SS after about 20 um of wire.
 ECO_SPARE_WIRE = 20
 
-# Base nets with less setup slack than this, in ps, feed a spare only
-# where no other net of the same function serves, and where sparing
-# them costs more than ECO_TIGHT_GATES more gates. One more load with
-# 10 um of wire on a compared bit's scan flop cost 22 ps of its 96.
-ECO_LOAD_GUARD  = 150
+# Base nets under the load guard feed a spare only where no other net
+# of the same function serves, and where sparing them costs more than
+# ECO_TIGHT_GATES more gates. One more load with 10 um of wire on a
+# compared bit's scan flop cost 22 ps of its 96.
 ECO_TIGHT_GATES = 1
 
 ifneq ($(ECO_METAL),)
 $(ECO_WORK)/eco_connections.tcl: $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_WORK)/1_synth.v $(ECO_WORK)/base_arrival.txt \
-                                 flow/eco_spare_map.py flow/eco_patch.py flow/eco_changes.py checks/netlist.py
+                                 flow/eco_spare_map.py flow/eco_patch.py flow/eco_changes.py checks/netlist.py flow/eco.mk
 	@mkdir -p $(ECO_WORK)/reports $(ECO_WORK)/logs
 	python3 flow/eco_spare_map.py --base $(ECO_BASE)/final.v --def $(ECO_BASE)/final.def --lef $(GDS_LEF_FILES) \
 	    --new $(ECO_WORK)/1_synth.v --top $(ECO_LEVEL) --liberty $(ECO_LIBERTY) --hold $(SCAN_ENABLE_PORT) \
-	    --arrival $(ECO_WORK)/base_arrival.txt --load-guard-ps $(ECO_LOAD_GUARD) --tight-gates $(ECO_TIGHT_GATES) \
+	    --arrival $(ECO_WORK)/base_arrival.txt --load-guard-ps $(ECO_LOAD_GUARD_PS) --tight-gates $(ECO_TIGHT_GATES) \
 	    --registers '$(ECO_CONE_$(REVISION))' --sources '$(ECO_SOURCES_$(REVISION))' --width $(ECO_WIDTH_$(REVISION)) \
 	    --max-wire-um $(ECO_SPARE_WIRE) --threads $(ECO_THREADS) --prefix $(REVISION) \
 	    --out $@ --report $(ECO_WORK)/reports/eco_spare_map.rpt > $(ECO_WORK)/logs/eco_spare_map.log 2>&1 \

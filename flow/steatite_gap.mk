@@ -95,10 +95,37 @@ SCAN_ROW_BAND     = 1.08
 SCAN_OUT_BUFFER   = BUFx2_ASAP7_75t_L
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# Clusters of kind:master:count, each with a low and a high tie cell
+# that feed at most SPARE_TIE_FANOUT inputs
+SPARE_CELLS      = nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 inv:INVx1_ASAP7_75t_L:3 \
+                   aoi21:AOI21x1_ASAP7_75t_L:2 oai21:OAI21x1_ASAP7_75t_L:2 aoi22:AOI22x1_ASAP7_75t_L:1 \
+                   oai22:OAI22x1_ASAP7_75t_L:1 xnor2:XNOR2x1_ASAP7_75t_L:1 buf:BUFx2_ASAP7_75t_L:1 \
+                   flop:SDFHx1_ASAP7_75t_L:1
+SPARE_TIE_LOW    = TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH   = TIEHIx1_ASAP7_75t_L
+SPARE_HIGH_KINDS = nor2 oai21 oai22
+SPARE_TIE_FANOUT = 32
+
+# Clusters along the middle of the spine, SPARE_SPINE_PITCH apart. They
+# end SPARE_EAST_CLEARANCE west of the east spine region, since global
+# route is 135 to 137% full at x = 429 um, just west of it (run r23).
+SPARE_SPINE_PITCH    = 60.0
+SPARE_EAST_CLEARANCE = 32.0
+
+# ==================================================================
 # Placement
 # ==================================================================
 
-PLACE_DENSITY = 0.50
+# The east region's west edge, where the record links, the collector's
+# input selects and the fabric's registers meet, reached 103% of its
+# routing at global route with 0.50. Lower densities spread that edge's
+# cells: 0.35 gave 95% on the release 1.2 partitions but 100% on those
+# with spare cells and the setup margin, and 0.30 gives 95% (run r30).
+# The spine holds the top's only rows, so nothing else moves far.
+PLACE_DENSITY = 0.30
 CELL_PAD      = 0
 
 export PARTITIONS PARTITION_DIR PARTITION_COLUMNS CHANNEL_WIDTH EDGE_CHANNEL SPINE_HEIGHT
@@ -156,6 +183,13 @@ CTS_MAX_SLEW     = 40
 # from global to detailed route once the data transition limit applied.
 SETUP_SLACK_MARGIN = 60
 HOLD_SLACK_MARGIN  = 22
+
+# Repair buffers no net against crosstalk. Neither the specification
+# nor sign-off sets a limit for it, and at global route it put 5,039
+# buffers on nets into and over the partitions, about 600 of them in
+# chains of short hops at the east end of the spine, which took the
+# tightest gcell there from 99% to 137% (run r30).
+CROSSTALK_REPAIR = 0
 
 # ==================================================================
 # Routing
