@@ -751,6 +751,8 @@ def map_slot(slot, candidates, synthesis, solutions, floor, spares, used, ties, 
         count += 1
         found = ask(count, list(problems))
 
+    fewest = count
+
     # Where every circuit of the fewest gates loads a net with little
     # slack, a few more gates may spare it.
     if found and all(tight(position, *answer) for position, answer in found.items()):
@@ -774,7 +776,8 @@ def map_slot(slot, candidates, synthesis, solutions, floor, spares, used, ties, 
             placed = assign(candidate, circuit, root, cone, base, floor, spares, used, gates, args)
         score = (tight(position, circuit, root), len(circuit), placed["length"] if placed else 0.0)
         if placed and (best is None or score < best["score"]):
-            best = dict(candidate, circuit=circuit, root=root, placed=placed, undecided=undecided, score=score)
+            best = dict(candidate, circuit=circuit, root=root, placed=placed, undecided=undecided, score=score,
+                        fewest=fewest)
     return best
 
 
@@ -892,7 +895,7 @@ def map_slots(slots, slot_sites, gates, floor, spares, ties, base, cone, args):
     for slot, candidates in zip(slots, slot_sites):
         alone = map_slot(slot, candidates, synthesis, solutions, floor, spares, set(), ties, gates, base, cone, args,
                          reach=float("inf"))
-        least.append(len(alone["circuit"]) if alone else args.max_gates)
+        least.append(alone["fewest"] if alone else args.max_gates)
     best = None
     orders = itertools.permutations(range(len(slots))) if len(slots) <= 4 else [tuple(range(len(slots)))]
     for order in orders:
@@ -1073,11 +1076,14 @@ def write_report(path, slots, mapped, check, connections, base, cone, floor, gat
             else:
                 where = f"loads in the cone of net {best['detail'][0]}"
             kept = [short(slot.variables[variable]) for variable in best["kept"]]
-            fewest = "fewest found" if best["undecided"] else "fewest"
+            if len(best["circuit"]) > best["fewest"]:
+                fewest = f"{best['fewest']} would load a net under the load guard"
+            else:
+                fewest = "the fewest found" if best["undecided"] else "the fewest"
             out.write(f"slot {slot.index}: {len(slot.variables)} inputs\n")
             out.write(f"  site         {where}\n")
             out.write(f"  inputs       {', '.join(kept)}\n")
-            out.write(f"  spare gates  {len(best['circuit'])} ({fewest} for a site of this slot)\n")
+            out.write(f"  spare gates  {len(best['circuit'])} ({fewest})\n")
             for position, (kind, inputs) in enumerate(best["circuit"]):
                 spare = best["placed"]["spares"][position]
                 words = []
