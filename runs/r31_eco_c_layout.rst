@@ -38,15 +38,15 @@ compare's own nets, buffered and inverted copies of its bits elsewhere in
 the partition, and the ties, with each kind limited to the free spares
 within 20 um of the place.
 
-In slots 1 and 2 the cheapest place was the pair of pins B2 and B3 of the
-AO331, which take the complement of the new low term. Two OAI21 spares
-build it, the first ``len[2] | len[1]&len[0]``, the second
-``!(len[4] & (len[3] | first))``. Two gates serve slot 0 too, but the
-circuit found loads the complement of ``len[0]``, which has +115 ps of
-slack in the base. Slot 0 therefore takes a third gate and another place,
-pin C of the OR4 of ``!len[8:5]``, where ``!len[5]`` was. Its NAND2 gives
-``!len[5] | !(len[4] & (len[3] | len[2] | len[1]&len[0]))``, and its
-AO331 keeps the old low term, which the new one covers.
+In every slot the place taken was the pair of pins B2 and B3 of the
+AO331, which take the complement of the new low term. In slots 1 and 2
+two OAI21 spares build it, the first ``len[2] | len[1]&len[0]``, the
+second ``!(len[4] & (len[3] | first))``. Two gates would serve slot 0 as
+well, but only with a load on the complement of ``len[0]``, which has
++115 ps of slack in the base. Slot 0 therefore takes three: an OAI22
+that gives ``len[3] | len[2]`` where ``len[4]`` is set, a NOR2 that gives
+``len[4] & len[1]``, and an AOI22 that joins them with ``len[0]`` and
+``len[4]``.
 
 The following table gives the spares of each slot. Bits are numbered as
 in ``slot_length``, 16 to a slot, and an exclamation mark stands for a
@@ -55,9 +55,9 @@ bit's complement, which the scan flops give at QN.
 ======  ==========================  ===================  ===================================================
 Slot    Spare                       Gate                 Inputs
 ======  ==========================  ===================  ===================================================
-0       ``spare_g12_aoi21_0``       AOI21, first         len[0] (``_08102_``), len[1] (``_13470_``), len[2] (``_08116_``)
-0       ``spare_g12_aoi21_1``       AOI21, second        !len[3], first, !len[5]
-0       ``spare_g12_nand2_1``       NAND2, to the OR4    second, len[4] (``_08129_``)
+0       ``spare_g12_oai22_0``       OAI22, first         !len[4], !len[2], !len[3], len[2] (``_08116_``)
+0       ``spare_g12_nor2_0``        NOR2, second         !len[4], !len[1] (``net3132``)
+0       ``spare_g12_aoi22_0``       AOI22, to B2 and B3  len[0] (``_08102_``), second, len[4] (``_08129_``), first
 1       ``spare_g12_oai21_0``       OAI21, first         !len[17], !len[16] (``net3712``), !len[19]
 1       ``spare_g12_oai21_1``       OAI21, to B2 and B3  first, len[18] (``_08115_``), len[20] (``_08130_``)
 2       ``spare_length1_oai21_0``   OAI21, first         !len[33], !len[32], !len[34]
@@ -92,16 +92,16 @@ such nets, one in slot 1 and two in slot 2.
 2. Layout
 =========
 
-``flow/eco_spare.tcl`` applies the 32 pin edits to the base's
+``flow/eco_spare.tcl`` applies the 35 pin edits to the base's
 ``6_final.odb``, with each spare's dont_touch lifted for its own edits,
-and the 28 nets with loads reroute globally in an incremental session. The
+and the 29 nets with loads reroute globally in an incremental session. The
 first detailed route, with the project's plain route stage, left no
 violation but also moved the pin access of two nets that the patch did not
 touch, ``_01529_`` and ``_01546_``, both at the AO331 of slot 0.
 ``flow/eco_spare_route.tcl`` therefore holds every other routed net
 within 10 um of a touched cell during the route: each held wire is
 detached, drawn again as special wiring, and attached again unchanged
-afterwards. It held 3,609 nets, and the route and the router's check of
+afterwards. It held 3,626 nets, and the route and the router's check of
 the whole layout afterwards found no violation. The base's fill stays,
 since the route needed none of it removed.
 
@@ -116,14 +116,14 @@ cells added                            0
 cells moved                            0
 cells removed                          0
 cells resized                          0
-pins reconnected                       32
-nets touched and rerouted              30
+pins reconnected                       35
+nets touched and rerouted              32
 other nets rerouted                    0
 =====================================  ==========
 
-The OR4 gates of the old low term in slots 1 and 2 now drive nothing and
-stay in place. The ties of the two clusters released the 20 inputs of the
-seven spares and keep those of the others.
+The three OR4 gates of the old low term, one a slot, now drive nothing
+and stay in place. The ties of the two clusters released the 22 inputs of
+the seven spares and keep those of the others.
 
 3. Timing and limits
 ====================
@@ -134,19 +134,19 @@ SS and hold at FF on extracted wires.
 ==========================================  ==========  ==========
 Figure                                      base        ``eco_c``
 ==========================================  ==========  ==========
-setup, flow's final report                  +81.9 ps    +78.7 ps
+setup, flow's final report                  +81.9 ps    +78.3 ps
 hold, flow's final report                   +9.4 ps     +9.4 ps
 setup, sign-off                             +86.8 ps    +82.8 ps
 hold, sign-off                              +9.3 ps     +9.3 ps
-worst slew of a touched net (SS)                        112.1 ps
+worst slew of a touched net (SS)                        111.7 ps
 longest net of a spare                                  9.5 um
-most loads of a touched net (a tie)                     13
+most loads of a touched net (a tie)                     17
 ==========================================  ==========  ==========
 
 After the patch the worst path runs from ``slot_length[17]`` to
-``tail_octets[15]``, at +78.7 ps, where the base's was the bin decoders'
-path at +81.9 ps. Every path through a spare has more than +421 ps of
-setup and +96 ps of hold slack. The check
+``tail_octets[15]``, at +78.3 ps, where the base's was the bin decoders'
+path at +81.9 ps. Every path through a spare has more than +479 ps of
+setup and +90 ps of hold slack. The check
 of the touched nets found no transition, fanout, load or slack fault, nor
 any in the rest of the partition.
 
@@ -167,15 +167,15 @@ found no change of the base's layers.
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 53 s
-   PASS  frozen       6 of 6 items passed, 66 s
-   PASS  electrical   19 of 19 items passed, 84 s
-   PASS  slack        36 of 36 items passed, 84 s
-   PASS  routing      6 of 6 items passed, 121 s
-   figures: setup_slack_ns=0.082835 hold_slack_ns=0.009307
+   PASS  equiv        6 of 6 items passed, 42 s
+   PASS  frozen       6 of 6 items passed, 47 s
+   PASS  electrical   19 of 19 items passed, 50 s
+   PASS  slack        36 of 36 items passed, 50 s
+   PASS  routing      6 of 6 items passed, 106 s
+   figures: setup_slack_ns=0.082836 hold_slack_ns=0.009307
    SIGNOFF PARTIAL gap_port_eco_c (not signed off): 11 passed; not run: lock, design, ...
 
-   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 30
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 32
 
 5. Checks on bad inputs
 =======================
@@ -191,7 +191,7 @@ Each check of the stage was seen to fail once on a bad input.
   and 91 resized, fill included, and 145 nets rerouted that it was not
   told of.
 - The check of the touched nets, with the data transition limit lowered
-  from 160 to 60 ps, failed with 11 faults.
+  from 160 to 60 ps, failed with 12 faults.
 - The equivalence job of the revision, given the base's netlist in place
   of the revision's, ended with exit 2 (no answer), which fails.
 
