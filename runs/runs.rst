@@ -73,6 +73,7 @@ r28_spare_cells (split)            gap_port   sign-off      +94.8    0        +9
 r30_east_spine (r25 views)         top        sign-off      +109.2   0        +6.8      0     137% to 95% gcell
 r30_east_spine (base)              top        sign-off      +97.2    0        +10.4     0     2,865, gcell 95%
 r30_east_spine (split)             top        sign-off      +111.6   0        +10.6     0     2,975, gcell 95%
+r31_eco_c_layout (eco_c)           gap_port   ECO sign-off  +82.8    0        +9.3      0     0 added, 0 moved
 r32_eco_c_bench (eco_c)            both       function      n/a      n/a      n/a       n/a   mutants 28, 27 of 30
 =================================  =========  ============  =======  =======  ========  ====  ================
 
