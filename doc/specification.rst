@@ -843,24 +843,26 @@ partition's ports follow one edge later.
 8. Revisions and ECOs
 =====================
 
-Two functional ECOs follow netlist freeze. Each is a script on the routed
+Three functional ECOs follow netlist freeze. Each is a script on the routed
 partition database, proved equivalent to the patched RTL, with a separate
 sign-off configuration and the same limits. The following table gives the
 revisions.
 
-==========  ==========================================================
+==========  ===========================================================
 Revision    Content
-==========  ==========================================================
+==========  ===========================================================
 ``base``    the design of this specification
 ``eco_a``   ``base`` with ECO A only
 ``eco_b``   ``base`` with ECO B only
-``eco_ab``  ``base`` with both, made only if both are to ship together
-==========  ==========================================================
+``eco_c``   ``base`` with ECO C only, in metal and vias on spare cells
+``eco_ab``  ``base`` with ECO A and ECO B, made only if both ship together
+==========  ===========================================================
 
 Floorplan, pins, macros, power grid and clock tree stay frozen. At most 1.5% of
-the partition's instances, about 310 of the 21,000 of section 1, may be added
-or moved. The ECO A and ECO B scripts add the cells that their changes need
-within that count, and later changes take the spare cells of section 8.3.
+the partition's instances, 315 of the 21,016 cells before the spare cells, may
+be added or moved. The ECO A and ECO B scripts add the cells that their changes
+need within that count. ECO C adds, moves, removes and resizes no cell and
+takes the spare cells of section 8.3.
 New flops join existing clock leaves and scan chains. All targets of the base design hold for each revision.
 
 Each revision is tested with the base testbench on its patched RTL. The
@@ -1203,15 +1205,64 @@ Slack is read with extracted parasitics, setup at SS and hold at FF. The
 tightest gcell is given after global route and after the repair that
 follows it.
 
-=============================  ============  ==================  ===============  ====================
-Figure                         ``gap_port``  ``gap_port_split``  ``steatite_gap``  ``steatite_gap_split``
-=============================  ============  ==================  ===============  ====================
-setup slack at SS              +81.9 ps      +83.9 ps            +91.3 ps         +109.5 ps
-hold slack at FF               +9.4 ps       +8.9 ps             +18.5 ps         +18.6 ps
-cells, spare cells included    21,694        21,607              21,155           23,533
-tightest gcell                 74%, 70%      99%, 95%            96%, 95%         93%, 95%
-detailed route violations      0             0                   0                0
-=============================  ============  ==================  ===============  ====================
+===========================  ============  ==================  ================  ======================
+Figure                       ``gap_port``  ``gap_port_split``  ``steatite_gap``  ``steatite_gap_split``
+===========================  ============  ==================  ================  ======================
+setup slack at SS            +81.9 ps      +83.9 ps            +91.3 ps          +109.5 ps
+hold slack at FF             +9.4 ps       +8.9 ps             +18.5 ps          +18.6 ps
+cells, spare cells included  21,694        21,607              21,155            23,533
+tightest gcell               74%, 70%      99%, 95%            96%, 95%          93%, 95%
+detailed route violations    0             0                   0                 0
+===========================  ============  ==================  ================  ======================
+
+8.4 ECO C, long frames over 1522 octets
+---------------------------------------
+
+LONG_FRAMES counts the frames with a length above 1522 octets, in place of
+1518, so that a tagged frame of the Ethernet maximum is not counted long.
+Every other count, record and bin is that of the base design. ECO C comes
+after the base masks, so it is made in the metal and via layers alone. It
+adds, moves, removes, resizes and swaps no cell, keeps the fill, and
+changes only connections and wires. The base gates that it leaves without
+a load stay in place.
+
+In each of the three frame-end slots the compare is len > 1518 on 16 bits.
+Over the common prefix len[15:5] = 47, the base takes the low term
+len[4] | len[3] & len[2] & len[1] & len[0] (len >= 1519), and ECO C takes
+len[4] & (len[3] | len[2] | len[1] & len[0]) (len >= 1523). Synthesis folded
+the low term of each slot into an AO331 gate with len[9:5], so the change
+drives the gate's pins B2 and B3 with the complement of the new term. The
+script finds the compares from the ``count_long_frames`` registers, takes
+the fewest free spare gates within 20 um of each place, and checks each
+patched slot against the netlist of the patched RTL over all 131,072 values
+of its bits and valid flag. The following table gives the mapping of run
+r31. An exclamation mark stands for a bit's complement, which the scan
+flops give at QN, and bits are numbered as in ``slot_length``, 16 to a slot.
+
+======  ==========================  ===================  ===============================================
+Slot    Spare                       Gate                 Inputs
+======  ==========================  ===================  ===============================================
+0       ``spare_g12_oai22_0``       OAI22, first         !len[4], !len[2], !len[3], len[2]
+0       ``spare_g12_nor2_0``        NOR2, second         !len[4], !len[1]
+0       ``spare_g12_aoi22_0``       AOI22, to B2 and B3  len[0], second, len[4], first
+1       ``spare_g12_oai21_0``       OAI21, first         !len[17], !len[16], !len[19]
+1       ``spare_g12_oai21_1``       OAI21, to B2 and B3  first, len[18], len[20]
+2       ``spare_length1_oai21_0``   OAI21, first         !len[33], !len[32], !len[34]
+2       ``spare_length1_oai21_1``   OAI21, to B2 and B3  first, len[35], len[36]
+======  ==========================  ===================  ===============================================
+
+Seven spares of two clusters serve the change, and 35 pins are connected
+again. The 32 nets whose pins changed are routed again, with every other
+wire within 10 um held, and no other net changes. The longest spare net is
+9.5 um and the slowest edge of a touched net 111.7 ps at SS. Setup slack at
+sign-off goes from +86.8 to +82.8 ps, from the new load on ``len[17]``, whose
+register starts the partition's worst path.
+
+The directed case of ECO C ends frames of 1517 to 1524 octets in every block
+of a cycle, alone, with frames of one octet after them and with
+``pcs_valid`` low inside the frame, and adds for every length bit a frame
+that crosses 1522 when that bit is lost or set. On the base design the same
+stimulus counts 18 long frames on each of ports 0 to 5, where ECO C counts 6.
 
 ================
 9. Fixed figures
