@@ -672,7 +672,7 @@ Index  Name                  Counts
 2      FRAMES                frame ends (T in a frame)
 3      FRAME_OCTETS          sum of len over those frames
 4      SHORT_FRAMES          frames with len < 64
-5      LONG_FRAMES           frames with len > 1518
+5      LONG_FRAMES           frames with len > 1518 (> 1522 in ``eco_c``, 8.4)
 6      ABORTED_FRAMES        aborts
 7      ERROR_BLOCKS          E blocks, in or out of frame
 8      STRAY_TERMINATES      T out of frame
