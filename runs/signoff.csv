@@ -43,6 +43,20 @@ gap_port_eco_b,setup_slack_ns,0.061152
 gap_port_eco_b,synth_cells,17137
 gap_port_eco_b,timed_endpoints,17962
 gap_port_eco_b,wire_length_um,84903.5
+gap_port_eco_c,bench_line_gbps,403.36
+gap_port_eco_c,bench_record_latency_cycles,8
+gap_port_eco_c,cell_area_um2,3206.9
+gap_port_eco_c,core_area_um2,8041.61
+gap_port_eco_c,die_area_um2,10088.4
+gap_port_eco_c,excepted_endpoints,0
+gap_port_eco_c,exceptions,2
+gap_port_eco_c,hold_slack_ns,0.009307
+gap_port_eco_c,period_ns,0.952
+gap_port_eco_c,power_mw,15.5209
+gap_port_eco_c,setup_slack_ns,0.082836
+gap_port_eco_c,synth_cells,17116
+gap_port_eco_c,timed_endpoints,17962
+gap_port_eco_c,wire_length_um,84636.8
 gap_port_split,bench_line_gbps,403.36
 gap_port_split,bench_record_latency_cycles,8
 gap_port_split,cell_area_um2,3206.8
@@ -102,6 +116,21 @@ steatite_gap_eco_b,setup_slack_ns,0.09722
 steatite_gap_eco_b,synth_cells,7736
 steatite_gap_eco_b,timed_endpoints,16731
 steatite_gap_eco_b,wire_length_um,317099
+steatite_gap_eco_c,bench_line_gbps,403.36
+steatite_gap_eco_c,bench_record_latency_cycles,8
+steatite_gap_eco_c,cell_area_um2,2864.96
+steatite_gap_eco_c,core_area_um2,112288
+steatite_gap_eco_c,die_area_um2,113934
+steatite_gap_eco_c,excepted_endpoints,472
+steatite_gap_eco_c,exceptions,18
+steatite_gap_eco_c,hold_slack_ns,0.010418
+steatite_gap_eco_c,max_delays_ns,0.95
+steatite_gap_eco_c,period_ns,0.952
+steatite_gap_eco_c,power_mw,1.90077
+steatite_gap_eco_c,setup_slack_ns,0.09722
+steatite_gap_eco_c,synth_cells,7736
+steatite_gap_eco_c,timed_endpoints,16731
+steatite_gap_eco_c,wire_length_um,317099
 steatite_gap_split,bench_line_gbps,403.36
 steatite_gap_split,bench_record_latency_cycles,8
 steatite_gap_split,cell_area_um2,2975.3
