@@ -87,6 +87,10 @@ SPARE_CONES         = train:u_train_tracker.open* train:u_train_tracker.small_fr
                       counters:u_port_counters.*
 SPARE_CONE_DISTANCE = 8.0
 
+# No spine clusters in a partition, whatever a top's make passes down
+SPARE_SPINE_PITCH    =
+SPARE_EAST_CLEARANCE =
+
 # ==================================================================
 # Placement
 # ==================================================================

@@ -115,6 +115,12 @@ SPARE_TIE_FANOUT = 32
 SPARE_SPINE_PITCH    = 60.0
 SPARE_EAST_CLEARANCE = 32.0
 
+# A top has no grid or cone clusters. These stay empty here, since a
+# make that builds a partition first passes its settings down.
+SPARE_GRID           =
+SPARE_CONES          =
+SPARE_CONE_DISTANCE  =
+
 # ==================================================================
 # Placement
 # ==================================================================
