@@ -84,11 +84,13 @@ partition cells                        21,016              21,694
 partition cell area                    3,157 um2           3,207 um2
 partition power with the workload      15.43 mW            15.52 mW
 ECO A added, moved, removed            51, 0, 7            48, 0, 7
-ECO B added, moved, removed            71, 0, 1            73, 0, 1
+ECO B added, moved, removed            71, 0, 1            72, 1, 1
 =====================================  ==================  ==================
 
 ECO A's worst path is now stage 6 of the gap measure, at +21.2 ps in the
-flow's own estimate against +82.4 ps in the base. Neither ECO took a spare
+flow's own estimate against +82.4 ps in the base. ECO B moved one base
+adder (``_19038_``) by one site, as legalization made room beside its
+cells; its frozen configuration lists it with that reason. Neither ECO took a spare
 cell. Both may, but the patch script copies cones with new cells, and both
 stay far within the 315 cells that their goal allows.
 

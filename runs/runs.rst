@@ -68,7 +68,7 @@ r26_eco_a_mixed (eco_a)            both       function      n/a      n/a      n/
 r27_split_mutants (split)          both       function      n/a      n/a      n/a       n/a   mutants, seeds 5 and 6
 r28_spare_cells (base)             gap_port   sign-off      +86.8    0        +9.3      0     3,207, timing only
 r28_spare_cells (eco_a)            gap_port   sign-off      +40.2    0        +9.3      0     48 added, 0 moved
-r28_spare_cells (eco_b)            gap_port   sign-off      +61.2    0        +9.3      0     73 added, 0 moved
+r28_spare_cells (eco_b)            gap_port   sign-off      +61.2    0        +9.3      0     72 added, 1 moved
 r28_spare_cells (split)            gap_port   sign-off      +94.8    0        +9.3      0     3,207, timing only
 r30_east_spine (r25 views)         top        sign-off      +109.2   0        +6.8      0     137% to 95% gcell
 r30_east_spine (base)              top        sign-off      +97.2    0        +10.4     0     2,865, gcell 95%

@@ -184,8 +184,8 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_30116_"]
-reason = "gates of the base that the functional patch leaves without a load"
+except = ["_30116_", "_19038_"]
+reason = "a gate of the base that the functional patch leaves without a load (_30116_), and an adder of the base that legalization moved by one site beside the patch's cells (_19038_), counted among the cells moved"
 
 # At most 1.5% of the partition's cells (fill, taps and memories left
 # out) may be added or moved: 315 of the 21,016 before the spare cells,

@@ -166,7 +166,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-test; the sign-off command's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks at both levels, side by side; the
-benches of both ECO revisions on their patched sources; a check that the
+benches of the three ECO revisions on their patched sources; a check that the
 committed cases equal a new draw of their generators; the unit tests at the
 counting limits against their mutants; the partition's flow through
 detailed placement with its constraint, memory and supply checks; the
@@ -174,8 +174,11 @@ floorplan check (and its failing case); equivalence of the placed netlist
 with the RTL; the early sign-off of both levels; and for the derivative,
 its partition through placement with the same checks, the early sign-off
 of both of its levels and the equivalence of its placed netlist. It passed
-in 12.0 minutes on a clean clone of commit 272eb0b with an empty home
-folder.
+in 21.0 minutes on a clean clone of commit cc17513 with an empty home
+folder, while sign-off runs shared the machine (12.0 minutes on an idle
+machine for commit 272eb0b of release 1.2). The equivalence of ECO C's
+mapped netlist needs the routed base partition, which CI does not build,
+so it runs in `make eco REVISION=eco_c` and in `make signoff` only.
 
 Other targets:
 
@@ -183,7 +186,8 @@ Other targets:
 |---|---|
 | `make final abstract DESIGN=gap_port` | partition to GDS, LEF and per-corner Liberty |
 | `make final DESIGN=steatite_gap` | top level to GDS, from the partition's views |
-| `make eco REVISION=eco_a` | ECO A on the routed partition, and likewise `eco_b` |
+| `make eco REVISION=eco_a` | ECO A on the routed partition, and likewise `eco_b`; `eco_c` is wired on the spare cells in metal alone |
+| `make congestion-map DESIGN=steatite_gap` | the top's global route demand as a picture, from its routing guides |
 | `make final abstract DESIGN=gap_port_split` | the derivative's partition, then `make final DESIGN=steatite_gap_split` for its top |
 | `make checks REVISION=base` | the project's own checks on a revision's final databases (`REVISION=split DESIGN=gap_port_split` for the derivative) |
 | `make checks-bad` | each own check on its failing input |
@@ -204,7 +208,8 @@ The sign-off command `signoff` (1.6d) judges the design and is needed for
 `make ci` and `make signoff`. Synthesis, layout, simulation and equivalence
 tools, their versions and the step each one runs are given in
 `tools/README.rst`. Yosys, OpenROAD, OpenSTA, Verilator, KLayout and
-Python 3.11 are used as installed, with the ASAP7 platform of
+Python 3.11 are used as installed, and Z3 finds the fewest spare gates of
+the ECO C mapping, with the ASAP7 platform of
 OpenROAD-flow-scripts; ImageMagick cuts the specification's partition
 picture (`doc/images/gap_port.png`).
 
@@ -219,7 +224,7 @@ picture (`doc/images/gap_port.png`).
 | `tests/cases/` | generated test cases and the checks' failing inputs |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout, ECO and hand-off scripts and settings per level |
-| `eco/` | the patches and cases of ECO A and ECO B |
+| `eco/` | the patches and cases of ECO A, ECO B and ECO C |
 | `checks/` | the project's own checks beside sign-off |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configurations, locked limits, open items |
