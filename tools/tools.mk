@@ -10,3 +10,4 @@ LAYOUT     = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 include tools/handoff_tools.mk
 include tools/units.mk
+include tools/mutant_equiv.mk
