@@ -220,9 +220,9 @@ def level_entry(spec, copy, proof, out):
     return entry
 
 
-def prepare(path, out, expect=None, levels=None, proof=None):
-    label = os.path.basename(path)[:-len(".patch")]
-    fields = read_case(path)
+def prepare(path, out, expect=None, levels=None, proof=None, label=None):
+    label = label or os.path.basename(path)[:-len(".patch")]
+    fields = read_case(path) if path else {"Mutant": "none, the clean RTL against itself"}
     levels = levels or fields.get("Levels", "")
     proof = proof or fields.get("Proof", "")
     case = {"case": label, "mutant": fields.get("Mutant", ""), "found": fields.get("Found", ""),
@@ -239,11 +239,13 @@ def prepare(path, out, expect=None, levels=None, proof=None):
     copy = os.path.join(out, label)
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    with open(path) as patch:
-        applied = subprocess.run(["patch", "-p1", "-s", "-d", copy], stdin=patch, capture_output=True, text=True)
-    if applied.returncode != 0:
-        case["error"] = f"patch does not apply: {applied.stdout.strip()} {applied.stderr.strip()}"
-        return case
+    if path:
+        with open(path) as patch:
+            applied = subprocess.run(["patch", "-p1", "-s", "-d", copy], stdin=patch, capture_output=True,
+                                     text=True)
+        if applied.returncode != 0:
+            case["error"] = f"patch does not apply: {applied.stdout.strip()} {applied.stderr.strip()}"
+            return case
 
     # levels, in the order given
     case["levels"] = []
@@ -263,6 +265,7 @@ def main():
     parser.add_argument("--bad", help="patch of a mutant that is not equivalent")
     parser.add_argument("--bad-levels", default="")
     parser.add_argument("--bad-proof", default="")
+    parser.add_argument("--control", default="", help="levels at which the clean RTL is run against itself")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
@@ -277,6 +280,8 @@ def main():
     if args.bad:
         cases.append(prepare(os.path.join(ROOT, args.bad), args.out, expect="different",
                              levels=args.bad_levels, proof=args.bad_proof))
+    if args.control:
+        cases.append(prepare(None, args.out, expect="control", levels=args.control, proof="reset", label="clean"))
     if not cases:
         print(f"FAIL  no cases in {args.cases}")
         return 1
