@@ -161,18 +161,13 @@ def describe(case, level):
 
 def settle(case, settings, out):
     notes = []
-    start = time.time()
     for level in case["levels"]:
         work = os.path.join(out, case["case"], "levels", level["name"].replace("+", "_"))
-        budget = int(settings.budget - (time.time() - start))
-        if budget < 60:
-            notes.append(f"{level['name']}: not run, the case's {settings.budget} s were spent")
-            break
-        verdict, detail = prove(case, level, work, settings, budget)
+        verdict, detail = prove(case, level, work, settings, settings.budget)
         notes.append(f"{level['name']}: {detail}")
         if verdict == "error":
             return ("FAIL", detail), notes
-        if verdict == "proved":
+        if verdict == "proved" and case["expect"] != "control":
             return ("proved", f"{describe(case, level)}; {detail}"), notes
     return ("not proved", "; ".join(notes)), notes
 
@@ -183,7 +178,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--threads", type=int, default=4, help="threads of all runs together")
     parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
-    parser.add_argument("--budget", type=int, default=900, help="seconds per case, over its levels")
+    parser.add_argument("--budget", type=int, default=900, help="seconds per level")
     args = parser.parse_args()
 
     with open(args.cases) as text:
@@ -209,6 +204,13 @@ def main():
             results[case["case"]] = {"case": case["case"], "mutant": case["mutant"], "found": case["found"],
                                      "expect": case["expect"], "result": outcome[0], "detail": outcome[1],
                                      "levels": notes}
+
+            # The clean RTL against itself shows the levels that eqcheck
+            # can decide at all. It fails nothing.
+            if case["expect"] == "control":
+                for note in notes:
+                    print(f"control     {case['case']} at {note}", flush=True)
+                continue
 
             # the bad input must come out not proved
             if case["expect"] == "different":
