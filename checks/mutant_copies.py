@@ -22,6 +22,11 @@ with open(os.path.join(ROOT, "design.json")) as description:
 
 PARTITION_MACROS = ["fakeram_256x128", "fakeregfile_64x64"]
 
+# Memories that a level with models builds from its simulation model. The
+# ring (32768 bits) stays a box, since synthesis builds no memory that
+# large from registers.
+MODELS = ["fakeregfile_64x64"]
+
 # Resets as asserted level, clock and least length in cycles, from the
 # specification, section 7.3. A unit's core reset is the partition's
 # rst_n one register later, so it is as long.
@@ -92,6 +97,16 @@ LEVELS = {
         "files": ["rtl/clock_gate.sv", "rtl/sync_cell.sv", "rtl/reg_port.sv"],
         "clocks": ["reg_clk"], "resets": REGISTER_RESET, "macros": [],
     },
+    "reg_port_requester": {
+        "files": ["rtl/clock_gate.sv", "rtl/sync_cell.sv", "rtl/reg_port.sv", f"{CASES}/reg_port_requester.sv"],
+        "clocks": ["reg_clk"], "resets": REGISTER_RESET, "macros": [],
+    },
+    "gap_front": {
+        "files": [file for file in PARTITION_FILES
+                  if file not in ("rtl/ring_sram.sv", "rtl/record_ring.sv", "rtl/port_counters.sv",
+                                  "rtl/port_registers.sv", "rtl/gap_port.sv")] + [f"{CASES}/gap_front.sv"],
+        "clocks": ["clk"], "resets": PARTITION_RESET, "macros": ["fakeregfile_64x64"],
+    },
     "gap_port": {
         "files": PARTITION_FILES,
         "clocks": ["clk"], "resets": PARTITION_RESET, "macros": PARTITION_MACROS,
@@ -133,11 +148,15 @@ def port_lines(path, top):
     return ports
 
 
-# A wrapper whose resets, once requested, last their least length
+# A wrapper whose resets, once requested, last their least length. Its
+# outputs read 0 while a reset is asserted, so they are compared outside
+# the resets alone. The specification, section 7.4, has no transfer on
+# any port during a reset.
 def held_wrapper(top, source, resets, out):
     name = f"{top}_held"
+    unit_ports = port_lines(source, top)
     ports = []
-    for direction, kind, port in port_lines(source, top):
+    for direction, kind, port in unit_ports:
         ports.append((direction, kind, f"{port}_request" if port in resets else port))
     width = max(len(kind) for _, kind, _ in ports)
     lines = [
@@ -173,7 +192,17 @@ def held_wrapper(top, source, resets, out):
         else:
             lines.append(f"  assign {port} = {port}_request && ({port}_hold == 4'd0);")
         lines.append("")
-    lines += [f"  {top} u_unit (.*);", "", "endmodule", ""]
+    asserted = [port if level else f"!{port}" for port, (level, _, _) in resets.items()]
+    lines += ["  logic in_reset;", "", f"  assign in_reset = {' || '.join(asserted)};", ""]
+    outputs = [(kind, port) for direction, kind, port in unit_ports if direction == "output"]
+    lines += [f"  {kind:<{width}} {port}_unit;" for kind, port in outputs] + [""]
+    lines += [f"  assign {port} = in_reset ? '0 : {port}_unit;" for kind, port in outputs] + [""]
+    connections = [f".{port} ({port}_unit)" if direction == "output" else f".{port} ({port})"
+                   for direction, kind, port in unit_ports]
+    lines += [f"  {top} u_unit ("]
+    lines += [f"    {connection}{',' if index < len(connections) - 1 else ''}"
+              for index, connection in enumerate(connections)]
+    lines += ["  );", "", "endmodule", ""]
     path = os.path.join(out, "levels", f"{name}.sv")
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w") as text:
@@ -181,8 +210,86 @@ def held_wrapper(top, source, resets, out):
     return name, path
 
 
+# ==================================================================
+# Chains of partition units
+# ==================================================================
+
+INSTANCE = re.compile(r"^  (\w+) (?:#\(.*?\) )?(u_\w+) \(\n(.*?)\n  \);", re.M | re.S)
+CONNECTION = re.compile(r"^\s*\.(\w+)\s*\((.*)\),?$")
+
+
+# A wrapper with the partition's instances of the units, wired as in the
+# partition. Its inputs are what the chain reads and does not drive, its
+# outputs what the chain drives and the rest of the partition reads. An
+# input connected to an expression becomes an input of the port's name.
+def chain_wrapper(units, out):
+    with open(os.path.join(ROOT, "rtl", "gap_port.sv")) as text:
+        partition = text.read()
+    blocks = [match for match in INSTANCE.finditer(partition) if match.group(1) in units]
+    if sorted(match.group(1) for match in blocks) != sorted(units):
+        return None, None, None
+
+    # what the rest of the partition reads
+    rest = partition
+    for match in blocks:
+        rest = rest.replace(match.group(0), "")
+    rest = "\n".join(line for line in rest.splitlines() if not re.match(r"^\s*logic\b", line))
+    rest = re.sub(r"//.*|\.\w+", "", rest)
+
+    kinds = {}
+    driven = []
+    read = []
+    body = []
+    for match in blocks:
+        module = match.group(1)
+        directions = {port: (direction, kind)
+                      for direction, kind, port in port_lines(os.path.join(ROOT, "rtl", f"{module}.sv"), module)}
+        lines = match.group(0)[:match.start(3) - match.start(0)].rstrip("\n").splitlines()
+        for line in match.group(3).splitlines():
+            connection = CONNECTION.match(line)
+            port, signal = connection.group(1), connection.group(2).strip()
+            if not re.fullmatch(r"\w+", signal):
+                line = line.replace(connection.group(2), port)
+                signal = port
+            direction, kind = directions[port]
+            kinds.setdefault(signal, kind)
+            (driven if direction == "output" else read).append(signal)
+            lines.append(line)
+        lines.append("  );")
+        body += lines + [""]
+
+    inputs = [signal for signal in dict.fromkeys(read) if signal not in driven]
+    outputs = [signal for signal in dict.fromkeys(driven) if re.search(rf"\b{signal}\b", rest)]
+    internal = [signal for signal in dict.fromkeys(driven) if signal not in outputs]
+
+    name = "chain_" + "_".join(units)
+    ports = [("input", kinds[signal], signal) for signal in inputs] + \
+            [("output", kinds[signal], signal) for signal in outputs]
+    width = max(len(kind) for _, kind, _ in ports)
+    lines = [
+        "// " + "-" * 66,
+        f"// {name}.sv",
+        "// Partition units wired as in gap_port",
+        "// " + "-" * 66,
+        "",
+        f"module {name} (",
+    ]
+    for index, (direction, kind, signal) in enumerate(ports):
+        lines.append(f"  {direction:<6} {kind:<{width}} {signal}{',' if index < len(ports) - 1 else ''}")
+    lines += [");", "", "  localparam int BINS = 64;", ""]
+    lines += [f"  {kinds[signal]:<{width}} {signal};" for signal in internal] + [""]
+    lines += body + ["endmodule", ""]
+    path = os.path.join(out, "levels", f"{name}.sv")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as text:
+        text.write("\n".join(lines))
+    return name, path, inputs
+
+
 def level_entry(spec, copy, proof, out):
     name, _, option = spec.partition("+")
+    if "-" in name:
+        return chain_entry(name.split("-"), copy, proof, out)
     if name not in LEVELS or option not in ("", "models"):
         return None
     level = LEVELS[name]
@@ -190,8 +297,8 @@ def level_entry(spec, copy, proof, out):
     files = list(level["files"])
     boxes = list(level["macros"])
     if models:
-        files = [f"tb/macros/{macro}.v" for macro in boxes] + files
-        boxes = []
+        files = [f"tb/macros/{macro}.v" for macro in boxes if macro in MODELS] + files
+        boxes = [macro for macro in boxes if macro not in MODELS]
 
     def place(root, file):
         return os.path.join(root if file.startswith("rtl/") else ROOT, file)
@@ -217,6 +324,20 @@ def level_entry(spec, copy, proof, out):
         entry["candidate"].append(path)
         entry["resets"] = {f"{port}_request": asserted for port, (asserted, _, _) in level["resets"].items()}
         entry["reset_cycles"] = max(cycles for _, _, cycles in level["resets"].values())
+    return entry
+
+
+def chain_entry(units, copy, proof, out):
+    name, path, inputs = chain_wrapper(units, out)
+    if name is None:
+        return None
+    LEVELS[name] = {
+        "files": [file for file in PARTITION_FILES if file != "rtl/gap_port.sv"] + [path],
+        "clocks": ["clk"], "resets": CORE_RESET, "macros": PARTITION_MACROS,
+        "constants": {"scan_en": 0} if "scan_en" in inputs else {},
+    }
+    entry = level_entry(name, copy, proof, out)
+    entry["name"] = "-".join(units)
     return entry
 
 
@@ -281,7 +402,7 @@ def main():
         cases.append(prepare(os.path.join(ROOT, args.bad), args.out, expect="different",
                              levels=args.bad_levels, proof=args.bad_proof))
     if args.control:
-        cases.append(prepare(None, args.out, expect="control", levels=args.control, proof="reset", label="clean"))
+        cases.insert(0, prepare(None, args.out, expect="control", levels=args.control, proof="reset", label="clean"))
     if not cases:
         print(f"FAIL  no cases in {args.cases}")
         return 1
