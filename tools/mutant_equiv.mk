@@ -9,7 +9,7 @@
 MUTANT_EQUIV_DIR     = $(BUILD)/mutant_equiv
 MUTANT_EQUIV_CASES   = tests/cases/mutants/equivalent
 MUTANT_EQUIV_BAD     = tests/cases/mutants/decoder_deviation_bit11.patch
-MUTANT_EQUIV_CONTROL = gap_port ring_stream steatite_gap
+MUTANT_EQUIV_CONTROL = gap_front gap_port ring_stream steatite_gap
 MUTANT_EQUIV_THREADS = 4
 MUTANT_EQUIV_JOBS   ?= 2
 MUTANT_EQUIV_BUDGET ?= 900

@@ -83,7 +83,11 @@ def prove(case, level, work, settings, budget):
         return "error", f"synthesis failed: {tail(os.path.join(work, 'synthesis.log'))}"
 
     # job
-    mode = {"combinational": "strict", "any": "settled", "reset": "reset"}[case["proof"]]
+    # From the reset the claim is one way: each run of the mutant after the
+    # reset is a run of the clean RTL from some power-up of its registers
+    # without reset. Mode reset would also couple those power-ups and fails
+    # on the clean partition against itself.
+    mode = {"combinational": "strict", "any": "settled", "reset": "replace"}[case["proof"]]
     lines = [
         "input_paths:",
         "  - ['inputs/golden.v', 'inputs/golden.v.boxes']",
