@@ -225,8 +225,10 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\s*\((.*)\),?$")
 def chain_wrapper(units, out):
     with open(os.path.join(ROOT, "rtl", "gap_port.sv")) as text:
         partition = text.read()
-    blocks = [match for match in INSTANCE.finditer(partition) if match.group(1) in units]
-    if sorted(match.group(1) for match in blocks) != sorted(units):
+    prologue = units[0] == "input"
+    modules = units[1:] if prologue else units
+    blocks = [match for match in INSTANCE.finditer(partition) if match.group(1) in modules]
+    if sorted(match.group(1) for match in blocks) != sorted(modules):
         return None, None, None
 
     # what the rest of the partition reads
@@ -240,6 +242,17 @@ def chain_wrapper(units, out):
     driven = []
     read = []
     body = []
+
+    # The unit "input" is the partition's reset and input registers and
+    # its timebase alignment, from the partition's own text.
+    if prologue:
+        start = partition.index("  // The timebase pin lags")
+        end = partition.index("  // ----------------------------------------------------------------\n  // Configuration")
+        body += partition[start:end].replace("  assign scan_out = '0;\n\n", "").rstrip("\n").splitlines() + [""]
+        kinds.update({port: kind for _, kind, port in port_lines(os.path.join(ROOT, "rtl", "gap_port.sv"), "gap_port")})
+        read += ["clk", "rst_n", "pcs_data", "pcs_valid", "timebase"]
+        driven += ["reset", "live", "input_valid", "input_data", "stamp_line"]
+
     for match in blocks:
         module = match.group(1)
         directions = {port: (direction, kind)
@@ -249,6 +262,9 @@ def chain_wrapper(units, out):
             connection = CONNECTION.match(line)
             port, signal = connection.group(1), connection.group(2).strip()
             if not re.fullmatch(r"\w+", signal):
+                if prologue:
+                    lines.append(line)
+                    continue
                 line = line.replace(connection.group(2), port)
                 signal = port
             direction, kind = directions[port]
@@ -259,8 +275,10 @@ def chain_wrapper(units, out):
         body += lines + [""]
 
     inputs = [signal for signal in dict.fromkeys(read) if signal not in driven]
-    outputs = [signal for signal in dict.fromkeys(driven) if re.search(rf"\b{signal}\b", rest)]
-    internal = [signal for signal in dict.fromkeys(driven) if signal not in outputs]
+    own = ["reset", "live", "input_valid", "input_data", "stamp_line"] if prologue else []
+    outputs = [signal for signal in dict.fromkeys(driven)
+               if signal not in own and re.search(rf"\b{signal}\b", rest)]
+    internal = [signal for signal in dict.fromkeys(driven) if signal not in outputs + own]
 
     name = "chain_" + "_".join(units)
     ports = [("input", kinds[signal], signal) for signal in inputs] + \
@@ -333,7 +351,8 @@ def chain_entry(units, copy, proof, out):
         return None
     LEVELS[name] = {
         "files": [file for file in PARTITION_FILES if file != "rtl/gap_port.sv"] + [path],
-        "clocks": ["clk"], "resets": CORE_RESET, "macros": PARTITION_MACROS,
+        "clocks": ["clk"], "resets": PARTITION_RESET if units[0] == "input" else CORE_RESET,
+        "macros": PARTITION_MACROS,
         "constants": {"scan_en": 0} if "scan_en" in inputs else {},
     }
     entry = level_entry(name, copy, proof, out)
