@@ -144,11 +144,12 @@ def prove(case, level, work, settings, budget):
     differences = report.get("comparison", {}).get("differences") or []
     if differences:
         first = differences[0]
+        frames = first.get("frames")
+        plural = "" if frames == 1 else "s"
         if first.get("witness_complete"):
-            words += f"; complete witness of {first.get('frames')} cycles"
+            words += f"; complete witness of {frames} frame{plural} from the start"
         else:
-            frames = first.get("frames")
-            words += f"; witness not complete ({frames} frame{'' if frames == 1 else 's'} from a state the tool chose)"
+            words += f"; witness not complete ({frames} frame{plural} from a state the tool chose)"
     return "not proved", f"{summary}: {words}"
 
 
