@@ -66,6 +66,7 @@ r25_release (split)                gap_port   sign-off      +42.4    0        +5
 r25_release (split)                top        sign-off      +56.9    0        +16.4     0     3,246, DRC 0
 r26_eco_a_mixed (eco_a)            both       function      n/a      n/a      n/a       n/a   mutants 27 of 30 top
 r27_split_mutants (split)          both       function      n/a      n/a      n/a       n/a   mutants, seeds 5 and 6
+r29_mutant_equivalence             both       equivalence   n/a      n/a      n/a       n/a   13 of 21 proved
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
