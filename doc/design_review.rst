@@ -478,19 +478,29 @@ testbench checks at small counts.
 4. Mutants that no run catches
 ==============================
 
-The sign-off command draws mutants of the RTL and counts each one that no run
-fails as a survivor, unless its own proof shows the mutant equivalent in the
-time that it allows. An equivalent mutant changes no output of the top under
-the resets of the specification, section 7. A mutant that is not
+The sign-off command draws mutants of the RTL and counts each one that no
+run fails as a survivor, unless its own proof shows the mutant equivalent in
+the time that it allows. An equivalent mutant changes no output of the top
+under the resets of the specification, section 7. A mutant that is not
 distinguishable within the specification changes only an order or an edge
 that the specification leaves free, or shows only for inputs that it rules
 out. The others are caught by a testbench run or by a unit test of the
-project that starts near a counting limit (``make check-mutant-tests``). The following table gives every
-survivor with the run record that found it: r12 for the draws of seeds 1
-and 2 at both levels, r18 for the release draws of the ECO revisions, r19
-for the draws of seeds 3 and 4, and r27 for the draws of seeds 5 and 6 on
-the split-ring derivative, whose partition and top hold the base design's
-modules.
+project that starts near a counting limit (``make check-mutant-tests``).
+
+Each survivor given as equivalent was also run through the equivalence tool
+against the clean RTL (run r29, ``make check-mutant-equiv``), first at its
+own module and then at the smallest set of neighbouring modules that its
+reason needs. A proof from the reset holds every reset for its least length
+(specification, section 7.3), compares the outputs outside the resets, and
+shows that each run of the mutant is a run of the clean RTL. A row that was
+proved names the kind of proof and the level. A row that was not proved
+gives what the tool returned, and its reason stays an argument.
+
+The following table gives every survivor with the run record that found it:
+r12 for the draws of seeds 1 and 2 at both levels, r18 for the release draws
+of the ECO revisions, r19 for the draws of seeds 3 and 4, and r27 for the
+draws of seeds 5 and 6 on the split-ring derivative, whose partition and top
+hold the base design's modules.
 
 .. list-table::
    :header-rows: 1
@@ -504,47 +514,66 @@ modules.
      - bit 13 of the deviation or bit 11 of the scaled deviation stuck at
        0, or bit 0 of the last bin inverted
      - r12, r19
-     - Equivalent. The third gap of a cycle follows a terminate in the same
-       cycle, so it is at most 48 octets, and a deviation is never larger than
-       its gap.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       chain of ``frame_tracker``, ``boundary_encoder`` and
+       ``gap_histogram``), each of the three. The third gap of a cycle
+       follows a terminate in the same cycle, so it is at most 48 octets, and
+       a deviation is never larger than its gap.
    * - ``gap_histogram.sv:238``
      - ``s2_valid`` set by the reset
      - r12
-     - Equivalent. Its one extra write, in the first cycle after the reset,
-       comes before the clear round that the reset starts, which rewrites every
-       word.
+     - Not proved: the equivalence tool gave no answer within 900 s on
+       ``gap_histogram`` with the count memory built from its model.
+       Argument: its one extra write, in the first cycle after the reset,
+       comes before the clear round that the reset starts, which rewrites
+       every word.
    * - ``gap_histogram.sv:207``
      - ``s0_valid`` held at 1 in the reset
      - r12
-     - Equivalent. It adds a write of a word's own value, also before the clear
+     - Not proved: the equivalence tool gave no answer within 900 s on
+       ``gap_histogram`` with the count memory built from its model.
+       Argument: it adds a write of a word's own value, also before the clear
        round.
    * - ``port_registers.sv:193``
      - ``read_request`` left out of the reset
      - r12
-     - Equivalent. ``read_pending`` takes the reset ahead of ``read_request``,
-       and the partition's reset lasts three edges or more, so a request cut by
-       the reset never reaches the drain.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       ``port_registers``). ``read_pending`` takes the reset ahead of
+       ``read_request``, and the partition's reset lasts three edges or more,
+       so a request cut by the reset never reaches the drain.
    * - ``frame_tracker.sv:351``
      - bit 15 of the reset value of ``since_start``
      - r12
-     - Equivalent. ``since_start`` is read only for a terminate in frame, and
-       every frame after a reset begins with a start that reloads it.
+     - Not proved: the equivalence tool found differences with complete
+       traces at ``frame_tracker`` and at its chain through ``gap_measure``,
+       whose inputs are free, and in the trace examined the classifier's
+       ``live`` falls while no reset is asserted, which it never does in the
+       partition. With the partition's input registers in the chain it gave
+       no answer within 900 s. Argument: ``since_start`` is read only for a
+       terminate in frame, and every frame after a reset begins with a start
+       that reloads it.
    * - ``boundary_encoder.sv:182``
      - ``slot_valid`` or ``live_out`` left out of the reset
      - r12, r19
-     - Equivalent. ``frame_end`` and ``live`` are reset at the first edge of
-       the reset, so both registers are 0 from the second, and the registers
-       that they feed are reset or reloaded before the reset ends.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       chain of ``frame_tracker`` and ``boundary_encoder``), each of the two.
+       ``frame_end`` and ``live`` are reset at the first edge of the reset,
+       so both registers are 0 from the second, and the registers that they
+       feed are reset or reloaded before the reset ends.
    * - ``record_ring.sv:177``
      - ``rec_last`` set by the reset
      - r12
-     - Equivalent at the top. ``rec_last`` is wrong only while ``rec_valid`` is
-       0, and the relay station takes it only with ``rec_valid``.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       the ring with its relay station). ``rec_last`` is wrong only while
+       ``rec_valid`` is 0, and the relay station takes it only with
+       ``rec_valid``.
    * - ``clock_gate.sv:13`` and ``port_counters.sv:65``, counter gates
      - gate of one counter always open
      - r12, r19
-     - Equivalent. In a cycle in which the gate would stay shut, the counter
-       loads its own value.
+     - Proved equivalent by the equivalence tool (sequential from any start,
+       ``port_counters``, with the gates of all twelve counters open). In a
+       cycle in which the gate would stay shut, the counter loads its own
+       value.
    * - ``gap_histogram.sv:237``
      - ``s3_clear`` stuck at 0
      - r12
@@ -607,22 +636,27 @@ modules.
    * - ``gap_histogram.sv:79``
      - the reset left out of every increment register
      - r19, partition, seed 3
-     - Equivalent. ``bin_valid`` is reset at the first edge of the reset, so
-       every increment is 0 from the second edge, and the pre-counts take
-       the reset at every edge.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       ``gap_histogram``). ``bin_valid`` is reset at the first edge of the
+       reset, so every increment is 0 from the second edge, and the
+       pre-counts take the reset at every edge.
    * - ``gap_measure.sv:228``
      - ``first_valid`` set by the reset
      - r19, partition, seed 3
-     - Equivalent. The train tracker is held closed through the reset. In
-       the first cycle after it the restart opens a train of at most three
-       frames, which the next frame closes without a record, since that
-       frame has no gap and cannot join.
+     - Not proved: the equivalence tool reported differences only from states
+       of its own choice, with no complete trace, at ``gap_measure``, at its
+       chain with ``train_tracker`` and at the chain from the partition's
+       input registers through ``train_tracker``. Argument: the train tracker
+       is held closed through the reset. In the first cycle after it the
+       restart opens a train of at most three frames, which the next frame
+       closes without a record, since that frame has no gap and cannot join.
    * - ``gap_measure.sv:103``
      - bit 8 of the span of slots 1 and 2 stuck at 0
      - r19, partition, seed 4
-     - Equivalent. The second and third frame ends of a cycle belong to
-       frames that start in that cycle, so their two spans add up to less
-       than 96.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       chain of ``frame_tracker``, ``boundary_encoder`` and ``gap_measure``).
+       The second and third frame ends of a cycle belong to frames that start
+       in that cycle, so their two spans add up to less than 96.
    * - ``port_counters.sv:74``
      - bit 17 of RING_DROPS stuck at 0
      - r19, partition, seed 4
@@ -679,14 +713,20 @@ modules.
    * - ``reg_fabric.sv:68``
      - ``busy`` stuck at 1 in the completion of an access
      - r19, top, seed 3
-     - Equivalent. Every answer of a partition or of the top's registers
-       arrives while the access that asked for it is still busy.
+     - Not proved: the equivalence tool reported a difference at ``xack``
+       with no complete trace at ``reg_fabric``, and gave no answer within
+       900 s on the whole top. Argument: every answer of a partition or of
+       the top's registers arrives while the access that asked for it is
+       still busy.
    * - ``reg_port.sv:93``
      - ``reg_ack`` stuck at 1 in the release of the acknowledge
      - r19, top, seed 4
-     - Equivalent. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and every
-       acknowledge meets a request that is still high, so the extra clears
-       write 0 over 0.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       ``reg_port`` behind a requester that keeps the handshake of the
+       interface specification, section 5). ``reg_rdata`` is 0 while
+       ``reg_ack`` is 0, and every acknowledge meets a request that is still
+       high, so the extra clears write 0 over 0. Without the requester the
+       tool found a difference with a complete trace.
    * - ``record_collector.sv:111``
      - ``!rec_valid`` stuck at 0
      - r18, ECO B top
@@ -788,16 +828,18 @@ modules.
    * - ``frame_tracker.sv:380``
      - ``frame_end`` left out of the reset
      - r27, partition, seed 6
-     - Equivalent. ``s3_terminate`` is reset at the first edge of the reset,
-       so ``frame_end`` is 0 from the second, and the registers that it
-       feeds are reset or reloaded before the reset ends.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       ``frame_tracker``). ``s3_terminate`` is reset at the first edge of the
+       reset, so ``frame_end`` is 0 from the second, and the registers that
+       it feeds are reset or reloaded before the reset ends.
    * - ``hist_sram.sv:18``
      - write enable of the count memory stuck at 1
      - r27, top, seed 5
-     - Equivalent. The extra writes fall into the reset and the first four
-       edges after it, ahead of the clear round that the reset starts,
-       which rewrites every word, and no bin read is taken before the round
-       ends.
+     - Not proved: the equivalence tool gave no answer within 900 s on
+       ``gap_histogram`` with the count memory built from its model.
+       Argument: the extra writes fall into the reset and the first four
+       edges after it, ahead of the clear round that the reset starts, which
+       rewrites every word, and no bin read is taken before the round ends.
    * - ``reg_port.sv:91``
      - ``!xack_sync`` stuck at 1 in the acceptance of a request
      - r27, top, seed 5
@@ -811,26 +853,33 @@ modules.
    * - ``train_tracker.sv:100``
      - ``absorb`` stuck at 1 in the overflow of the octet count
      - r27, top, seed 6
-     - Equivalent. Outside a join the prefix adds nothing above bit 17, so
-       the extra term is bit 23 of both the sum and the carry word. Both
-       are set only when the two words add up to 2^24 or more, and the
-       record former then saturates the octets from the carry of that sum.
-       The count only grows, so it stays saturated.
+     - Proved equivalent by the equivalence tool (sequential from the reset,
+       chain of ``train_tracker`` and ``record_former``). Outside a join the
+       prefix adds nothing above bit 17, so the extra term is bit 23 of both
+       the sum and the carry word. Both are set only when the two words add
+       up to 2^24 or more, and the record former then saturates the octets
+       from the carry of that sum. The count only grows, so it stays
+       saturated.
    * - ``record_ring.sv:177``
      - ``rec_valid`` set by the reset
      - r27, top, seed 6
-     - Equivalent at the top. The relay station leaves reset with the
-       partition and takes one low beat as the reset ends. The collector
-       holds a low beat only until the next one replaces it, and the first
-       record of the port sends its own low beat long after.
+     - Not proved: the equivalence tool reported differences with no complete
+       trace at ``record_ring`` and at the ring with its relay station, and
+       gave no answer within 900 s on the ring, relay station and collector.
+       Argument: the relay station leaves reset with the partition and takes
+       one low beat as the reset ends. The collector holds a low beat only
+       until the next one replaces it, and the first record of the port sends
+       its own low beat long after.
    * - ``lane_classifier.sv:66``
      - ``valid_out`` set by the reset
      - r27, top, seed 6
-     - Equivalent. The frame tracker then sees one valid cycle without
-       ``live`` and without marks after the reset, in which only
-       ``since_start`` and ``since_end`` advance. Neither is read before a
-       start or terminate reloads it, and the counts and closes take a
-       valid cycle only with ``live``.
+     - Not proved: the equivalence tool reported differences with no complete
+       trace at ``lane_classifier`` and at the chain from the partition's
+       input registers through ``gap_measure``. Argument: the frame tracker
+       then sees one valid cycle without ``live`` and without marks after the
+       reset, in which only ``since_start`` and ``since_end`` advance.
+       Neither is read before a start or terminate reloads it, and the counts
+       and closes take a valid cycle only with ``live``.
 
 The unit tests run in the simulator on the RTL of one module, or of the
 partition, and start the state that a run cannot reach within its time close
