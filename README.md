@@ -155,8 +155,11 @@ Open and weaknesses:
   does not count (run r19, design review section 4). The derivative's draws
   of seeds 5 and 6 (run r27) left 20 survivors: 13 are caught only by `make
   check-mutant-tests`, and 7 are given as equivalent or not distinguishable
-  within the specification, by argument and not by proof. The seed 5 draw
-  of the derivative's partition caught 25 of 30 (83.3%).
+  within the specification. The seed 5 draw of the derivative's partition
+  caught 25 of 30 (83.3%). Of the 21 survivors of all draws given as
+  equivalent, the equivalence tool proved 13 against the clean RTL (run
+  r29). The other 8, and the 2 not distinguishable within the
+  specification, rest on argument.
 
 ## Building and testing
 
@@ -188,6 +191,7 @@ Other targets:
 | `make checks REVISION=base` | the project's own checks on a revision's final databases (`REVISION=split DESIGN=gap_port_split` for the derivative) |
 | `make checks-bad` | each own check on its failing input |
 | `make check-mutant-tests` | unit tests at the counting limits, each against its mutant |
+| `make check-mutant-equiv` | equivalence runs of the survivors given as equivalent against the clean RTL, about 50 minutes |
 | `make handoff-all` | GDS, LEF, Liberty, netlists, SPEF, SDC and reports of every revision, the whole block included |
 | `make handoff-bad-all` | each view check on its failing input, for the base and the derivative |
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
