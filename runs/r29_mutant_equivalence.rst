@@ -149,7 +149,7 @@ keeps its reason as an argument.
 4. Command and what was not run
 ===============================
 
-The run was ``make check-mutant-equiv`` on commit 934d1b9 with four
+The run was ``make check-mutant-equiv`` on commit f84ef20 with four
 threads, two cases side by side and 900 s for each level. It ended with
 ``MUTANT EQUIVALENCE DONE: 13 proved, 8 not proved`` in 49 minutes. The
 tool notes keep its output.
