@@ -27,9 +27,9 @@ module reg_port_requester (
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
 
-  // Interface specification, section 5: reg_req rises only while reg_ack
-  // is 0, with the access fields, and stays high until reg_ack has risen.
-  // The requester is not reset, so it may hold a request from power-up.
+  // reg_req rises only while reg_ack is 0, with the access fields, and
+  // stays high until reg_ack has risen (interface specification, section
+  // 5). The requester has no reset, so it may hold a request from power-up.
   always_ff @(posedge reg_clk) begin
     if (!reg_req && !reg_ack && request_start) begin
       reg_req   <= 1'b1;
