@@ -70,6 +70,7 @@ r28_spare_cells (base)             gap_port   sign-off      +86.8    0        +9
 r28_spare_cells (eco_a)            gap_port   sign-off      +40.2    0        +9.3      0     48 added, 0 moved
 r28_spare_cells (eco_b)            gap_port   sign-off      +61.2    0        +9.3      0     72 added, 1 moved
 r28_spare_cells (split)            gap_port   sign-off      +94.8    0        +9.3      0     3,207, timing only
+r29_mutant_equivalence             both       equivalence   n/a      n/a      n/a       n/a   13 of 21 proved
 r30_east_spine (r25 views)         top        sign-off      +109.2   0        +6.8      0     137% to 95% gcell
 r30_east_spine (base)              top        sign-off      +97.2    0        +10.4     0     2,865, gcell 95%
 r30_east_spine (split)             top        sign-off      +111.6   0        +10.6     0     2,975, gcell 95%

@@ -14,3 +14,4 @@ export LAYOUT_HOOKS
 
 include tools/handoff_tools.mk
 include tools/units.mk
+include tools/mutant_equiv.mk
