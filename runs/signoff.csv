@@ -18,7 +18,7 @@ gap_port_eco_a,bench_record_latency_cycles,8
 gap_port_eco_a,cell_area_um2,3210.91
 gap_port_eco_a,core_area_um2,8041.61
 gap_port_eco_a,die_area_um2,10088.4
-gap_port_eco_a,eco_cells_added_moved,51
+gap_port_eco_a,eco_cells_added_moved,48
 gap_port_eco_a,excepted_endpoints,0
 gap_port_eco_a,exceptions,2
 gap_port_eco_a,hold_slack_ns,0.009307
@@ -33,7 +33,7 @@ gap_port_eco_b,bench_record_latency_cycles,8
 gap_port_eco_b,cell_area_um2,3214.54
 gap_port_eco_b,core_area_um2,8041.61
 gap_port_eco_b,die_area_um2,10088.4
-gap_port_eco_b,eco_cells_added_moved,71
+gap_port_eco_b,eco_cells_added_moved,73
 gap_port_eco_b,excepted_endpoints,0
 gap_port_eco_b,exceptions,2
 gap_port_eco_b,hold_slack_ns,0.009307
@@ -48,6 +48,7 @@ gap_port_eco_c,bench_record_latency_cycles,8
 gap_port_eco_c,cell_area_um2,3206.9
 gap_port_eco_c,core_area_um2,8041.61
 gap_port_eco_c,die_area_um2,10088.4
+gap_port_eco_c,eco_cells_added_moved,0
 gap_port_eco_c,excepted_endpoints,0
 gap_port_eco_c,exceptions,2
 gap_port_eco_c,hold_slack_ns,0.009307
