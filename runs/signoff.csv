@@ -82,7 +82,7 @@ steatite_gap,exceptions,18
 steatite_gap,hold_slack_ns,0.010418
 steatite_gap,max_delays_ns,0.95
 steatite_gap,period_ns,0.952
-steatite_gap,power_mw,1.90077
+steatite_gap,power_mw,126.066
 steatite_gap,setup_slack_ns,0.09722
 steatite_gap,synth_cells,7736
 steatite_gap,timed_endpoints,16731
@@ -97,7 +97,7 @@ steatite_gap_eco_a,exceptions,18
 steatite_gap_eco_a,hold_slack_ns,0.010416
 steatite_gap_eco_a,max_delays_ns,0.95
 steatite_gap_eco_a,period_ns,0.952
-steatite_gap_eco_a,power_mw,1.8711
+steatite_gap_eco_a,power_mw,126
 steatite_gap_eco_a,setup_slack_ns,0.097738
 steatite_gap_eco_a,synth_cells,7736
 steatite_gap_eco_a,timed_endpoints,16731
@@ -112,7 +112,7 @@ steatite_gap_eco_b,exceptions,18
 steatite_gap_eco_b,hold_slack_ns,0.010418
 steatite_gap_eco_b,max_delays_ns,0.95
 steatite_gap_eco_b,period_ns,0.952
-steatite_gap_eco_b,power_mw,1.90078
+steatite_gap_eco_b,power_mw,126.071
 steatite_gap_eco_b,setup_slack_ns,0.09722
 steatite_gap_eco_b,synth_cells,7736
 steatite_gap_eco_b,timed_endpoints,16731
@@ -127,7 +127,7 @@ steatite_gap_eco_c,exceptions,18
 steatite_gap_eco_c,hold_slack_ns,0.010418
 steatite_gap_eco_c,max_delays_ns,0.95
 steatite_gap_eco_c,period_ns,0.952
-steatite_gap_eco_c,power_mw,1.90077
+steatite_gap_eco_c,power_mw,126.068
 steatite_gap_eco_c,setup_slack_ns,0.09722
 steatite_gap_eco_c,synth_cells,7736
 steatite_gap_eco_c,timed_endpoints,16731
@@ -142,7 +142,7 @@ steatite_gap_split,exceptions,18
 steatite_gap_split,hold_slack_ns,0.010558
 steatite_gap_split,max_delays_ns,0.95
 steatite_gap_split,period_ns,0.952
-steatite_gap_split,power_mw,1.97794
+steatite_gap_split,power_mw,135.598
 steatite_gap_split,setup_slack_ns,0.111554
 steatite_gap_split,synth_cells,7736
 steatite_gap_split,timed_endpoints,16733
