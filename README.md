@@ -9,24 +9,20 @@ eight hardened `gap_port` partitions, each with a 256x128 record ring and a
 64x64 histogram memory, in a top level `steatite_gap` of 479.52 x 237.60 um.
 A derivative `split` builds each ring from two 256x64 halves, which gives
 its partition `gap_port_split` the 2:1 outline at the price of 24 memory
-macros instead of 16.
+macros instead of 16. Every level holds clusters of spare cells for changes
+after the masks.
 
 ![steatite_gap after routing](doc/images/steatite_gap.png)
 
-The routed top of run r25: eight partitions in two rows, the spine between
-them with the top's own logic, PCS delay cells along the south and north
-edges. The picture is written by `make doc/images/steatite_gap.png DESIGN=steatite_gap`.
+The routed top of release 1.3: eight partitions in two rows, the spine
+between them with the top's own logic and spare clusters, PCS delay cells
+along the south and north edges. The picture is written by
+`make doc/images/steatite_gap.png DESIGN=steatite_gap`.
 
-Release 1.2 was built and judged by one `make signoff` in release mode from
-a clean checkout of commit 75fb207 (run r25, `runs/r25_release.rst`). It
-gave SIGNOFF PASS for both levels of each of the four revisions `base`,
-`eco_a`, `eco_b` and `split`, with the release bars applied. The project's
-own checks and the hand-off views passed for each revision. One target of
-the specification is missed in each product option and stays open, so not
-every target is met: the base revisions' partition outline is 1.29:1
-against near 2:1, and the derivative holds 24 memory macros against 16.
-`make checks` and the verdict of `make signoff` show both as open (section
-"Status").
+Release 1.3 adds spare cells at every level and a third revision `eco_c`,
+made on the routed base partition in metal and vias alone. It was judged by
+one `make signoff` in release mode from a clean checkout of commit b74bb7b
+(run r33, `runs/r33_release.rst`). RELEASE_SUMMARY
 
 ## Targets and results
 
@@ -73,38 +69,34 @@ removed 7, and ECO B added 71 and removed 1, against 315 (1.5% of the base's
 21,016); neither moved or resized a base cell. Memory timing views are
 typical only, so every figure that rests on a memory path is an estimate.
 
-## Changes from release 1.1
+## Changes from release 1.2
 
-- The derivative `split` builds the record ring from two `fakeram_256x64`
-  halves, each with its clock gate beside its clock pin, so that its
-  partition `gap_port_split` is 141.48 x 71.82 um, 2:1 at 46%, and its top
-  `steatite_gap_split` 588.38 x 204.66 um (specification, section 10). It
-  is a second product option beside the base, with its own sign-off
-  configurations, views and checks, and one listed miss: 24 memory macros
-  against 16. The base, `eco_a` and `eco_b` build to the same layouts as in
-  release 1.1.
-- The macro, pin and grid scripts find each memory master from the flow
-  settings and serve both ring organizations, and the floorplan check of CI
-  reads the derivative's settings. CI adds the derivative's partition
-  through placement, the early sign-off of both of its levels and the
-  equivalence of its placed netlist.
-- The ECO B bench keeps the overflow run with ECO B's expected results
-  (run r22), and both ECO benches run the mixed case after their directed
-  case in one run, since the bench may name several cases in a run (runs
-  r22 and r26). `record_collector.sv:111` is now caught at the ECO B top.
-- The unit tests at the counting limits cover the survivors of the
-  derivative's mutant draws with seeds 5 and 6, each seen to fail on its
-  mutant, and the design review gives a reason for the others (run r27).
-- `make signoff` builds, signs off, checks and hands off the derivative
-  beside the three base revisions, and runs the view checks of both tops on
-  their bad inputs.
-- The interface specification, section 8.1, states the exact cut of a
-  histogram clear by drain slot, as the RTL makes it and the bench checks
-  it, and the design review's run descriptions follow the bench.
-- The partition's setup loss from release 1.0 to 1.1 was traced to the
-  decoders' chains, which synthesis leaves alone and which the flow's repair
-  never reached without a margin (run r23). The fix is known but not taken,
-  because the top built on its views does not route clean (section "Status").
+- Every level holds spare cells: 24 clusters of 16 cells and two ties in
+  each partition (432 cells, 46.54 um2, 1.5% of its cell area), 16 on a
+  4 x 4 grid and two at each of four cones found by name, and clusters
+  60 um apart along each top's spine (7 in the base top, 8 in the
+  derivative's). Their flops are on ungated clock leaves and on the scan
+  chains (specification, section 8.3; run r28).
+- A third revision `eco_c` counts LONG_FRAMES above 1522 octets instead of
+  1518. It is made on the routed base partition in metal and vias alone,
+  on seven spare gates of two clusters: no cell is added, moved, removed or
+  resized, 35 pins are connected again and 32 nets are routed again, and
+  sign-off's frozen check keeps the base layers (specification, section
+  8.4; runs r31 and r32).
+- The base top's east end of the spine no longer crowds. The layout tool's
+  crosstalk buffers, which no limit asks for, had put about 600 buffers
+  there, and the top's placement density is now 0.30. Its tightest gcell
+  at global route went from 137% to 95%, the derivative's top from 112% to
+  95% and the derivative's partition, whose ring halves now stand 3 um
+  below the north edge, from 111% to 95% (run r30).
+- With the top clean, both partitions repair setup to a margin of 60 ps:
+  the base partition's slack went from +29.8 to +86.8 ps, ECO A's from
+  +19.1 to +40.2 ps and ECO B's from +14.5 to +61.2 ps (run r28). ECO A
+  and ECO B were made again on the new base, with the patch's guard on new
+  loads raised to 140 ps of slack.
+- Every survivor that the design review gave as equivalent had a run of
+  the equivalence tool against the clean RTL: 13 of 21 are proved, and the
+  design review calls the reasons of the other 8 arguments (run r29).
 
 ## Status
 
@@ -113,10 +105,12 @@ Closed:
 - Specification, interface, integration notes and review table (`doc/`),
   reference models (`model/`), full-size RTL of both levels (`rtl/`), and
   the self-checking testbench (`tb/`).
-- Layout of both levels to GDS, signed off in four revisions with the
-  release bars; ECO A and ECO B as scripted stages on the routed base
-  partition; the split-ring derivative at both levels; hand-off views of
-  every level and revision, the whole block included (`make handoff-all`).
+- Layout of both levels to GDS in five revisions; ECO A and ECO B as
+  scripted stages on the routed base partition, ECO C as a metal-only stage
+  on its spare cells; the split-ring derivative at both levels; spare cells
+  at every level; hand-off views of every level and revision, the whole
+  block included (`make handoff-all`).
+- No gcell above 100% at global route at any level (run r30).
 
 Open and weaknesses:
 
@@ -125,22 +119,21 @@ Open and weaknesses:
   3.1; `signoff/pending`). The derivative meets 2:1 (1.97:1) but holds 24
   memory macros against 16 (specification, section 10.5; `signoff/pending`).
   `make checks` prints `CHECKS OPEN` for each.
-- Partition setup slack is +29.8 ps (ECO B +14.5 ps) against +40.9 ps in
-  release 1.0. The cause is known: the bin decoders' adder chains, which
-  synthesis leaves alone and which the flow's repair never reached without
-  a setup margin (run r23). A margin of 60 ps gives +81.2 ps, but the top
-  built on that partition's views did not route clean: its detailed route
-  stalled at 24 to 121 spacing faults in a spot of about 600 slew repair
-  buffers at the east end of the spine, which is 135 to 137% full at global
-  route in both tops. The fix waits for that spot to be spread.
-- The split partition's global route leaves 0.3% of the die above 100%,
-  over the north end of the lower ring half (111%); detailed routing
-  clears it (run r24). Its hold slack is +5.8 ps at FF, and its top's drop
-  1.87% against 2.0%, the figures of the derivative nearest their limits.
-- DRC ran on drawn samples of windows, as the sign-off command does: three
-  draws of each base level (release 1.1, seeds 3 and 4) and of each
-  derivative level (release 1.2, seeds 5 and 6), all clean. Windows outside
-  the draws were not checked.
+- Crosstalk is neither repaired at the tops nor analysed by sign-off. The
+  layout tool's crosstalk buffers are off at the tops, since no limit of
+  the specification asks for them and they filled the east end of the
+  spine (run r30). The partitions keep them, and none were needed there.
+- The top's hold slack fell from +15.0 to +10.4 ps at FF. Its worst paths
+  run from the relay stations of the east column into the collector, which
+  the crosstalk buffers had delayed (run r30).
+- The derivative's partition reads 99% at its tightest gcell before the
+  repair that follows global route, and 95% after it.
+- ECO A's worst path is stage 6 of the gap measure (+40.2 ps at sign-off
+  against +86.8 ps in the base). Neither ECO A nor ECO B takes a spare cell,
+  since the patch script copies cones with new cells. ECO B moved one base
+  adder by one site, which its frozen configuration lists.
+- DRC ran on drawn samples of windows, as the sign-off command does. Windows
+  outside the draws were not checked.
 - The views of the tops cannot claim the top's clock reconvergence credit,
   so the record stream's output hold reads lower from them than in the
   top's own timing (integration notes, section 2).
@@ -152,14 +145,13 @@ Open and weaknesses:
 - Mutants: HIST_NOMINAL bits reach only the first bin decoder in the
   bench. Five survivors of the release draws need more events than a run
   holds and are caught only by `make check-mutant-tests`, which sign-off
-  does not count (run r19, design review section 4). The derivative's draws
-  of seeds 5 and 6 (run r27) left 20 survivors: 13 are caught only by `make
-  check-mutant-tests`, and 7 are given as equivalent or not distinguishable
-  within the specification. The seed 5 draw of the derivative's partition
-  caught 25 of 30 (83.3%). Of the 21 survivors of all draws given as
-  equivalent, the equivalence tool proved 13 against the clean RTL (run
-  r29). The other 8, and the 2 not distinguishable within the
-  specification, rest on argument.
+  does not count (run r19, design review section 4). Of the 21 survivors of
+  all draws given as equivalent, the equivalence tool proved 13 against the
+  clean RTL (run r29). The other 8, and the 2 not distinguishable within
+  the specification, rest on argument. The seed 5 draw of the derivative's
+  partition caught 25 of 30 (83.3%).
+- CI took 21.0 minutes on a machine shared with sign-off runs, against an
+  aim of 20.
 
 ## Building and testing
 
