@@ -97,7 +97,17 @@ for lack of time, so neither has a ``SIGNOFF PASS`` line of its own.
 4. Figures
 ==========
 
-FIGURES
+The README's table of targets and results gives the figures of this run. The
+following lines are the own checks' results nearest their limits.
+
+.. code-block:: text
+
+   base:  pass  window/fast: pcs* may launch from 30.9 ps before to 390.8 ps after the reference at 255.4 ps (at least 15 ps before)
+   split: pass  window/fast: pcs* may launch from 34.5 ps before to 381.7 ps after the reference at 277.7 ps (at least 15 ps before)
+   base:  pass  hold/func/fast/top: worst slack 9.32 ps, total negative 0.00 ps, 8 partition copies
+   split: pass  hold/func/fast/top: worst slack 9.26 ps, total negative 0.00 ps, 8 partition copies
+   split: pass  clock slew/func/slow: 4865 pins, worst 81.1 ps at u_record_ring.u_sram.u_lower_gate.u_icg/GCLK, 0 over 90 ps
+   split top, sign-off ir: drop/VSS 1.8813 % (at most 2), 13.2 mV at u_port0 (75.06, 39.393)
 
 5. What was not run
 ===================

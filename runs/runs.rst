@@ -76,6 +76,16 @@ r30_east_spine (base)              top        sign-off      +97.2    0        +1
 r30_east_spine (split)             top        sign-off      +111.6   0        +10.6     0     2,975, gcell 95%
 r31_eco_c_layout (eco_c)           gap_port   ECO sign-off  +82.8    0        +9.3      0     0 added, 0 moved
 r32_eco_c_bench (eco_c)            both       function      n/a      n/a      n/a       n/a   mutants 28, 27 of 30
+r33_release (base)                 gap_port   sign-off      +86.8    0        +9.3      0     3,207, DRC 0
+r33_release (base)                 top        sign-off      +97.2    0        +10.4     0     record failed
+r33_release (eco_a)                gap_port   sign-off      +40.2    0        +9.3      0     48 added, 0 moved
+r33_release (eco_a)                top        sign-off      +97.7    0        +10.4     0     record failed
+r33_release (eco_b)                gap_port   sign-off      +61.2    0        +9.3      0     72 added, 1 moved
+r33_release (eco_b)                top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
+r33_release (eco_c)                gap_port   sign-off      +82.8    0        +9.3      0     0 added, 0 moved
+r33_release (eco_c)                top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
+r33_release (split)                gap_port   sign-off      +94.8    0        +9.3      0     3,207, DRC 0
+r33_release (split)                top        sign-off      +111.6   0        +10.6     0     2,975, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

@@ -22,52 +22,67 @@ along the south and north edges. The picture is written by
 Release 1.3 adds spare cells at every level and a third revision `eco_c`,
 made on the routed base partition in metal and vias alone. It was judged by
 one `make signoff` in release mode from a clean checkout of commit b74bb7b
-(run r33, `runs/r33_release.rst`). RELEASE_SUMMARY
+(run r33, `runs/r33_release.rst`). In that run the sign-off command gave SIGNOFF PASS at
+eight of the ten levels with the release bars: the partitions of all five
+revisions and the tops of `eco_b`, `eco_c` and `split`. The three ECO
+partitions passed on a second run in the same build folder, after
+`runs/signoff.csv` gained their count goal, which the first run's `record`
+check missed. The tops of `base` and `eco_a` failed only `record`, on a
+power figure that the table held without the partitions' power, and the
+`eco_a` top also `levels`, which read its partition's first run. With the
+renewed table those checks pass on the same layouts, but neither top had a
+whole run again, so these two levels are not signed off in this release.
+The project's own checks passed for each revision apart from the two listed
+misses, one in each product option: the base revisions' partition outline
+is 1.29:1 against near 2:1, and the derivative holds 24 memory macros
+against 16 (section "Status").
 
 ## Targets and results
 
-Every figure below comes from run r25 (`runs/r25_release.rst`): "sign-off"
-from the `signoff` command, "own check" from `make checks`, "hand-off" from
-`make handoff-all`, and "bench" from the testbench inside sign-off. Slack is
-at SS (setup) and FF (hold), with 5% OCV and extracted parasitics.
+Every figure below comes from run r33 (`runs/r33_release.rst`) unless its
+source names another run: "sign-off" from the `signoff` command, "own check"
+from `make checks`, "hand-off" from `make handoff-all`, "bench" from the
+testbench inside sign-off, and "layout" from the flow's own logs. Slack is
+at SS (setup) and FF (hold), with 5% OCV and extracted parasitics. The ECO
+revisions' tops are the base top's layout with their own partitions.
 
-| Target | Limit | base | eco_a | eco_b | split | Source |
-|---|---|---|---|---|---|---|
-| Partition setup / hold slack at 0.952 ns | >= 0 | +29.8 / +9.4 ps | +19.1 / +9.4 ps | +14.5 / +9.4 ps | +42.4 / +5.8 ps | sign-off |
-| Top setup / hold slack | >= 0 | +91.8 / +15.0 ps | +91.8 / +15.0 ps | +91.8 / +15.0 ps | +56.9 / +16.4 ps | sign-off |
-| Flat setup / hold, top reference | >= 0 | +29.77 / +9.44 ps | +17.94 / +9.41 ps | +14.25 / +9.44 ps | +42.42 / +9.11 ps | own check |
-| Flat setup / hold, PCS from its capturing registers | >= 0 | +29.77 / +9.44 ps | +17.94 / +9.41 ps | +14.25 / +9.44 ps | +42.42 / +9.11 ps | own check |
-| PCS launch window at FF, around the reference | opens >= 15 ps early | -35.9 to +388.2 ps | -35.9 to +388.3 ps | -35.9 to +388.3 ps | -23.4 to +385.6 ps | own check |
-| Insertion from the top clock pin | <= 590 ps | 412.6 ps (SS) | 412.6 ps (SS) | 412.6 ps (SS) | 459.2 ps (SS) | own check |
-| Skew across the hierarchy | <= 100 ps | 51.5 ps (SS) | 51.5 ps (SS) | 51.5 ps (SS) | 66.6 ps (SS) | own check |
-| Insertion, skew within a partition | <= 350, <= 80 ps | 172.7, 18.7 ps (SS) | 172.7, 18.7 ps (SS) | 172.8, 18.7 ps (SS) | 182.4, 21.5 ps (SS) | own check |
-| Clock slew, every clock pin, SS (whole block) | <= 90 ps | 70.3 ps | 70.3 ps | 70.3 ps | 78.7 ps | own check |
-| Clock slew at register pins (TT) | <= 60 ps | 36.6 ps partition, 46.5 ps top | 36.7 ps partition, 46.5 ps top | 36.6 ps partition, 46.5 ps top | 37.2 ps partition, 43.9 ps top | sign-off |
-| Data transition at SS, partition / top | <= 160 ps | 131.2 / 129.5 ps | 131.2 / 129.5 ps | 131.2 / 129.5 ps | 123.8 / 77.5 ps | sign-off |
-| Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
-| Views of the top against its GDS and its own timing | within 5 ps (30 ps bounded) | pass | pass | pass | pass | hand-off |
-| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 1.12 / 1.21% | 1.12 / 1.21% | 1.12 / 1.21% | 1.15 / 1.07% | hand-off |
-| Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
-| PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | 8 | bench |
-| Partition utilization | 46% | 49.7% | 49.7% | 49.7% | 49.1% | own check |
-| Partition outline | near 2:1 | 1.29:1 | 1.29:1 | 1.29:1 | 1.97:1 | own check (base open) |
-| Memory macros in the block | 16 | 16 | 16 | 16 | 24 | own check (split open) |
-| Top channels | <= 12 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | own check |
-| SLVT share of cells, whole block | <= 35% | 4.3% | 4.4% | 4.3% | 7.2% | own check |
-| Static IR drop, partition (VDD / VSS) | <= 1.0% | 0.36 / 0.36% | 0.36 / 0.36% | 0.36 / 0.36% | 0.36 / 0.36% | sign-off |
-| Static IR drop, top (VDD / VSS) | <= 2.0% | 1.20 / 1.58% | 1.20 / 1.58% | 1.20 / 1.58% | 1.78 / 1.87% | sign-off |
-| Static IR drop, both levels added | <= 3% per rail | 1.56 / 1.94% | 1.56 / 1.93% | 1.56 / 1.94% | 2.14 / 2.24% | sum of the two |
-| Routing overflow, router violations, DRC | 0 | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | sign-off |
-| Scan chains shifted through | all 34 | 34 (38,152 flops) | 34 | 34 | 34 (38,152 flops) | own check |
-| Mutants caught, all / control | >= 85% / 70% | 93 / 85% partition, 90 / 100% top | 93 / 85% partition, 90 / 100% top | 97 / 85% partition, 90 / 100% top | 93 / 85% partition, 90 / 100% top | sign-off |
-| ECO cells added plus moved | <= 315 (1.5% of 21,016) | | 51 + 0 | 71 + 0 | | sign-off |
+| Target | Limit | base | eco_a | eco_b | eco_c | split | Source |
+|---|---|---|---|---|---|---|---|
+| Partition setup / hold slack at 0.952 ns | >= 0 | +86.8 / +9.3 ps | +40.2 / +9.3 ps | +61.2 / +9.3 ps | +82.8 / +9.3 ps | +94.8 / +9.3 ps | sign-off |
+| Top setup / hold slack | >= 0 | +97.2 / +10.4 ps | +97.7 / +10.4 ps | +97.2 / +10.4 ps | +97.2 / +10.4 ps | +111.6 / +10.6 ps | sign-off |
+| Flat setup / hold, top reference | >= 0 | +86.42 / +9.32 ps | +29.68 / +9.32 ps | +60.46 / +9.32 ps | +82.78 / +9.32 ps | +89.43 / +9.26 ps | own check |
+| Flat setup / hold, PCS from its capturing registers | >= 0 | +86.42 / +9.32 ps | +29.68 / +9.32 ps | +60.46 / +9.32 ps | +82.78 / +9.32 ps | +89.43 / +9.26 ps | own check |
+| PCS launch window at FF, around the reference | opens >= 15 ps early | -30.9 to +390.8 ps | -30.8 to +390.9 ps | -30.9 to +390.8 ps | -30.9 to +390.8 ps | -34.5 to +381.7 ps | own check |
+| Insertion from the top clock pin | <= 590 ps | 398.1 ps (SS) | 398.1 ps (SS) | 398.1 ps (SS) | 398.1 ps (SS) | 436.2 ps (SS) | own check |
+| Skew across the hierarchy | <= 100 ps | 36.6 ps (SS) | 36.5 ps (SS) | 36.6 ps (SS) | 36.6 ps (SS) | 55.8 ps (SS) | own check |
+| Insertion, skew within a partition | <= 350, <= 80 ps | 180.3, 21.3 ps (SS) | 180.2, 21.2 ps (SS) | 180.3, 21.3 ps (SS) | 180.3, 21.3 ps (SS) | 176.4, 21.4 ps (SS) | own check |
+| Clock slew, every clock pin, SS (whole block) | <= 90 ps | 68.8 ps | 68.8 ps | 68.8 ps | 68.8 ps | 81.1 ps | own check |
+| Clock slew at register pins (TT) | <= 60 ps | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 34.0 ps partition, 41.9 ps top | sign-off |
+| Data transition at SS, partition / top | <= 160 ps | 95.2 / 128.7 ps | 97.2 / 128.7 ps | 100.2 / 128.7 ps | 109.9 / 128.7 ps | 121.4 / 112.3 ps | sign-off |
+| Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
+| Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
+| PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | 8 | 8 | bench |
+| Partition utilization | 46% | 50.2% | 50.2% | 50.3% | 50.2% | 49.9% | own check |
+| Partition outline | near 2:1 | 1.29:1 | 1.29:1 | 1.29:1 | 1.29:1 | 1.97:1 | own check (base open) |
+| Memory macros in the block | 16 | 16 | 16 | 16 | 16 | 24 | own check (split open) |
+| Top channels | <= 12 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | own check |
+| SLVT share of cells, whole block | <= 35% | 5.9% | 5.9% | 5.9% | 5.9% | 6.1% | own check |
+| Static IR drop, partition (VDD / VSS) | <= 1.0% | 0.36 / 0.36% | 0.36 / 0.36% | 0.36 / 0.36% | 0.36 / 0.36% | 0.36 / 0.36% | sign-off |
+| Static IR drop, top (VDD / VSS) | <= 2.0% | 1.21 / 1.59% | 1.21 / 1.59% | 1.21 / 1.59% | 1.21 / 1.59% | 1.79 / 1.88% | sign-off |
+| Static IR drop, both levels added | <= 3% per rail | 1.57 / 1.95% | 1.57 / 1.94% | 1.57 / 1.95% | 1.57 / 1.95% | 2.15 / 2.25% | sum of the two |
+| Routing overflow, router violations, DRC | 0 | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | sign-off |
+| Scan chains shifted through | all 34 | 34 | 34 | 34 | 34 | 34 | own check |
+| Mutants caught, all / control | >= 85% / 70% | 93 / 85% partition, 90 / 100% top | 93 / 85% partition, 90 / 100% top | 97 / 85% partition, 90 / 100% top | 93 / 85% partition, 90 / 100% top | 93 / 85% partition, 90 / 100% top | sign-off |
+| Tightest gcell at global route, partition / top (before, after repair) | <= 100% | 74, 70% / 96, 95% | 74, 70% / 96, 95% | 74, 70% / 96, 95% | 74, 70% / 96, 95% | 99, 95% / 93, 95% | layout (runs r28, r30) |
+| ECO cells added plus moved | <= 315 | | 48 + 0 | 72 + 1 | 0 + 0 | | sign-off |
+| Spare cells, clusters and cells | every level | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 7 taken: 4 OAI21, 1 OAI22, 1 AOI22, 1 NOR2 | 24, 432 partition; 8, 144 top | layout (runs r28, r31) |
 
-The base, `eco_a` and `eco_b` layouts are byte for byte those of release
-1.1 (run r21), so their figures are unchanged; only the ECO B top's mutant
-score rose, from 87% to 90%, with its overflow run. ECO A added 51 cells and
-removed 7, and ECO B added 71 and removed 1, against 315 (1.5% of the base's
-21,016); neither moved or resized a base cell. Memory timing views are
-typical only, so every figure that rests on a memory path is an estimate.
+ECO A added 48 cells and removed 7, ECO B added 72, moved 1 and removed 1,
+against 315 (1.5% of the 21,016 cells before the spare cells); neither
+resized a base cell. ECO C changed no cell at all: it took seven spare gates
+and changed 35 pin connections and the wires of 32 nets. Memory timing views
+are typical only, so every figure that rests on a memory path is an
+estimate.
 
 ## Changes from release 1.2
 
@@ -150,8 +165,6 @@ Open and weaknesses:
   clean RTL (run r29). The other 8, and the 2 not distinguishable within
   the specification, rest on argument. The seed 5 draw of the derivative's
   partition caught 25 of 30 (83.3%).
-- CI took 21.0 minutes on a machine shared with sign-off runs, against an
-  aim of 20.
 
 ## Building and testing
 
@@ -169,9 +182,9 @@ floorplan check (and its failing case); equivalence of the placed netlist
 with the RTL; the early sign-off of both levels; and for the derivative,
 its partition through placement with the same checks, the early sign-off
 of both of its levels and the equivalence of its placed netlist. It passed
-in 21.0 minutes on a clean clone of commit cc17513 with an empty home
-folder, while sign-off runs shared the machine (12.0 minutes on an idle
-machine for commit 272eb0b of release 1.2). The equivalence of ECO C's
+in 19.6 minutes on a clean clone of commit 57e631a with an empty home
+folder, while a top's sign-off shared the machine (21.0 minutes on commit
+cc17513 beside four sign-off runs). The equivalence of ECO C's
 mapped netlist needs the routed base partition, which CI does not build,
 so it runs in `make eco REVISION=eco_c` and in `make signoff` only.
 
