@@ -15,8 +15,8 @@ derivative. It then ran the sign-off command in release mode on the five
 partitions, four side by side (three cores each), on the five tops two at a
 time (seven cores each), the project's own checks of each revision and on
 their bad inputs, the hand-off views of each revision, and the view checks
-of the base and the derivative on their bad inputs. It took RUN_MINUTES
-minutes of wall time (19:40:57 to RUN_END UTC).
+of the base and the derivative on their bad inputs. It took 230.3
+minutes of wall time (19:40:57 to 23:31:14 UTC).
 
 Every final DEF is byte for byte that of the builds whose figures
 ``runs/signoff.csv`` holds (runs r28, r30 and r31).
@@ -26,7 +26,37 @@ Every final DEF is byte for byte that of the builds whose figures
 
 .. code-block:: text
 
-VERDICT_LINES
+   base gap_port: SIGNOFF PASS gap_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   base steatite_gap: SIGNOFF FAIL steatite_gap (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+   base own checks: CHECKS OPEN: partition_outline_ratio
+   eco_a gap_port: SIGNOFF PASS gap_port_eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco_a steatite_gap: SIGNOFF FAIL steatite_gap_eco_a (not signed off): 29 passed; failed: levels, record; not applicable: frozen, antenna, faults
+   eco_a own checks: CHECKS OPEN: partition_outline_ratio
+   eco_b gap_port: SIGNOFF PASS gap_port_eco_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco_b steatite_gap: SIGNOFF PASS steatite_gap_eco_b: 31 passed; not applicable: frozen, antenna, faults
+   eco_b own checks: CHECKS OPEN: partition_outline_ratio
+   eco_c gap_port: SIGNOFF PASS gap_port_eco_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco_c steatite_gap: SIGNOFF PASS steatite_gap_eco_c: 31 passed; not applicable: frozen, antenna, faults
+   eco_c own checks: CHECKS OPEN: partition_outline_ratio
+   split gap_port: SIGNOFF PASS gap_port_split: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   split steatite_gap: SIGNOFF PASS steatite_gap_split: 31 passed; not applicable: frozen, antenna, faults
+   split own checks: CHECKS OPEN: split_macro_count
+   own checks on bad inputs: CHECKS BAD PASS: every own check fails on its bad input
+   hand-off: HANDOFF FAIL: eco_c split
+   hand-off view checks on bad inputs: HANDOFF BAD FAIL: base split
+   PROJECT SIGNOFF FAIL
+
+The lines of the ECO partitions are those of their second runs (section 2).
+The hand-off of ``eco_c`` and ``split`` and the view checks on bad inputs
+stopped when the disk filled (``OSError: [Errno 28] No space left on
+device``, and extraction and IR errors after it): the build folders of this
+and earlier runs filled 252 GB. Scratch folders were removed and
+the two steps run again in the same build folder: ``make handoff
+REVISION=eco_c`` and ``REVISION=split`` both passed (every view check
+``pass``), and ``make handoff-bad-all`` ended ``HANDOFF BAD PASS: base
+split``. The project verdict of the run itself therefore reads FAIL. With
+the second runs, what stays open is the ``record`` and ``levels`` checks of
+the base and ECO A tops (section 3) and the two listed misses.
 
 2. The record of the ECO goal
 =============================

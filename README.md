@@ -32,7 +32,9 @@ power figure that the table held without the partitions' power, and the
 `eco_a` top also `levels`, which read its partition's first run. With the
 renewed table those checks pass on the same layouts, but neither top had a
 whole run again, so these two levels are not signed off in this release.
-The project's own checks passed for each revision apart from the two listed
+The hand-off of `eco_c` and `split` stopped when the disk filled and
+passed on a second run, as did the view checks on their bad inputs. The
+project's own checks passed for each revision apart from the two listed
 misses, one in each product option: the base revisions' partition outline
 is 1.29:1 against near 2:1, and the derivative holds 24 memory macros
 against 16 (section "Status").
@@ -60,6 +62,8 @@ revisions' tops are the base top's layout with their own partitions.
 | Clock slew at register pins (TT) | <= 60 ps | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 34.0 ps partition, 41.9 ps top | sign-off |
 | Data transition at SS, partition / top | <= 160 ps | 95.2 / 128.7 ps | 97.2 / 128.7 ps | 100.2 / 128.7 ps | 109.9 / 128.7 ps | 121.4 / 112.3 ps | sign-off |
 | Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
+| Views of the top against its GDS and its own timing | within 5 ps (30 ps bounded) | pass | pass | pass | pass (second run) | pass (second run) | hand-off |
+| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 1.12 / 1.14% | 1.12 / 1.14% | 1.12 / 1.14% | 1.12 / 1.14% | 1.17 / 1.02% | hand-off |
 | Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
 | PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | 8 | 8 | bench |
 | Partition utilization | 46% | 50.2% | 50.2% | 50.3% | 50.2% | 49.9% | own check |
@@ -147,6 +151,9 @@ Open and weaknesses:
   against +86.8 ps in the base). Neither ECO A nor ECO B takes a spare cell,
   since the patch script copies cones with new cells. ECO B moved one base
   adder by one site, which its frozen configuration lists.
+- The tops of `base` and `eco_a` have no whole sign-off run with the
+  renewed `runs/signoff.csv`; their failed checks (`record`, and `levels` for
+  `eco_a`) pass on the same layouts with `--only` (run r33).
 - DRC ran on drawn samples of windows, as the sign-off command does. Windows
   outside the draws were not checked.
 - The views of the tops cannot claim the top's clock reconvergence credit,
@@ -206,7 +213,7 @@ Other targets:
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
 | `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, where an open item fails |
 
-`make signoff` took 151 minutes at `THREADS=8` (run r25), while other runs
+`make signoff` took 230 minutes at `THREADS=8` (run r33), while other runs
 shared the machine. Runs use eight
 threads; results repeat exactly only at the same thread count. Build output
 goes to `build/`, which may be a link to a scratch folder.
