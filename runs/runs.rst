@@ -86,6 +86,16 @@ r33_release (eco_c)                gap_port   sign-off      +82.8    0        +9
 r33_release (eco_c)                top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
 r33_release (split)                gap_port   sign-off      +94.8    0        +9.3      0     3,207, DRC 0
 r33_release (split)                top        sign-off      +111.6   0        +10.6     0     2,975, DRC 0
+r34_release (base)                 gap_port   sign-off      +86.8    0        +9.3      0     3,207, DRC 0
+r34_release (base)                 top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
+r34_release (eco_a)                gap_port   sign-off      +40.2    0        +9.3      0     48 added, 0 moved
+r34_release (eco_a)                top        sign-off      +97.7    0        +10.4     0     2,865, DRC 0
+r34_release (eco_b)                gap_port   sign-off      +61.2    0        +9.3      0     72 added, 1 moved
+r34_release (eco_b)                top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
+r34_release (eco_c)                gap_port   sign-off      +82.8    0        +9.3      0     0 added, 0 moved
+r34_release (eco_c)                top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
+r34_release (split)                gap_port   sign-off      +94.8    0        +9.3      0     3,207, DRC 0
+r34_release (split)                top        sign-off      +111.6   0        +10.6     0     2,975, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
