@@ -1033,4 +1033,4 @@ each finding with its fix and the run that covers it.
        is 0.30.
      - the base top's global route, 96% and 95% at its tightest gcell
        (run r30), and the testbench's sustained and overflow runs at the top
-       in every revision (runs r25 and r33)
+       in every revision (runs r25, r33 and r34)

@@ -21,27 +21,22 @@ along the south and north edges. The picture is written by
 
 Release 1.3 adds spare cells at every level and a third revision `eco_c`,
 made on the routed base partition in metal and vias alone. It was judged by
-one `make signoff` in release mode from a clean checkout of commit b74bb7b
-(run r33, `runs/r33_release.rst`). In that run the sign-off command gave SIGNOFF PASS at
-eight of the ten levels with the release bars: the partitions of all five
-revisions and the tops of `eco_b`, `eco_c` and `split`. The three ECO
-partitions passed on a second run in the same build folder, after
-`runs/signoff.csv` gained their count goal, which the first run's `record`
-check missed. The tops of `base` and `eco_a` failed only `record`, on a
-power figure that the table held without the partitions' power, and the
-`eco_a` top also `levels`, which read its partition's first run. With the
-renewed table those checks pass on the same layouts, but neither top had a
-whole run again, so these two levels are not signed off in this release.
-The hand-off of `eco_c` and `split` stopped when the disk filled and
-passed on a second run, as did the view checks on their bad inputs. The
-project's own checks passed for each revision apart from the two listed
-misses, one in each product option: the base revisions' partition outline
-is 1.29:1 against near 2:1, and the derivative holds 24 memory macros
-against 16 (section "Status").
+one `make signoff` in release mode from a clean checkout of commit 9738f67
+with an empty build folder (run r34, `runs/r34_release.rst`). In that run
+the sign-off command gave SIGNOFF PASS with the release bars at all ten
+levels: the partitions and tops of `base`, `eco_a`, `eco_b`, `eco_c` and
+`split`. The project's own checks passed for each revision apart from the
+two listed misses, one in each product option: the base revisions'
+partition outline is 1.29:1 against near 2:1, and the derivative holds 24
+memory macros against 16 (section "Status"). The hand-off views of every
+revision passed, and each own check and view check failed on its bad
+input. The layouts are byte for byte those of the earlier release attempt,
+run r33 (`runs/r33_release.rst`), whose sign-off of two tops failed on the
+table of recorded figures.
 
 ## Targets and results
 
-Every figure below comes from run r33 (`runs/r33_release.rst`) unless its
+Every figure below comes from run r34 (`runs/r34_release.rst`) unless its
 source names another run: "sign-off" from the `signoff` command, "own check"
 from `make checks`, "hand-off" from `make handoff-all`, "bench" from the
 testbench inside sign-off, and "layout" from the flow's own logs. Slack is
@@ -62,7 +57,7 @@ revisions' tops are the base top's layout with their own partitions.
 | Clock slew at register pins (TT) | <= 60 ps | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 32.0 ps partition, 44.2 ps top | 34.0 ps partition, 41.9 ps top | sign-off |
 | Data transition at SS, partition / top | <= 160 ps | 95.2 / 128.7 ps | 97.2 / 128.7 ps | 100.2 / 128.7 ps | 109.9 / 128.7 ps | 121.4 / 112.3 ps | sign-off |
 | Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
-| Views of the top against its GDS and its own timing | within 5 ps (30 ps bounded) | pass | pass | pass | pass (second run) | pass (second run) | hand-off |
+| Views of the top against its GDS and its own timing | within 5 ps (30 ps bounded) | pass | pass | pass | pass | pass | hand-off |
 | Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 1.12 / 1.14% | 1.12 / 1.14% | 1.12 / 1.14% | 1.12 / 1.14% | 1.17 / 1.02% | hand-off |
 | Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
 | PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | 8 | 8 | bench |
@@ -130,6 +125,8 @@ Closed:
   at every level; hand-off views of every level and revision, the whole
   block included (`make handoff-all`).
 - No gcell above 100% at global route at any level (run r30).
+- Release 1.3: SIGNOFF PASS at both levels of all five revisions in one
+  `make signoff SIGNOFF_ARGS=--release` from a clean checkout (run r34).
 
 Open and weaknesses:
 
@@ -151,9 +148,6 @@ Open and weaknesses:
   against +86.8 ps in the base). Neither ECO A nor ECO B takes a spare cell,
   since the patch script copies cones with new cells. ECO B moved one base
   adder by one site, which its frozen configuration lists.
-- The tops of `base` and `eco_a` have no whole sign-off run with the
-  renewed `runs/signoff.csv`; their failed checks (`record`, and `levels` for
-  `eco_a`) pass on the same layouts with `--only` (run r33).
 - DRC ran on drawn samples of windows, as the sign-off command does. Windows
   outside the draws were not checked.
 - The views of the tops cannot claim the top's clock reconvergence credit,
@@ -189,9 +183,9 @@ floorplan check (and its failing case); equivalence of the placed netlist
 with the RTL; the early sign-off of both levels; and for the derivative,
 its partition through placement with the same checks, the early sign-off
 of both of its levels and the equivalence of its placed netlist. It passed
-in 19.6 minutes on a clean clone of commit 57e631a with an empty home
-folder, while a top's sign-off shared the machine (21.0 minutes on commit
-cc17513 beside four sign-off runs). The equivalence of ECO C's
+in 19.2 minutes on a clean clone of commit 9738f67 with an empty home
+folder, while the derivative top's sign-off of run r34 shared the machine
+(21.0 minutes on commit cc17513 beside four sign-off runs). The equivalence of ECO C's
 mapped netlist needs the routed base partition, which CI does not build,
 so it runs in `make eco REVISION=eco_c` and in `make signoff` only.
 
@@ -213,8 +207,8 @@ Other targets:
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
 | `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, where an open item fails |
 
-`make signoff` took 230 minutes at `THREADS=8` (run r33), while other runs
-shared the machine. Runs use eight
+`make signoff` took 212 minutes at `THREADS=8` (run r34); CI shared the
+machine for the last 20 minutes of the derivative top's sign-off. Runs use eight
 threads; results repeat exactly only at the same thread count. Build output
 goes to `build/`, which may be a link to a scratch folder.
 
