@@ -28,7 +28,9 @@ levels: the partitions and tops of `base`, `eco_a`, `eco_b`, `eco_c` and
 `split`. The project's own checks passed for each revision apart from the
 two listed misses, one in each product option: the base revisions'
 partition outline is 1.29:1 against near 2:1, and the derivative holds 24
-memory macros against 16 (section "Status"). The hand-off views of every
+memory macros against 16 (section "Status"); for these two the run's
+last line reads PROJECT SIGNOFF OPEN, as the release bars count listed
+items as open. The hand-off views of every
 revision passed, and each own check and view check failed on its bad
 input. The layouts are byte for byte those of the earlier release attempt,
 run r33 (`runs/r33_release.rst`), whose sign-off of two tops failed on the
