@@ -124,3 +124,8 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 113934
+
+# Power with the workload, about a quarter below release 1.3
+[[goal]]
+figure = "power_mw"
+max = 95.0

@@ -125,3 +125,8 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 120781
+
+# Power with the workload, about a quarter below release 1.3
+[[goal]]
+figure = "power_mw"
+max = 101.7
