@@ -23,6 +23,11 @@ module gap_histogram #(
 
   localparam int MEMORIES = (BINS + 63) / 64;
 
+  // A skipped bin is chosen again within 72 cycles and taken one cycle
+  // later, so it gains at most 3 x 73 = 219 increments: 36 + 219 = 255
+  // is the largest pre-count that cannot wrap.
+  localparam logic [7:0] SKIP_THRESHOLD = 8'd36;
+
   // ----------------------------------------------------------------
   // Bin decoders
   // ----------------------------------------------------------------
@@ -67,6 +72,7 @@ module gap_histogram #(
   logic [1:0]      increment [BINS];
   logic [7:0]      precount [BINS];
   logic [BINS-1:0] taken;
+  logic [BINS-1:0] low_precount;
 
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     logic [2:0] hit;
@@ -83,8 +89,9 @@ module gap_histogram #(
       end
     end
 
-    // Eight bits are enough. A register read steals at most one slot in
-    // nine cycles, so every bin is taken within 72 cycles (216 increments).
+    // Eight bits hold only because a slot is skipped at 36 or less. A
+    // register read steals at most one slot in nine cycles, so a round
+    // takes at most 72 cycles.
     always_ff @(posedge clk) begin
       if (reset || clear_start) begin
         precount[bin] <= 8'd0;
@@ -94,6 +101,8 @@ module gap_histogram #(
         precount[bin] <= precount[bin] + 8'(increment[bin]);
       end
     end
+
+    assign low_precount[bin] = precount[bin] <= SKIP_THRESHOLD;
   end
 
   // ----------------------------------------------------------------
@@ -147,6 +156,8 @@ module gap_histogram #(
     logic        read_here;
     logic        read_blocked;
     logic        slot_clear;
+    logic        pointer_low;
+    logic        slot_skip;
     logic [7:0]  take_value;
     logic [63:0] memory_data;
     logic [63:0] write_data;
@@ -186,6 +197,18 @@ module gap_histogram #(
     assign read_issue[memory] = read_here && !read_blocked && !clear_busy && !clear_start;
     assign slot_clear         = clear_start || (clear_remaining != 7'd0);
 
+    // Skipped slot: no read, no write, the pre-count stays
+    always_comb begin
+      pointer_low = 1'b0;
+      for (int word = 0; word < WORDS; word++) begin
+        if (pointer == 6'(word)) begin
+          pointer_low = low_precount[64*memory + word];
+        end
+      end
+    end
+
+    assign slot_skip = pointer_low && !read_issue[memory] && !slot_clear;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         pointer         <= 6'd0;
@@ -209,7 +232,7 @@ module gap_histogram #(
         s0_read  <= 1'b0;
         s0_clear <= 1'b0;
       end else begin
-        s0_valid <= 1'b1;
+        s0_valid <= !slot_skip;
         s0_read  <= read_issue[memory];
         s0_clear <= slot_clear && !read_issue[memory];
       end
@@ -269,6 +292,7 @@ module gap_histogram #(
 
     hist_sram u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (s0_valid),
       .read_address  (s0_address),
       .read_data     (memory_data),
