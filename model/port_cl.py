@@ -13,6 +13,7 @@ SPAN_MAX = (1 << 24) - 1
 IDLE_RUN_MAX = (1 << 17) - 1
 PRECOUNT_MAX = 0xFF
 WORDS_PER_MEMORY = 64
+SKIP_THRESHOLD = 36
 
 # pipeline depth in front of the train stage
 INPUT_STAGES = 1
@@ -78,6 +79,9 @@ class GapPortCL:
         self.memory = [0] * self.config.bins
         self.precount = [0] * self.config.bins
         self.pointer = [0] * self.memories
+        self.skip = [False] * self.memories
+        self.clear_slots = [min(WORDS_PER_MEMORY, self.config.bins - WORDS_PER_MEMORY * memory)
+                            for memory in range(self.memories)]
 
         # ring and link
         self.ring = deque()
@@ -343,12 +347,19 @@ class GapPortCL:
         for index in bins:
             increments[index] += 1
 
+        # A slot is chosen a cycle before its take, on the pre-count of
+        # that cycle, and skipped at the threshold outside the clear round.
         slots = set()
         for memory in range(self.memories):
             words = min(WORDS_PER_MEMORY, self.config.bins - WORDS_PER_MEMORY * memory)
             slot = WORDS_PER_MEMORY * memory + self.pointer[memory]
-            slots.add(slot)
+            if not self.skip[memory]:
+                slots.add(slot)
+            if self.clear_slots[memory]:
+                self.clear_slots[memory] -= 1
             self.pointer[memory] = (self.pointer[memory] + 1) % words
+            chosen = WORDS_PER_MEMORY * memory + self.pointer[memory]
+            self.skip[memory] = not self.clear_slots[memory] and self.precount[chosen] <= SKIP_THRESHOLD
 
         for index in range(self.config.bins):
             if index in slots:

@@ -5,6 +5,7 @@
 
 import random
 import unittest
+import unittest.mock
 
 import pcs
 import traffic
@@ -248,6 +249,43 @@ class HistogramTest(unittest.TestCase):
         port = run(["S T7 C C C C"] + [IDLE_CYCLE] * 1400 + ["S T0 C C C C"])
         self.assertEqual(port.bins[63], 1)
         self.assertEqual(port.counters[pcs.GAPS], 1)
+
+    def test_drain_skips_low_precounts(self):
+        port = GapPortCL(PortConfig())
+        drained = 0
+        for cycle in range(2000):
+            port.histogram([5, 5, 5])
+            drained += not port.skip[0] and port.pointer[0] == 6
+        self.assertEqual(port.bins[5], 6000)
+        self.assertEqual(sum(port.bins), 6000)
+        self.assertLess(drained, 2000 * 3 // 37 + 2)
+        self.assertGreater(drained, 0)
+
+    # Bin 5 is topped up to the pre-count under test while its slot is
+    # chosen, then takes three increments in every cycle.
+    def shaped_drain(self, precount):
+        port = GapPortCL(PortConfig())
+        given = 0
+        while port.clear_slots[0] or port.pointer[0] != 6:
+            port.histogram([])
+        while port.pointer[0] != 4:
+            count = max(0, min(3, precount - port.precount[5]))
+            port.histogram([5] * count)
+            given += count
+        self.assertEqual(port.precount[5], precount)
+        for cycle in range(200):
+            port.histogram([5, 5, 5])
+            given += 3
+        return port, given
+
+    def test_drain_at_threshold(self):
+        port, given = self.shaped_drain(36)
+        self.assertEqual(port.bins[5], given)
+
+    def test_drain_threshold_catches_wrap(self):
+        with unittest.mock.patch("port_cl.SKIP_THRESHOLD", 61):
+            with self.assertRaises(AssertionError):
+                self.shaped_drain(61)
 
 
 # ------------------------------------------------------------------
