@@ -446,7 +446,10 @@ The top's snapshot is cleared by the core reset.
 ========================
 
 Register banks that load rarely are clock gated, and the test enable of each
-gate is ``scan_en``. The partition has four scan chains and the top one chain
+gate is ``scan_en``. The histogram memory's read and write clocks are gated in
+the slots that skip it (specification, section 5.6). Nothing of this can be
+seen at a port or register: every count, record, counter and read latency is
+that of a drain that reads and writes in every slot. The partition has four scan chains and the top one chain
 for each clock.
 
 =====================
@@ -467,6 +470,9 @@ address or resource, or states that the order is free.
        and written back is the count at that slot, and increments of that
        cycle are counted later, so none is lost or counted twice. If the bin
        is in flight in the drain pipeline, the read waits until it has left.
+       Whether the drain skipped the bin's last slot (specification, section
+       5.6) cannot be seen: the read adds the whole pre-count in its own slot,
+       so it returns the same value either way.
    * - Register read of a bin against a clear round
      - The read waits until the round has ended and returns the gaps counted
        from the cut (section 8.1).

@@ -448,9 +448,11 @@ M6 straps, and 2.0% at the top, fed at bumps on a 50 um pitch for each rail.
 The two drops add, so each level is checked against its share. Sign-off
 adds the locked macro power (3 mW for the ring, 1 mW for the histogram memory)
 to the internal power of each macro's timing view, about 2.8 mW for each
-free-running clock pin. The grid of a partition is therefore sized for
-3 + 1 + 3 x 2.8 = 12.4 mW of macro power. The ring's clock is gated when the
-ring is idle. The histogram memory draws about 9 mA in 234 um2, so the
+free-running clock pin. The grid of a partition was sized for
+3 + 1 + 3 x 2.8 = 12.4 mW of macro power, as if every clock ran free. The
+ring's clock is gated when the ring is idle, and the histogram memory's two
+clocks run only in the slots that use them (section 5.6), so the grid holds
+a wide margin. The histogram memory draws about 9 mA in 234 um2, so the
 partition has denser straps over it.
 
 The following table gives the grids as built. The partition's M5 straps were
@@ -643,13 +645,40 @@ is 0 if d < 0 and otherwise the smaller of d >> HIST_SHIFT and BINS - 1.
 
 Each bin has an 8-bit pre-counter that takes up to three increments per cycle.
 The 64-bit counts are held in ``BINS``/64 memories (rounded up), and each
-memory holds up to 64 bins. The drain reads one bin of each memory per cycle in
-round-robin order, adds the pre-count taken in that slot, and writes the sum
-back. The pre-counter restarts from the increments of that cycle, so no
-increment is lost. Three increments per cycle fill a pre-counter in 85 cycles.
-A round takes at most 64 cycles, and register reads add at most five slots to
-it, because each access takes at least four ``reg_clk`` cycles (21 ``clk``
-cycles). Each bin is therefore drained well within 85 cycles.
+memory holds up to 64 bins. The drain offers one slot of each memory per cycle
+in round-robin order. A slot is chosen one cycle before its pre-count is
+taken. In a drained slot the bin is read, the pre-count taken in that slot is
+added, and the sum is written back three cycles later. The pre-counter
+restarts from the increments of that cycle, so no increment is lost.
+
+A slot whose bin holds a pre-count of at most 36 when the slot is chosen is
+skipped. The memory is neither read nor written in a skipped slot, the
+pre-count stays in the pre-counter, and the pointer moves on. A slot is never
+skipped in a clear round (section 6.5), which includes the round after a core
+reset, and never when a register read takes it. The threshold follows from
+the pipeline and the partition's register bus as built:
+
+1. The bus starts a new access once ``csr_rvalid`` of the last has been seen,
+   so a histogram read can take a slot every 9 cycles. A round of 64 slots
+   then lasts at most R = 64 + 8 = 72 cycles.
+2. A bin skipped with a pre-count p at its choice is chosen again at most R
+   cycles later and taken one cycle after that, so it gains at most
+   3 (R + 1) = 219 increments before it is taken.
+3. p + 219 must not exceed 255, so p <= 36.
+
+The top's register port allows far fewer reads (each access takes at least
+four ``reg_clk`` cycles), but the bound is taken from the partition, so that it
+holds for the partition alone. A bin's count in memory lags its true count by
+its pre-count, which no register read can see, since every read adds the
+pre-count in its own slot.
+
+Each port of the memory has its own clock gate, enabled by the registered
+read enable of the slot stage and the registered write enable of the write
+stage, with ``scan_en`` as the test enable. The read clock therefore rises
+exactly at the end of each drained, read and clear slot, and the write clock
+exactly three cycles later, at the write back of the same slot. Each drained
+slot takes at least 37 increments, so at three increments per cycle drained
+slots are at most 3/37 = 8.1% of cycles.
 
 A register read of a bin takes one drain slot of its memory. The bin is read,
 the pre-count is taken in that slot, and the sum is written back and returned.
