@@ -49,16 +49,30 @@ proc place_beside {inst iterm} {
     $inst setPlacementStatus PLACED
 }
 
+# The gates of a memory named in MEMORY_CLOCK_TAP_MASTERS leave the
+# tree too. As leaves they would clock the histogram memory one gate
+# delay after its registers, and its 78 signal pins would then need hold
+# buffers; on the early tap below they keep the memory ahead.
 set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
+set tap_loads {}
 foreach entry $memory_clocks {
     lassign $entry iterm net
-    if {$net eq $clock_port_net} continue
+    set memory [$iterm getInst]
+    if {$net eq $clock_port_net} {
+        lappend tap_loads [list $iterm $memory]
+        continue
+    }
     foreach other [$net getITerms] {
         if {![$other isOutputSignal]} continue
         set gate [$other getInst]
         $gate swapMaster $gate_master
         place_beside $gate $iterm
         puts "memory clock gate [$gate getName] beside [$iterm getName]"
+        if {[lsearch -exact $::env(MEMORY_CLOCK_TAP_MASTERS) [[$memory getMaster] getName]] >= 0} {
+            set gate_clock [$gate findITerm CLK]
+            $gate_clock disconnect
+            lappend tap_loads [list $gate_clock $memory]
+        }
     }
 }
 detailed_placement
@@ -74,12 +88,13 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLE
 # Memory clocks on the register tree
 # ==================================================================
 
-# Pins that came off the clock port get a buffer of their own beside
-# the memory, fed from the tree a few levels above the leaf nearest to
-# them. The memory is then clocked a little ahead of its registers and
-# needs fewer hold buffers on its inputs. Hung on an upper net directly,
-# its 50 fF slowed that branch by 40 ps. A pin behind a clock gate goes
-# back to the gate, which the tree clocks as a leaf.
+# Pins that came off the clock port, and the gates of tapped memories,
+# get a buffer of their own beside the memory, fed from the tree a few
+# levels above the leaf nearest to them. The memory is then clocked a
+# little ahead of its registers and needs fewer hold buffers on its
+# inputs. Hung on an upper net directly, its 50 fF slowed that branch by
+# 40 ps. Any other pin behind a clock gate goes back to the gate, which
+# the tree clocks as a leaf.
 proc nearest_leaf_buffer {iterm} {
     global block
     lassign [$iterm getAvgXY] found x y
@@ -110,29 +125,32 @@ proc nearest_leaf_buffer {iterm} {
 
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 set memory_nets {}
+foreach entry $tap_loads {
+    lassign $entry iterm memory
+    if {![dict exists $memory_nets $memory]} {
+        set tap [nearest_leaf_buffer $iterm]
+        for {set level 0} {$level < $::env(MEMORY_CLOCK_TAP_LEVEL)} {incr level} {
+            set tap_net [[$tap findITerm A] getNet]
+            set driver [$tap_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set tap [$driver getInst]
+        }
+        set name "clkbuf_memory_[llength [dict keys $memory_nets]]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set memory_net [odb::dbNet_create $block ${name}_clk]
+        $memory_net setSigType CLOCK
+        [$buffer findITerm A] connect $tap_net
+        [$buffer findITerm Y] connect $memory_net
+        place_beside $buffer $iterm
+        dict set memory_nets $memory $memory_net
+    }
+    set net [dict get $memory_nets $memory]
+    $iterm connect $net
+    puts "memory clock [$iterm getName] on [$net getName]"
+}
 foreach entry $memory_clocks {
     lassign $entry iterm net
-    set memory [$iterm getInst]
-    if {$net eq $clock_port_net} {
-        if {![dict exists $memory_nets $memory]} {
-            set tap [nearest_leaf_buffer $iterm]
-            for {set level 0} {$level < $::env(MEMORY_CLOCK_TAP_LEVEL)} {incr level} {
-                set tap_net [[$tap findITerm A] getNet]
-                set driver [$tap_net getFirstOutput]
-                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-                set tap [$driver getInst]
-            }
-            set name "clkbuf_memory_[llength [dict keys $memory_nets]]"
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set memory_net [odb::dbNet_create $block ${name}_clk]
-            $memory_net setSigType CLOCK
-            [$buffer findITerm A] connect $tap_net
-            [$buffer findITerm Y] connect $memory_net
-            place_beside $buffer $iterm
-            dict set memory_nets $memory $memory_net
-        }
-        set net [dict get $memory_nets $memory]
-    }
+    if {$net eq $clock_port_net} continue
     $iterm connect $net
     puts "memory clock [$iterm getName] on [$net getName]"
 }

@@ -116,9 +116,10 @@ CTS_MAX_SLEW     = 55
 # is fed from this many levels above the memory's nearest leaf. The
 # ring's gate at ICGx4 gave its memory 85 ps of clock slew at SS,
 # against the clock path limit of 90 ps.
-MEMORY_CLOCK_GATE      = ICGx5_ASAP7_75t_L
-MEMORY_CLOCK_BUFFER    = BUFx12_ASAP7_75t_L
-MEMORY_CLOCK_TAP_LEVEL = 2
+MEMORY_CLOCK_GATE        = ICGx5_ASAP7_75t_L
+MEMORY_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
+MEMORY_CLOCK_TAP_LEVEL   = 2
+MEMORY_CLOCK_TAP_MASTERS = fakeregfile_64x64
 
 # Buffer between an input port and its logic
 INPUT_BUFFER         = BUFx2_ASAP7_75t_L
