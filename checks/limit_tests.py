@@ -28,6 +28,14 @@ TESTS = {
         "tb/macros/fakeregfile_64x64.v",
         "checks/histogram_limits_tb.sv",
     ]),
+    "drain": ("histogram_drain_tb", [
+        "rtl/clock_gate.sv",
+        "rtl/bin_decoder.sv",
+        "rtl/hist_sram.sv",
+        "rtl/gap_histogram.sv",
+        "tb/macros/fakeregfile_64x64.v",
+        "checks/histogram_drain_tb.sv",
+    ]),
     "record": ("record_limits_tb", [
         "rtl/clock_gate.sv",
         "rtl/record_former.sv",
