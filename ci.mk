@@ -256,3 +256,21 @@ signoff-verdicts:
 	    exit 0; \
 	fi; \
 	echo "PROJECT SIGNOFF PASS"
+
+# ==================================================================
+# Power breakdown
+# ==================================================================
+
+# Power of one level by group and by unit, from its sign-off folder. A
+# top reads its partition's folder beside its own, and an ECO level is
+# given by its folder (POWER_SIGNOFF=$(BUILD)/signoff/gap_port_eco_a).
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+POWER_REPORT   = $(BUILD)/power/$(notdir $(POWER_SIGNOFF)).rst
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	python3 -B flow/power_breakdown.py --signoff $(POWER_SIGNOFF) > $(POWER_REPORT).new \
+	    || { rm -f $(POWER_REPORT).new; exit 1; }
+	mv $(POWER_REPORT).new $(POWER_REPORT)

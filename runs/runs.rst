@@ -96,6 +96,8 @@ r34_release (eco_c)                gap_port   sign-off      +82.8    0        +9
 r34_release (eco_c)                top        sign-off      +97.2    0        +10.4     0     2,865, DRC 0
 r34_release (split)                gap_port   sign-off      +94.8    0        +9.3      0     3,207, DRC 0
 r34_release (split)                top        sign-off      +111.6   0        +10.6     0     2,975, DRC 0
+r35_power_breakdown (base)         both       power         n/a      n/a      n/a       n/a   15.52, 126.07 mW
+r35_power_breakdown (split)        both       power         n/a      n/a      n/a       n/a   16.70, 135.60 mW
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
