@@ -1034,3 +1034,76 @@ each finding with its fix and the run that covers it.
      - the base top's global route, 96% and 95% at its tightest gcell
        (run r30), and the testbench's sustained and overflow runs at the top
        in every revision (runs r25, r33 and r34)
+
+==================================================
+7. Power recovery of the histogram memory's clocks
+==================================================
+
+The drain that skips slots with a small pre-count and the gated clocks of the
+histogram memory (specification, sections 5.6 and 4.3) were reviewed in the
+same way before they were built. The following table gives each finding with
+its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The plan bounded a round at 69 cycles from the top's four ``reg_clk``
+       cycles per access. The partition's own bus takes a new access once
+       ``csr_rvalid`` of the last has been seen, one histogram read every 9
+       cycles. A bin skipped at its choice with a pre-count of 45, while
+       eight reads of other bins take slots, is chosen again 72 cycles later
+       and reaches 45 + 3 x 73 = 264, so the pre-counter wraps and 256 gaps
+       are lost. The testbench never reaches it, since at most four reads
+       fit in a round through the top.
+     - high
+     - The round is bounded by the partition's bus (R = 72), which allows a
+       skip only at a pre-count of 36 or less at the choice. The threshold
+       and its derivation stand in the specification, section 5.6.
+     - ``check-mutant-tests``, test ``drain``, checks ``threshold/at`` and
+       ``threshold/above`` at a read every 9 cycles, and the model's
+       self-tests at the threshold
+   * - F2
+     - A test that puts a bin at the threshold and stretches the round also
+       passes a rule one count too generous, which skips the same bin and
+       sees the same largest pre-count of 255. Only a bin one count above
+       the threshold tells the two apart, and three increments a cycle reach
+       only multiples of 3. A rule one count too strict, a slot never
+       skipped and a gate held open change no count, so no functional test
+       catches them.
+     - medium
+     - Unit tests at the threshold and one count above it, with the first
+       increments shaped to land on 36 and 37, and a drain model in the
+       unit test that checks every rising edge of each gated clock and each
+       memory enable in every cycle.
+     - ``check-mutant-tests``, test ``drain``, against ten mutants of the
+       threshold, the skip condition and the gate enables (cases
+       ``drain_*``), each caught
+   * - F3
+     - The derivative's partition goal of 12.5 mW did not nest in its top's
+       101.7 mW. The top counts its eight partitions' own figures plus its
+       own 1.98 mW, and 8 x 12.5 + 1.98 = 101.98 mW, so a partition between
+       12.47 and 12.5 mW passes at its level and fails at the top.
+     - medium
+     - The derivative's partition goal is 12.4 mW (8 x 12.4 + 1.98 =
+       101.2 mW). The base nests as it stands (8 x 11.6 + 1.90 = 94.7 mW
+       against 95.0 mW).
+     - the power goals of sign-off at both levels of both products (run r36)
+   * - F4
+     - The clock tree feeds both histogram memory pins from a tap above the
+       nearest register leaf, which clocks the memory ahead of its registers
+       and saves hold buffers on its 78 signal pins. Behind two new clock
+       gates clocked as leaves, the memory would be clocked one gate delay
+       after its registers, at a partition hold slack of +9.3 ps, and hold
+       repair would add buffers beside the memory.
+     - medium
+     - Both gates are placed beside their memory pins and fed from the same
+       early tap, through the buffer that used to feed the pins.
+     - hold at FF in sign-off, and the memory's clock slew in the project's
+       clock slew check (run r36)
