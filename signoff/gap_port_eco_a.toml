@@ -184,7 +184,10 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_21303_", "_21304_", "_26097_", "_26098_", "_26104_", "remap4088", "remap4089"]
+except = ["_21731_", "_21732_", "_21735_", "_21737_", "_30828_", "_30829_",
+          "_30830_", "_30831_", "_30832_", "_30833_", "_30845_", "_30846_",
+          "_30847_", "_30848_", "_30849_", "_30850_", "_30851_", "_30852_",
+          "_30853_", "_30854_", "_30855_"]
 reason = "gates of the base that the functional patch leaves without a load"
 
 # At most 1.5% of the partition's cells (fill, taps and memories left

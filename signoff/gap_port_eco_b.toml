@@ -179,13 +179,11 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 # ------------------------------------------------------------------
 
 # The patch adds no register, so the clock tree and the scan chains are
-# those of the base. The cells listed are base gates that drive nothing
-# once the patch is in, and are removed.
+# those of the base.
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_30116_", "_19038_"]
-reason = "a gate of the base that the functional patch leaves without a load (_30116_), and an adder of the base that legalization moved by one site beside the patch's cells (_19038_), counted among the cells moved"
+reason = "the functional patch only adds cells; no base cell is removed, moved or resized"
 
 # At most 1.5% of the partition's cells (fill, taps and memories left
 # out) may be added or moved: 315 of the 21,016 before the spare cells,
