@@ -1264,28 +1264,28 @@ drives the gate's pins B2 and B3 with the complement of the new term. The
 script finds the compares from the ``count_long_frames`` registers, takes
 the fewest free spare gates within 20 um of each place, and checks each
 patched slot against the netlist of the patched RTL over all 131,072 values
-of its bits and valid flag. The following table gives the mapping of run
-r31. An exclamation mark stands for a bit's complement, which the scan
-flops give at QN, and bits are numbered as in ``slot_length``, 16 to a slot.
+of its bits and valid flag. The following table gives the mapping on the
+release 1.4 base (run r36). An exclamation mark stands for a bit's complement,
+which the scan flops give at QN, and bits are numbered as in ``slot_length``,
+16 to a slot. Inputs are given in pin order (A1, A2, B1, B2 or A1, A2, B).
 
 ======  ==========================  ===================  ===============================================
 Slot    Spare                       Gate                 Inputs
 ======  ==========================  ===================  ===============================================
-0       ``spare_g12_oai22_0``       OAI22, first         !len[4], !len[2], !len[3], len[2]
-0       ``spare_g12_nor2_0``        NOR2, second         !len[4], !len[1]
-0       ``spare_g12_aoi22_0``       AOI22, to B2 and B3  len[0], second, len[4], first
-1       ``spare_g12_oai21_0``       OAI21, first         !len[17], !len[16], !len[19]
-1       ``spare_g12_oai21_1``       OAI21, to B2 and B3  first, len[18], len[20]
-2       ``spare_length1_oai21_0``   OAI21, first         !len[33], !len[32], !len[34]
-2       ``spare_length1_oai21_1``   OAI21, to B2 and B3  first, len[35], len[36]
+0       ``spare_g12_oai22_0``       OAI22, first         !len[2], len[3], !len[1], !len[0]
+0       ``spare_g12_oai21_0``       OAI21, to B2 and B3  first, len[3], len[4]
+1       ``spare_length1_oai21_1``   OAI21, first         !len[17], !len[16], !len[18]
+1       ``spare_length1_oai21_0``   OAI21, to B2 and B3  first, len[19], len[20]
+2       ``spare_g02_oai22_0``       OAI22, first         !len[34], len[35], !len[33], !len[32]
+2       ``spare_g02_oai21_1``       OAI21, to B2 and B3  first, len[35], len[36]
 ======  ==========================  ===================  ===============================================
 
-Seven spares of two clusters serve the change, and 35 pins are connected
-again. The 32 nets whose pins changed are routed again, with every other
+Six spares of three clusters serve the change, and 32 pins are connected
+again. The 30 nets whose pins changed are routed again, with every other
 wire within 10 um held, and no other net changes. The longest spare net is
-9.5 um and the slowest edge of a touched net 111.7 ps at SS. Setup slack at
-sign-off goes from +86.8 to +82.8 ps, from the new load on ``len[17]``, whose
-register starts the partition's worst path.
+18.7 um and the slowest edge of a touched net 152.8 ps at SS, against the
+limit of 160 ps. On the release 1.3 base (run r31) the same search took
+seven spares of two clusters and connected 35 pins again.
 
 The directed case of ECO C ends frames of 1517 to 1524 octets in every block
 of a cycle, alone, with frames of one octet after them and with
