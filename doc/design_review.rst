@@ -498,9 +498,10 @@ gives what the tool returned, and its reason stays an argument.
 
 The following table gives every survivor with the run record that found it:
 r12 for the draws of seeds 1 and 2 at both levels, r18 for the release draws
-of the ECO revisions, r19 for the draws of seeds 3 and 4, and r27 for the
+of the ECO revisions, r19 for the draws of seeds 3 and 4, r27 for the
 draws of seeds 5 and 6 on the split-ring derivative, whose partition and top
-hold the base design's modules.
+hold the base design's modules, and r36 for the draws on the release 1.4
+RTL. Line numbers are those of the release 1.4 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +520,7 @@ hold the base design's modules.
        ``gap_histogram``), each of the three. The third gap of a cycle
        follows a terminate in the same cycle, so it is at most 48 octets, and
        a deviation is never larger than its gap.
-   * - ``gap_histogram.sv:238``
+   * - ``gap_histogram.sv:261``
      - ``s2_valid`` set by the reset
      - r12
      - Not proved: the equivalence tool gave no answer within 900 s on
@@ -527,7 +528,7 @@ hold the base design's modules.
        Argument: its one extra write, in the first cycle after the reset,
        comes before the clear round that the reset starts, which rewrites
        every word.
-   * - ``gap_histogram.sv:207``
+   * - ``gap_histogram.sv:230``
      - ``s0_valid`` held at 1 in the reset
      - r12
      - Not proved: the equivalence tool gave no answer within 900 s on
@@ -574,7 +575,7 @@ hold the base design's modules.
        ``port_counters``, with the gates of all twelve counters open). In a
        cycle in which the gate would stay shut, the counter loads its own
        value.
-   * - ``gap_histogram.sv:237``
+   * - ``gap_histogram.sv:260``
      - ``s3_clear`` stuck at 0
      - r12
      - ``check-mutant-tests``, case ``histogram_clear_end``. HIST_CLEAR_BUSY
@@ -588,7 +589,7 @@ hold the base design's modules.
      - r12
      - ``check-mutant-tests``, case ``record_duration_bit3``. A saturated
        duration needs a train of 2^24 octets (349,526 cycles).
-   * - ``hist_sram.sv:31``
+   * - ``hist_sram.sv:49``
      - bit 19 or 41 of the read data stuck at 0
      - r12
      - ``check-mutant-tests``, cases ``histogram_read_bit19`` and
@@ -607,7 +608,7 @@ hold the base design's modules.
      - r12
      - ``check-mutant-tests``, case ``fabric_snapshot_gate``. The snapshot
        then follows TIMEBASE[47:32], which stays 0 for 2^32 cycles.
-   * - ``gap_histogram.sv:79`` and ``:89``
+   * - ``gap_histogram.sv:85`` and ``:96``
      - one bin's increment or pre-count kept through a clear
      - r12
      - |hist_clear| for bins 0 to 39 and |hist_read| for bins 40 to 63, on
@@ -633,7 +634,7 @@ hold the base design's modules.
      - |hist_clear|, a train of five frames of 64 octets closed by a start
        behind a gap above TRAIN_THRESHOLD. The ports run it 24 cycles apart,
        so the record latency of each is measured.
-   * - ``gap_histogram.sv:79``
+   * - ``gap_histogram.sv:85``
      - the reset left out of every increment register
      - r19, partition, seed 3
      - Proved equivalent by the equivalence tool (sequential from the reset,
@@ -699,7 +700,7 @@ hold the base design's modules.
      - r19, top, seed 3
      - |hist_clear|, seven records a port while ``rec_ready`` is held low,
        so that both entries of every port's link buffer fill.
-   * - ``gap_histogram.sv:186``
+   * - ``gap_histogram.sv:197``
      - a bin read issued while its bin is in flight
      - r19, top, seed 4
      - |hist_read|, 32 reads of a counting bin on every port, then the bin
@@ -803,12 +804,12 @@ hold the base design's modules.
      - ``check-mutant-tests``, case ``decoder_deviation_bit11``. A gap 2,048
        to 2,110 octets above HIST_NOMINAL then falls into bin 0 to 62 in
        place of the last bin, at every HIST_SHIFT.
-   * - ``hist_sram.sv:31``
+   * - ``hist_sram.sv:49``
      - bit 48 of the read data stuck at 0
      - r27, partition, seed 6
      - ``check-mutant-tests``, case ``histogram_read_bit48``, which the tests
        of r19 already catch. The bit is never set in a run.
-   * - ``gap_histogram.sv:280``
+   * - ``gap_histogram.sv:304``
      - HIST_CLEAR_BUSY held by the last two stages of the round alone
      - r27, partition, seed 6
      - ``check-mutant-tests``, case ``histogram_busy_round``, which the
@@ -832,7 +833,7 @@ hold the base design's modules.
        ``frame_tracker``). ``s3_terminate`` is reset at the first edge of the
        reset, so ``frame_end`` is 0 from the second, and the registers that
        it feeds are reset or reloaded before the reset ends.
-   * - ``hist_sram.sv:18``
+   * - ``hist_sram.sv:36``
      - write enable of the count memory stuck at 1
      - r27, top, seed 5
      - Not proved: the equivalence tool gave no answer within 900 s on
@@ -840,6 +841,18 @@ hold the base design's modules.
        Argument: the extra writes fall into the reset and the first four
        edges after it, ahead of the clear round that the reset starts, which
        rewrites every word, and no bin read is taken before the round ends.
+       Since release 1.4 the write clock rises only in write slots outside
+       scan, so the enable no longer adds a write there.
+   * - ``gap_histogram.sv:105``
+     - skip rule of bin 61 inverted
+     - r36, partition
+     - ``check-mutant-tests``, case ``drain_bin61_inverted``, whose drain
+       model sees the memory read in a slot of bin 61 that must be skipped.
+       The bin is then drained only at a pre-count of 36 or less, so above
+       that it keeps its gaps in the pre-counter, which register reads still
+       add. Counts stay exact until 256 gaps wait there, which the locked
+       workload never reaches in bin 61. Until then the mutant changes only
+       power.
    * - ``reg_port.sv:91``
      - ``!xack_sync`` stuck at 1 in the acceptance of a request
      - r27, top, seed 5
