@@ -40,6 +40,13 @@ MEMORY_PLACEMENT = fakeram_256x64:east:3.0 fakeregfile_64x64:west
 MEMORY_ROW       = west
 MEMORY_CHANNEL   = 8.0
 
+# The wires to the corner half still cross the lower half's north end on
+# M6, where the M6 supply straps take 15% of the tracks (a pair of 0.288 um
+# straps every 5.4 um). Global route counts none of them, so it read 113%
+# there of what detailed routing can fill. M6 is derated by the straps'
+# share, so that global route spreads the crossings itself.
+ROUTING_LAYER_ADJUSTMENT = M6 0.15
+
 # ==================================================================
 # Clock tree
 # ==================================================================
