@@ -185,6 +185,7 @@ module histogram_drain_tb;
   int          scan_cycles;
   int          scan_misses;
   int          slots_drained;
+  bit          drained_bins [BINS];
   int          slots_skipped;
   int          slots_read;
   int          slots_cleared;
@@ -346,8 +347,10 @@ module histogram_drain_tb;
       kind = (precount[pointer] > THRESHOLD) ? DRAINED : SKIPPED;
       bin = pointer;
       pointer = (pointer + 1) % BINS;
-      if (kind == DRAINED)
+      if (kind == DRAINED) begin
         slots_drained++;
+        drained_bins[bin] = 1'b1;
+      end
       else
         slots_skipped++;
     end
@@ -492,6 +495,19 @@ module histogram_drain_tb;
     end
   endtask
 
+  // Each bin in turn takes 39 gaps in 13 cycles, so that every bin's
+  // slot is drained at least once and a bin that is never drained shows.
+  task automatic fill_every_bin();
+    for (int bin = 0; bin < BINS; bin++) begin
+      repeat (13) begin
+        @(negedge clk);
+        quiet_inputs();
+        for (int lane = 0; lane < 3; lane++)
+          put_gap(lane, bin);
+      end
+    end
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(negedge clk);
@@ -620,6 +636,14 @@ module histogram_drain_tb;
                     bin_above, (watch_choice_count.size() > 0) ? watch_choice_count[0] : -1,
                     (watch_choice_edge.size() > 1) ? watch_choice_edge[1] - choice : -1, seen, value, tally[bin_above]));
     watch_bin = -1;
+
+    // every bin drained at least once
+    fill_every_bin();
+    idle(80);
+    wrong = 0;
+    for (int bin = 0; bin < BINS; bin++)
+      wrong += !drained_bins[bin];
+    check(wrong == 0, "drain/every_bin", $sformatf("%0d of %0d bins drained at least once", BINS - wrong, BINS));
 
     // HIST_CLEAR in full traffic
     traffic(150, 75, 1'b1);

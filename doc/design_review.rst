@@ -853,6 +853,21 @@ RTL. Line numbers are those of the release 1.4 RTL.
        add. Counts stay exact until 256 gaps wait there, which the locked
        workload never reaches in bin 61. Until then the mutant changes only
        power.
+   * - ``gap_histogram.sv:105``
+     - bin 43 skipped at every pre-count
+     - r36, top
+     - ``check-mutant-tests``, case ``drain_bin43_skipped``. The drain unit
+       test gives every bin 39 gaps in turn, so that each bin's slot must
+       be drained once (check ``drain/every_bin``), and its drain model sees
+       the memory left unread in the slot of bin 43. Register reads still
+       add the pre-count, so counts stay exact until 256 gaps wait in the
+       pre-counter, which the locked workload never reaches in that bin.
+   * - ``gap_histogram.sv:305``
+     - ``s3_valid`` stuck at 1 in the read result's valid
+     - r36, top
+     - Not run through the equivalence tool. Argument: ``s3_read`` is set
+       only by a read slot, which is never skipped, so ``s3_valid`` is 1
+       whenever ``s3_read`` is, and both are cleared by the reset.
    * - ``reg_port.sv:91``
      - ``!xack_sync`` stuck at 1 in the acceptance of a request
      - r27, top, seed 5
