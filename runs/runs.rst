@@ -98,6 +98,13 @@ r34_release (split)                gap_port   sign-off      +94.8    0        +9
 r34_release (split)                top        sign-off      +111.6   0        +10.6     0     2,975, DRC 0
 r35_power_breakdown (base)         both       power         n/a      n/a      n/a       n/a   15.52, 126.07 mW
 r35_power_breakdown (split)        both       power         n/a      n/a      n/a       n/a   16.70, 135.60 mW
+r36_power_recovery (base)          gap_port   sign-off      +78.1    0        +9.0      0     9.86 mW, DRC 0
+r36_power_recovery (base)          top        sign-off      +118.8   0        +7.7      0     80.76 mW, DRC 0
+r36_power_recovery (eco_a)         gap_port   sign-off      +70.6    0        +9.0      0     46 added, 0 moved
+r36_power_recovery (eco_b)         gap_port   sign-off      +51.3    0        +9.0      0     68 added, 0 moved
+r36_power_recovery (eco_c)         gap_port   sign-off      +68.6    0        +9.0      0     0 added, 0 moved
+r36_power_recovery (split)         gap_port   sign-off      +81.9    0        +8.4      0     11.06 mW, gcell 99%
+r36_power_recovery (split)         top        record runs   +92.4    0        +16.2     0     90.36 mW
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
