@@ -323,6 +323,11 @@ $(WORK)/top_settings.stamp: flow/$(DESIGN).mk FORCE
 	    $(TAP_DISTANCE) $(ROW_MIN_WIDTH) $(STRAP_M7) $(STRAP_M8) $(STRAP_M9) $(BUMP_PITCH) $(SCAN_CLOCKS))
 
 $(WORK)/2_1_floorplan.stamp: $(WORK)/top_settings.stamp $(FLOW_DIR)/top_floorplan.tcl $(PARTITION_VIEWS)
+
+# Placement is timing driven, so it reads the partitions' Liberty views,
+# which the floorplan's database does not hold.
+$(WORK)/3_1_global_place.stamp $(WORK)/3_1_spare_cells.stamp $(WORK)/3_2_scan_stitch.stamp \
+$(WORK)/3_3_global_place.stamp $(WORK)/3_4_detail_place.stamp: $(PARTITION_VIEWS)
 $(WORK)/2_3_macros.stamp: $(FLOW_DIR)/top_partitions.tcl
 $(WORK)/2_4_pins.stamp: $(FLOW_DIR)/top_pins.tcl
 $(WORK)/2_5_power.stamp: $(FLOW_DIR)/top_power.tcl
