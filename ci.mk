@@ -164,7 +164,7 @@ ci-split:
 # sign-off command on each level, the partitions first, then the
 # project's own checks and the hand-off views of each revision, whose
 # checks must also fail on their bad inputs. Levels
-# of different revisions run side by side: the four partitions at once
+# of different revisions run side by side: the five partitions at once
 # on three cores each, the tops two at a time on seven, since three tops
 # at once ran out of the machine's 47 GB. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
@@ -181,7 +181,7 @@ signoff_name = $(1)$(if $(filter base,$(2)),,_$(2))
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory signoff-layouts
-	-$(MAKE) --no-print-directory -k -j 4 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-gap_port-$(revision))
+	-$(MAKE) --no-print-directory -k -j 5 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-gap_port-$(revision))
 	-$(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
 	    $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-steatite_gap-$(revision))
 	-$(MAKE) --no-print-directory -k -j 4 $(foreach revision,$(SIGNOFF_REVISIONS),signoff-checks-$(revision))

@@ -61,7 +61,7 @@ steatite_gap              126.07       80.76        95.0
 steatite_gap_eco_a        126.00       80.63        95.0
 steatite_gap_eco_b        126.07       80.76        95.0
 steatite_gap_eco_c        126.07       80.76        95.0
-steatite_gap_split        135.60       90.36        101.7
+steatite_gap_split        135.60       90.35        101.7
 ========================  ===========  ===========  ======
 
 A top counts each partition with its own run's figure, so the tops of the
@@ -134,7 +134,7 @@ gap_port_eco_b      +61.2 / +9.3     +51.3 / +9.0
 gap_port_eco_c      +82.8 / +9.3     +68.6 / +9.0
 gap_port_split      +94.8 / +9.3     +81.9 / +8.4
 steatite_gap        +97.2 / +10.4    +118.8 / +7.7
-steatite_gap_split  +111.6 / +10.6   +92.4 / +16.2
+steatite_gap_split  +111.6 / +10.6   +94.2 / +14.8
 ==================  ===============  ===============
 
 The tops of the ECO revisions hold the base top's layout and read as the
@@ -213,8 +213,22 @@ Three survivors are new, all in the histogram:
 The design review, section 4, lists all three. The other survivors are rows
 of that table already.
 
-9. Not checked
-==============
+9. A stale top placement
+========================
+
+The derivative's top was first built on the partition's views from before
+the M6 derating, and after it only from the clock tree on, since no stamp of
+the top's placement stages listed the partitions' Liberty views, which
+timing-driven placement reads. A release run from a clean checkout then
+placed that top differently, and its wire length came out 4.1% above the
+recorded figure, against the record check's 2%. That release run was
+stopped after an hour, before any top was judged. The placement stages of
+a top now list the partitions' views, the incremental build equals the
+clean one byte for byte, and the top's figures were recorded again from it
+(``--only placement,routing,slack,power,levels``).
+
+10. Not checked
+===============
 
 The figures of the ECO tops and the derivative's top at this point come
 from runs with ``--only``, and their full runs are those of the release run.

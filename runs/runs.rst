@@ -104,7 +104,7 @@ r36_power_recovery (eco_a)         gap_port   sign-off      +70.6    0        +9
 r36_power_recovery (eco_b)         gap_port   sign-off      +51.3    0        +9.0      0     68 added, 0 moved
 r36_power_recovery (eco_c)         gap_port   sign-off      +68.6    0        +9.0      0     0 added, 0 moved
 r36_power_recovery (split)         gap_port   sign-off      +81.9    0        +8.4      0     11.06 mW, gcell 99%
-r36_power_recovery (split)         top        record runs   +92.4    0        +16.2     0     90.36 mW
+r36_power_recovery (split)         top        record runs   +94.2    0        +14.8     0     90.35 mW
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

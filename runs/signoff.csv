@@ -134,16 +134,16 @@ steatite_gap_eco_c,timed_endpoints,16731
 steatite_gap_eco_c,wire_length_um,318693
 steatite_gap_split,bench_line_gbps,403.36
 steatite_gap_split,bench_record_latency_cycles,8
-steatite_gap_split,cell_area_um2,3109.2
+steatite_gap_split,cell_area_um2,3059.96
 steatite_gap_split,core_area_um2,118623
 steatite_gap_split,die_area_um2,120419
 steatite_gap_split,excepted_endpoints,472
 steatite_gap_split,exceptions,18
-steatite_gap_split,hold_slack_ns,0.016156
+steatite_gap_split,hold_slack_ns,0.014816
 steatite_gap_split,max_delays_ns,0.95
 steatite_gap_split,period_ns,0.952
-steatite_gap_split,power_mw,90.3592
-steatite_gap_split,setup_slack_ns,0.092409
+steatite_gap_split,power_mw,90.3482
+steatite_gap_split,setup_slack_ns,0.094159
 steatite_gap_split,synth_cells,7736
 steatite_gap_split,timed_endpoints,16733
-steatite_gap_split,wire_length_um,365377
+steatite_gap_split,wire_length_um,380492
