@@ -325,8 +325,28 @@ tree (1.55 mW) then lead the partition.
 7. After: release 1.4
 =====================
 
-The figures of release 1.4 will follow in the same tables, from the
-sign-off folders of its release run.
+The same script was run on the sign-off folders of run r36, whose layouts
+equal those of the release run r37 byte for byte. The following table
+gives the main groups of each level, in mW, against release 1.3. Clock
+gates and spare cells, 0.05 mW together, are left out of the rows.
+
+=================================  ==============  ==============  ==============  ==============
+Group                              gap_port 1.3    gap_port 1.4    split 1.3       split 1.4
+=================================  ==============  ==============  ==============  ==============
+histogram memory, rclk and wclk    5.6513          0.0250          5.6513          0.0250
+memories, rest and ring clocks     4.2810          4.2809          5.4329          5.4328
+clock tree                         1.5542          1.4822          1.5816          1.5122
+registers                          3.8566          3.8756          3.8536          3.8809
+combinational logic                0.1316          0.1509          0.1357          0.1557
+partition total                    15.5207         9.8613          16.7025         11.0552
+top's own cells                    1.9007          1.8657          1.9779          1.9066
+block total                        126.0662        80.7561         135.5982        90.3482
+=================================  ==============  ==============  ==============  ==============
+
+By unit, the gap histogram of the base partition fell from 8.01 to
+2.41 mW, of which 1.13 mW is now its memory with the locked 1 mW. Every other
+unit moved by less than 0.03 mW. The tables of release 1.4 in full are
+written by ``make power-breakdown`` into ``build/power/``.
 
 8. Not checked
 ==============
