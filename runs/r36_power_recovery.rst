@@ -154,9 +154,12 @@ The base top's hold fell to +7.7 ps, on the path from the relay stations
 of the east column to the collector, as in release 1.3. The east column's
 tap tree came out with seven levels against six (365 sinks, 16 buffers) and
 its registers arrive 38 ps later than in release 1.3, while the tap
-balancing can only add delay. Skew across the hierarchy is 65.8 ps at SS
+balancing can only add delay. Skew across the hierarchy read 65.8 ps at SS
 (36.6 ps in r34) against the limit of 100 ps, and insertion 447.1 ps against
-590 ps. The other taps and the partitions lie within 30 ps of each other.
+590 ps. That check ran before the top's sign-off, on the project's own
+extraction of the top; on sign-off's parasitics the release run r37 reads
+60.6 ps and 425.9 ps. The other taps and the partitions lie within 30 ps of
+each other.
 
 6. Congestion
 =============

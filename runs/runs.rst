@@ -105,6 +105,16 @@ r36_power_recovery (eco_b)         gap_port   sign-off      +51.3    0        +9
 r36_power_recovery (eco_c)         gap_port   sign-off      +68.6    0        +9.0      0     0 added, 0 moved
 r36_power_recovery (split)         gap_port   sign-off      +81.9    0        +8.4      0     11.06 mW, gcell 99%
 r36_power_recovery (split)         top        record runs   +94.2    0        +14.8     0     90.35 mW
+r37_release (base)                 gap_port   sign-off      +78.1    0        +9.0      0     9.86 mW, DRC 0
+r37_release (base)                 top        sign-off      +118.8   0        +7.7      0     80.76 mW, DRC 0
+r37_release (eco_a)                gap_port   sign-off      +70.6    0        +9.0      0     46 added, 0 moved
+r37_release (eco_a)                top        sign-off      +118.8   0        +7.7      0     80.63 mW, DRC 0
+r37_release (eco_b)                gap_port   sign-off      +51.3    0        +9.0      0     68 added, 0 moved
+r37_release (eco_b)                top        sign-off      +118.8   0        +7.7      0     80.76 mW, DRC 0
+r37_release (eco_c)                gap_port   sign-off      +68.6    0        +9.0      0     0 added, 0 moved
+r37_release (eco_c)                top        sign-off      +118.8   0        +7.7      0     80.76 mW, DRC 0
+r37_release (split)                gap_port   sign-off      +81.9    0        +8.4      0     11.06 mW, DRC 0
+r37_release (split)                top        sign-off      +94.2    0        +14.8     0     90.35 mW, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
