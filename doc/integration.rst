@@ -669,10 +669,12 @@ the extraction rules on M8 and M9, so its figures differ.
 The revisions ``eco_a`` and ``eco_b`` gave the same workload drops to 0.01%.
 The partition draws 31.0 mW at TT by its cell and memory views with the
 default activity, and the memories' locked 4 mW come on top. Each copy is
-given 34 mW at the top. With the workload's activity the partition draws
-11.4 mW, 15.4 mW with the locked power, and the top's own cells 1.9 mW, so
-that the block draws 125.4 mW against sign-off's 125.3 mW. The whole block
-draws 282 mW at TT with the default activity (run r21).
+given 34 mW at the top. The whole block draws 282 mW at TT with the default
+activity (run r21). Since release 1.4 the histogram memory's clocks run
+only in the slots that use it, so with the workload's activity each copy
+draws 5.9 mW by its views, 9.9 mW with the locked power, and the top's own
+cells 1.9 mW. The workload drops of release 1.4 are 0.14% in the partition
+and 0.72% (VDD) and 0.61% (VSS) at the top, 0.86% and 0.75% added (run r37).
 
 =========
 6. Resets
