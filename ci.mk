@@ -17,8 +17,11 @@ ci: ci-model ci-function ci-eco ci-cases check-mutant-tests ci-place ci-floorpla
 ci-model:
 	python3 -B -m unittest discover -s model
 
-# Both levels run side by side, on seven cores each.
+# Both levels run side by side. The top's mutant runs take about twice the
+# partition's, so the top gets twice the cores and both end together.
 CI_FUNCTION_LEVELS = gap_port steatite_gap
+CI_FUNCTION_JOBS_gap_port     = 5
+CI_FUNCTION_JOBS_steatite_gap = 10
 
 ci-function:
 	signoff lock
@@ -26,7 +29,7 @@ ci-function:
 
 ci-function-%:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*_function -j 7 \
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*_function -j $(CI_FUNCTION_JOBS_$*) \
 	    > $(CI_DIR)/$*_function.log 2>&1 || { cat $(CI_DIR)/$*_function.log; exit 1; }
 	@grep -E "^(PASS|FAIL|SIGNOFF)" $(CI_DIR)/$*_function.log
 
