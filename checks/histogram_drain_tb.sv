@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // histogram_drain_tb.sv
-// Histogram drain skips, threshold and gated memory clocks
+// Histogram drain, skips, register reads and gated memory clocks
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -14,11 +14,14 @@ module histogram_drain_tb;
   localparam int  READ_SPACING = 9;
   localparam int  READ_SLOTS   = 8;
   localparam int  WRITE_DELAY  = 4;
+  localparam int  MEET_WINDOW  = 6;
+  localparam int  READ_WAIT    = 12;
 
   // Neither latency is given for the unit alone, so both were read from
   // the memory pins of the clean unit. A gap sampled at edge s is added
-  // to its pre-counter at edge s + 2, and a read sampled at edge q takes
-  // the slot chosen at edge q + 1. The slot checks fail if either moves.
+  // to its pre-counter at edge s + 2, and a read clear of the drain that
+  // is sampled at edge q takes the slot chosen at edge q + 1. The slot
+  // checks fail if either moves.
   localparam int  ARRIVAL      = 2;
   localparam int  READ_DELAY   = 1;
 
@@ -158,12 +161,17 @@ module histogram_drain_tb;
   bit          read_pending;
   int          read_pending_edge;
   int          read_pending_bin;
+  bit          read_pending_meets;
   int          precount [BINS];
   int          decoded [BINS];
   int          increment [BINS];
   logic [63:0] memory_model [BINS];
   longint      tally [BINS];
   logic [63:0] expected_reads [$];
+  logic [63:0] exact_reads [$];
+  bit          settled [BINS];
+  int          last_access_edge [BINS];
+  slot_kind_t  last_access_kind [BINS];
   int          last_request_edge;
   bit          request_open;
   int          precount_overflows;
@@ -190,6 +198,23 @@ module histogram_drain_tb;
   int          slots_read;
   int          slots_cleared;
 
+  int          meet_percent;
+  int          exact_checked;
+  int          exact_mismatches;
+  int          read_exact_mismatches;
+  int          read_slot_errors;
+  int          reads_meeting;
+  int          reads_behind [1:WRITE_DELAY];
+  int          reads_skipped_behind;
+  int          reads_ahead [3];
+  int          reads_met_drain;
+  int          reads_waited;
+  int          longest_wait;
+  int          last_read_slot;
+  int          last_read_earliest;
+  logic [63:0] last_read_exact;
+  logic [63:0] last_read_value;
+
   initial begin
     for (int index = 0; index < 8; index++) begin
       slot_kind[index] = NONE;
@@ -202,6 +227,9 @@ module histogram_drain_tb;
       increment[bin] = 0;
       memory_model[bin] = 'x;
       tally[bin] = 0;
+      settled[bin] = 1'b0;
+      last_access_edge[bin] = -100;
+      last_access_kind[bin] = NONE;
     end
     watch_bin = -1;
     last_request_edge = -100;
@@ -265,6 +293,38 @@ module histogram_drain_tb;
     end
   endtask
 
+  // An access of the pointer's own bin is taken as its drain when the
+  // pre-count is over the threshold, because a read in that slot would
+  // meet the drain of the same bin in the next one.
+  function automatic bit read_at_pins();
+    logic       enable;
+    logic [5:0] address;
+    enable = dut.g_memory[0].u_sram.u_counts.ren_in;
+    address = dut.g_memory[0].u_sram.u_counts.raddr_in;
+    return enable === 1'b1 && address === 6'(read_pending_bin)
+           && !(pointer == read_pending_bin && precount[pointer] > THRESHOLD);
+  endfunction
+
+  // Where the read meets the drain at its earliest slot
+  task automatic classify_read();
+    int ahead;
+    int index;
+    reads_meeting++;
+    for (int back = 1; back <= WRITE_DELAY; back++) begin
+      index = (edge_number - back) & 7;
+      if (slot_bin[index] == read_pending_bin && slot_kind[index] != NONE && slot_kind[index] != READ) begin
+        if (is_access(slot_kind[index]))
+          reads_behind[back]++;
+        else
+          reads_skipped_behind++;
+        return;
+      end
+    end
+    ahead = (read_pending_bin - pointer) & (BINS - 1);
+    if (ahead < 3)
+      reads_ahead[ahead]++;
+  endtask
+
   task automatic model_edge();
     int          chosen;
     int          taken_slot;
@@ -273,6 +333,8 @@ module histogram_drain_tb;
     int          gaps [BINS];
     slot_kind_t  kind;
     int          bin;
+    int          request_pointer;
+    longint      exact;
 
     compare_pins();
 
@@ -292,10 +354,25 @@ module histogram_drain_tb;
     taken_slot = (edge_number - 1) & 7;
     if (is_access(slot_kind[taken_slot])) begin
       bin = slot_bin[taken_slot];
+      exact = tally[bin] - increment[bin] - decoded[bin];
       slot_data[taken_slot] = ((slot_kind[taken_slot] == CLEARED) ? 64'd0 : memory_model[bin]) + 64'(precount[bin]);
       taken[bin] = 1'b1;
-      if (slot_kind[taken_slot] == READ)
+      if (slot_kind[taken_slot] == CLEARED || settled[bin]) begin
+        exact_checked++;
+        if (slot_data[taken_slot] !== 64'(exact)) begin
+          if (exact_mismatches < 5)
+            $display("      edge %0d: %s slot of bin %0d takes %0d, exact count %0d", edge_number,
+                     slot_kind[taken_slot].name(), bin, slot_data[taken_slot], exact);
+          exact_mismatches++;
+        end
+      end
+      if (slot_kind[taken_slot] == CLEARED)
+        settled[bin] = 1'b1;
+      if (slot_kind[taken_slot] == READ) begin
         expected_reads.push_back(slot_data[taken_slot]);
+        exact_reads.push_back(64'(exact));
+        last_read_exact = 64'(exact);
+      end
     end
 
     // write back
@@ -316,6 +393,9 @@ module histogram_drain_tb;
         decoded[index] = 0;
         increment[index] = 0;
         tally[index] = 0;
+        settled[index] = 1'b0;
+        last_access_edge[index] = -100;
+        last_access_kind[index] = NONE;
       end
       pointer = 0;
       round_left = BINS;
@@ -323,6 +403,7 @@ module histogram_drain_tb;
       read_pending = 1'b0;
       request_open = 1'b0;
       expected_reads.delete();
+      exact_reads.delete();
       checking = 1'b1;
       return;
     end
@@ -331,18 +412,38 @@ module histogram_drain_tb;
     if (sampled_clear === 1'b1) begin
       round_left = BINS;
       busy_until = edge_number + BINS - 1 + WRITE_DELAY;
+      for (int index = 0; index < BINS; index++)
+        settled[index] = 1'b0;
     end
+    if (read_pending && read_pending_meets && edge_number == read_pending_edge)
+      classify_read();
+    request_pointer = pointer;
+
+    // A read of a bin within MEET_WINDOW slots of the pointer may wait, and
+    // no wait is fixed for it, so its slot is learned from the memory pins
+    // as the first slot from its earliest one that reads its bin. That slot
+    // must come within READ_WAIT slots and at least WRITE_DELAY slots from
+    // every other access of the bin, and all other checks follow it.
     if (round_left > 0) begin
       kind = CLEARED;
       bin = pointer;
       pointer = (pointer + 1) % BINS;
       round_left--;
       slots_cleared++;
-    end else if (read_pending && edge_number >= read_pending_edge) begin
+    end else if (read_pending && edge_number >= read_pending_edge && (!read_pending_meets || read_at_pins())) begin
       kind = READ;
       bin = read_pending_bin;
       read_pending = 1'b0;
       slots_read++;
+      if (last_access_edge[bin] >= read_pending_edge - WRITE_DELAY)
+        reads_met_drain++;
+      if (edge_number > read_pending_edge) begin
+        reads_waited++;
+        if (edge_number - read_pending_edge > longest_wait)
+          longest_wait = edge_number - read_pending_edge;
+      end
+      last_read_slot = edge_number;
+      last_read_earliest = read_pending_edge;
     end else begin
       kind = (precount[pointer] > THRESHOLD) ? DRAINED : SKIPPED;
       bin = pointer;
@@ -362,10 +463,32 @@ module histogram_drain_tb;
       watch_choice_kind.push_back(kind);
     end
 
+    // read against other accesses of its bin
+    if (read_pending && edge_number >= read_pending_edge + READ_WAIT) begin
+      if (read_slot_errors < 5)
+        $display("      edge %0d: read of bin %0d took no slot in %0d edges from its earliest", edge_number,
+                 read_pending_bin, READ_WAIT);
+      read_slot_errors++;
+      read_pending = 1'b0;
+    end
+    if (is_access(kind)) begin
+      if (last_access_edge[bin] > edge_number - WRITE_DELAY && (kind == READ || last_access_kind[bin] == READ)) begin
+        if (read_slot_errors < 5)
+          $display("      edge %0d: %s slot of bin %0d %0d edges after its %s slot", edge_number, kind.name(), bin,
+                   edge_number - last_access_edge[bin], last_access_kind[bin].name());
+        read_slot_errors++;
+      end
+      last_access_edge[bin] = edge_number;
+      last_access_kind[bin] = kind;
+    end
+
     if (sampled_request === 1'b1) begin
+      int ahead;
+      ahead = (int'(sampled_bin) - request_pointer) & (BINS - 1);
       read_pending = 1'b1;
       read_pending_edge = edge_number + READ_DELAY;
       read_pending_bin = int'(sampled_bin);
+      read_pending_meets = !(ahead > MEET_WINDOW && ahead < BINS - MEET_WINDOW);
     end
 
     // pre-counters and the two increment stages ahead of them
@@ -403,13 +526,21 @@ module histogram_drain_tb;
 
     if (read_done === 1'b1) begin
       logic [63:0] wanted;
+      logic [63:0] exact;
       reads_returned++;
       request_open = 1'b0;
       wanted = (expected_reads.size() > 0) ? expected_reads.pop_front() : 'x;
+      exact = (exact_reads.size() > 0) ? exact_reads.pop_front() : 'x;
+      last_read_value = read_value;
       if (read_value !== wanted) begin
         if (read_value_mismatches < 5)
           $display("      edge %0d: read returned %0d, expected %0d", edge_number, read_value, wanted);
         read_value_mismatches++;
+      end
+      if (read_value !== exact) begin
+        if (read_exact_mismatches < 5)
+          $display("      edge %0d: read returned %0d, exact count at its slot %0d", edge_number, read_value, exact);
+        read_exact_mismatches++;
       end
     end else if (read_done !== 1'b0) begin
       read_value_mismatches++;
@@ -460,14 +591,42 @@ module histogram_drain_tb;
     return bin;
   endfunction
 
+  function automatic bit read_free();
+    return !request_open && !read_pending && round_left == 0 && edge_number + 1 - last_request_edge >= READ_SPACING;
+  endfunction
+
   // The read is sampled at the next edge and chosen one edge later. It
   // keeps clear of the bins that the drain has in flight or is about to
   // choose, and of a clear round, so that it never waits.
   function automatic bit read_allowed(input int bin);
     int ahead;
     ahead = (bin - pointer) & (BINS - 1);
-    return !request_open && !read_pending && round_left == 0 && edge_number + 1 - last_request_edge >= READ_SPACING
-           && ahead > 6 && ahead < BINS - 6;
+    return read_free() && ahead > MEET_WINDOW && ahead < BINS - MEET_WINDOW;
+  endfunction
+
+  // One of seven places around the pointer: a bin drained at one of the
+  // last three edges, or the bin chosen at the next edge or one of the
+  // three after it with a pre-count that will likely be drained. The
+  // read's earliest slot is two edges later, where the bin is in flight or
+  // up to two slots ahead. A few reads take the place whatever it holds.
+  function automatic int meeting_bin();
+    int place;
+    int index;
+    int bin;
+    place = random_below(7) - 3;
+    if (place < 0) begin
+      index = (edge_number + 1 + place) & 7;
+      bin = slot_bin[index];
+      if (slot_kind[index] == DRAINED)
+        return bin;
+    end else begin
+      bin = (pointer + place) & (BINS - 1);
+      if (precount[bin] > THRESHOLD - place)
+        return bin;
+    end
+    if (random_below(64) == 0)
+      return bin;
+    return -1;
   endfunction
 
   task automatic request_read(input int bin);
@@ -484,7 +643,12 @@ module histogram_drain_tb;
       for (int lane = 0; lane < 3; lane++)
         if (random_below(100) < lanes_percent)
           put_gap(lane, background_bin());
-      if (reads && random_below(4) == 0) begin
+      if (reads && random_below(100) < meet_percent) begin
+        int bin;
+        bin = meeting_bin();
+        if (bin >= 0 && bin != bin_at && bin != bin_above && read_free())
+          request_read(bin);
+      end else if (reads && random_below(4) == 0) begin
         int bin;
         do
           bin = random_below(BINS);
@@ -579,6 +743,80 @@ module histogram_drain_tb;
     read_count(bin, value);
   endtask
 
+  // The bin reaches the given pre-count at the edge that chooses its slot,
+  // as in the threshold case, and keeps taking three gaps a cycle for six
+  // cycles after it. Its own read has its earliest slot at choice + lead.
+  task automatic meet_case(input int bin, input int start_count, input int lead, output int choice);
+    int first;
+    int whole;
+    int rest;
+
+    @(negedge clk);
+    quiet_inputs();
+    first = edge_number + 1;
+    choice = first + ((bin - pointer) & (BINS - 1));
+    whole = start_count / 3;
+    rest = start_count % 3;
+    if (choice - whole - ARRIVAL - 1 < first)
+      choice += BINS;
+    watch_bin = bin;
+    watch_from = choice - 3;
+    watch_choice_edge.delete();
+    watch_choice_count.delete();
+    watch_choice_kind.delete();
+    watch_read_edges.delete();
+
+    for (int edge_to_drive = first; edge_to_drive <= choice + READ_WAIT + WRITE_DELAY; edge_to_drive++) begin
+      if (edge_to_drive == choice - whole - ARRIVAL - 1)
+        for (int lane = 0; lane < rest; lane++)
+          put_gap(lane, bin);
+      if (edge_to_drive >= choice - whole - ARRIVAL && edge_to_drive <= choice + 6)
+        for (int lane = 0; lane < 3; lane++)
+          put_gap(lane, bin);
+      if (edge_to_drive == choice + lead - READ_DELAY)
+        request_read(bin);
+      @(negedge clk);
+      quiet_inputs();
+    end
+    watch_bin = -1;
+  endtask
+
+  function automatic string from_choice(input int offset);
+    if (offset == 0)
+      return "c";
+    return $sformatf((offset > 0) ? "c+%0d" : "c%0d", offset);
+  endfunction
+
+  // Reads of a threshold bin with earliest slots from two slots ahead of
+  // its choice to the slot of its write back, then a read clear of the
+  // drain that must return every gap given to it.
+  task automatic meet_cases(input int bin, input int start_count, input string name);
+    int          leads [6] = '{-2, 0, 1, 2, 3, 4};
+    slot_kind_t  expected_kind;
+    int          choice;
+    logic [63:0] value;
+    bit          ok;
+    bit          case_ok;
+    string       seen;
+
+    expected_kind = (start_count > THRESHOLD) ? DRAINED : SKIPPED;
+    ok = 1'b1;
+    seen = "";
+    foreach (leads[index]) begin
+      meet_case(bin, start_count, leads[index], choice);
+      case_ok = last_read_earliest == choice + leads[index] && last_read_value === last_read_exact
+                && (last_read_slot <= choice
+                    || (watch_choice_edge.size() > 0 && watch_choice_edge[0] == choice
+                        && watch_choice_count[0] == start_count && watch_choice_kind[0] == expected_kind));
+      seen = {seen, $sformatf(", %s %s %0d", from_choice(leads[index]), from_choice(last_read_slot - choice),
+                              last_read_value)};
+      read_count(bin, value);
+      ok &= case_ok && value === 64'(tally[bin]);
+    end
+    check(ok, name, $sformatf("bin %0d at %0d when chosen at c, earliest slot, slot and value of each read%s",
+                              bin, start_count, seen));
+  endtask
+
   // ------------------------------------------------------------------
   // Test
   // ------------------------------------------------------------------
@@ -592,6 +830,7 @@ module histogram_drain_tb;
 
     failures = 0;
     seed = 32'h5EED_0B1E;
+    meet_percent = 15;
     bin_at = 20;
     bin_above = 52;
     reset = 1'b1;
@@ -607,6 +846,12 @@ module histogram_drain_tb;
 
     // skipped and drained slots with reads between them
     traffic(600, 75, 1'b1);
+    idle(12);
+
+    // reads aimed at the drain
+    meet_percent = 100;
+    traffic(3000, 100, 1'b1);
+    meet_percent = 15;
     idle(12);
 
     // a bin at the threshold when its slot is chosen
@@ -657,6 +902,10 @@ module histogram_drain_tb;
     traffic(200, 75, 1'b1);
     idle(12);
 
+    // reads against the drain of both threshold bins
+    meet_cases(bin_at, THRESHOLD, "threshold/at_read");
+    meet_cases(bin_above, THRESHOLD + 1, "threshold/above_read");
+
     // every bin against its gaps
     wrong = 0;
     for (int bin = 0; bin < BINS; bin++) begin
@@ -692,6 +941,22 @@ module histogram_drain_tb;
                                                         cycles_checked - busy_mismatches, cycles_checked));
     check(scan_cycles == 10 && scan_misses == 0, "scan/clocks",
           $sformatf("rclk and wclk rose in %0d of %0d cycles with scan_en at 1", scan_cycles - scan_misses, scan_cycles));
+    check(read_slot_errors == 0 && slots_read > 0, "reads/slot",
+          $sformatf("%0d reads each took one slot at least %0d slots from other accesses of their bin; %0d near the pointer, of which %0d met an access of their bin and %0d waited up to %0d slots",
+                    slots_read, WRITE_DELAY, reads_meeting, reads_met_drain, reads_waited, longest_wait));
+    check(read_exact_mismatches == 0 && reads_returned == slots_read, "reads/exact",
+          $sformatf("%0d of %0d reads returned the exact count of their bin at their slot",
+                    reads_returned - read_exact_mismatches, slots_read));
+    check(exact_mismatches == 0 && exact_checked > 0, "counts/exact",
+          $sformatf("%0d of %0d drained, read and clear slots took the exact count of their bin",
+                    exact_checked - exact_mismatches, exact_checked));
+    check(reads_behind[1] >= 5 && reads_behind[2] >= 5 && reads_behind[3] >= 5 && reads_behind[4] >= 5
+          && reads_skipped_behind >= 10 && reads_ahead[0] >= 10 && reads_ahead[1] >= 10 && reads_ahead[2] >= 10
+          && reads_met_drain >= 50 && reads_waited >= 50,
+          "reads/meet",
+          $sformatf("reads whose bin was drained 1, 2, 3, 4 slots before their earliest slot: %0d %0d %0d %0d, skipped then: %0d, 0, 1, 2 slots ahead of the pointer: %0d %0d %0d",
+                    reads_behind[1], reads_behind[2], reads_behind[3], reads_behind[4], reads_skipped_behind,
+                    reads_ahead[0], reads_ahead[1], reads_ahead[2]));
     check(precount_overflows == 0, "model/precount", $sformatf("%0d pre-counts above 255 in the model",
                                                                precount_overflows));
 
