@@ -488,7 +488,8 @@ out. The others are caught by a testbench run or by a unit test of the
 project that starts near a counting limit (``make check-mutant-tests``).
 
 Each survivor given as equivalent was also run through the equivalence tool
-against the clean RTL (run r29, ``make check-mutant-equiv``), first at its
+against the clean RTL (``make check-mutant-equiv``, run r29 on the release
+1.3 RTL and run r38 on the release 1.4 RTL), first at its
 own module and then at the smallest set of neighbouring modules that its
 reason needs. A proof from the reset holds every reset for its least length
 (specification, section 7.3), compares the outputs outside the resets, and
@@ -836,13 +837,14 @@ RTL. Line numbers are those of the release 1.4 RTL.
    * - ``hist_sram.sv:36``
      - write enable of the count memory stuck at 1
      - r27, top, seed 5
-     - Not proved: the equivalence tool gave no answer within 900 s on
-       ``gap_histogram`` with the count memory built from its model.
-       Argument: the extra writes fall into the reset and the first four
-       edges after it, ahead of the clear round that the reset starts, which
-       rewrites every word, and no bin read is taken before the round ends.
-       Since release 1.4 the write clock rises only in write slots outside
-       scan, so the enable no longer adds a write there.
+     - Proved equivalent on the release 1.4 RTL by the equivalence tool
+       (sequential from the reset, ``gap_histogram`` with the count memory
+       built from its model, run r38). The write clock rises only in write
+       slots outside scan, so the enable adds no write. On the release 1.3
+       RTL the tool gave no answer within 900 s (run r29), and the reason
+       was an argument: the extra writes fall into the reset and the first
+       four edges after it, ahead of the clear round that the reset starts,
+       which rewrites every word.
    * - ``gap_histogram.sv:105``
      - skip rule of bin 61 inverted
      - r36, partition
@@ -865,9 +867,11 @@ RTL. Line numbers are those of the release 1.4 RTL.
    * - ``gap_histogram.sv:305``
      - ``s3_valid`` stuck at 1 in the read result's valid
      - r36, top
-     - Not run through the equivalence tool. Argument: ``s3_read`` is set
-       only by a read slot, which is never skipped, so ``s3_valid`` is 1
-       whenever ``s3_read`` is, and both are cleared by the reset.
+     - Proved equivalent by the equivalence tool (sequential from the
+       reset, ``gap_histogram`` with the memory compared at its pins, run
+       r38). ``s3_read`` is set only by a read slot, which is never skipped,
+       so ``s3_valid`` is 1 whenever ``s3_read`` is, and both are cleared by
+       the reset.
    * - ``reg_port.sv:91``
      - ``!xack_sync`` stuck at 1 in the acceptance of a request
      - r27, top, seed 5
@@ -1136,3 +1140,35 @@ its fix and the run that covers it.
        early tap, through the buffer that used to feed the pins.
      - hold at FF in sign-off, and the memory's clock slew in the project's
        clock slew check (runs r36 and r37)
+
+One further finding came from the drain unit test once its reads were aimed
+at the drain, after release run r37 (run r38). It is given in the following
+table in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 39 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F5
+     - A read of a bin waits while the bin is in flight in the drain
+       pipeline, and the wait looks at the stages' valid bits. A skipped
+       slot leaves them low, so a read of a bin whose slot was skipped in
+       the last three cycles does not wait, and its ``csr_rvalid`` comes up
+       to three ``clk`` cycles sooner than in release 1.3 (read done after
+       edge c + 4 against c + 7 for a bin chosen at edge c). No value
+       changes, and neither the partition's bus nor the register port fixes
+       the length of a read, but the plan asked that nothing change at a
+       port.
+     - low
+     - None in release 1.4, whose layouts are signed off. The interface
+       specification, sections 7 and 8, now states the shorter read. The
+       fix for a later stepping lets the wait compare each stage's address
+       whether its slot was skipped or not, which gives the wait of release
+       1.3.
+     - ``check-mutant-tests``, test ``drain``, check ``reads/slot``, which
+       accepts either length and checks the value and the slot taken

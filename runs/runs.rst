@@ -115,6 +115,8 @@ r37_release (eco_c)                gap_port   sign-off      +68.6    0        +9
 r37_release (eco_c)                top        sign-off      +118.8   0        +7.7      0     80.76 mW, DRC 0
 r37_release (split)                gap_port   sign-off      +81.9    0        +8.4      0     11.06 mW, DRC 0
 r37_release (split)                top        sign-off      +94.2    0        +14.8     0     90.35 mW, DRC 0
+r38_drain_reads_equivalence        gap_port   unit tests    n/a      n/a      n/a       n/a   38 of 38 mutants
+r38_drain_reads_equivalence        both       equivalence   n/a      n/a      n/a       n/a   15 of 22 proved
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

@@ -23,7 +23,9 @@ Release 1.4 is the next stepping of the base. The histogram drain skips a
 slot whose bin holds a pre-count of 36 or less, and the histogram memory's
 read and write clocks are gated, so that each partition draws 9.86 mW
 with the sustained workload against 15.52 mW in release 1.3, and the block
-80.76 mW against 126.07 mW. Nothing changes at a port or register. It was
+80.76 mW against 126.07 mW. No value at a port or register changes, but a
+histogram read that meets a skipped slot can end up to three cycles sooner
+(section "Status"). It was
 judged by one `make signoff` in release mode from a clean checkout of
 commit f82c189 with an empty build folder (run r37,
 `runs/r37_release.rst`), over the partitions and tops of `base`, `eco_a`,
@@ -118,9 +120,10 @@ an estimate.
   gives the breakdown by group and by unit from a level's sign-off folder.
 - A unit test drives the drain at the partition's fastest read rate, with a
   bin at the threshold and one above it, and checks every rising edge of
-  both gated clocks against a model of the drain. Twelve mutants of the
-  threshold, skip rule and gates are caught by it (`make
-  check-mutant-tests`).
+  both gated clocks against a model of the drain. Since run r38, 121 of
+  its 297 register reads meet a bin that the drain has in flight or is
+  about to choose. Fifteen mutants of the threshold, skip rule, gates
+  and the read's wait are caught by it (`make check-mutant-tests`).
 - The derivative's global route derates M6 by its supply straps' share
   (15%), which took its tightest gcell over the lower ring half from 113%
   to 99% (run r36).
@@ -162,6 +165,13 @@ Open and weaknesses:
   and the top's hold slack fell from +10.4 to +7.7 ps. The east column's tap
   tree came out one level deeper, and the tap balancing can only add delay
   (runs r36 and r37).
+- A histogram read of a bin whose drain slot was skipped in the last three
+  cycles does not wait for it, so its `csr_rvalid` comes up to three `clk`
+  cycles sooner than in release 1.3, and a register access can end one
+  `reg_clk` cycle sooner. No value changes and neither bus fixes the length
+  of a read, but the plan asked that nothing change at a port. The fix
+  needs new layouts and is left to a later stepping (design review, F5;
+  run r38).
 - The derivative's partition reads 99% at its tightest gcell at global
   route, with M6 derated by its supply straps (run r36).
 - Behind its clock gates the histogram memory is clocked 22 ps later at SS
@@ -186,13 +196,11 @@ Open and weaknesses:
 - Results repeat exactly only at the pinned thread count (`THREADS=8`).
 - Mutants: HIST_NOMINAL bits reach only the first bin decoder in the
   bench. Survivors that need more events than a run holds are caught only
-  by `make check-mutant-tests`, which sign-off does not count; three new
-  survivors of release 1.4 in the drain are among them or argued
-  equivalent (design review, section 4). The equivalence runs of the 21
-  survivors given as equivalent (run r29, 13 proved) were made on the
-  release 1.3 RTL and were not run again on the changed histogram. The
-  drain unit test keeps every register read clear of the bins in flight, so
-  reads that meet the drain are tested only by the older histogram tests.
+  by `make check-mutant-tests`, which sign-off does not count; two of the
+  three new survivors of release 1.4 in the drain are among them (design
+  review, section 4). Of the 22 survivors given as equivalent, the
+  equivalence tool proved 15 on the release 1.4 RTL and gave no proof for
+  7, whose reasons stay arguments (run r38).
 
 ## Building and testing
 
@@ -228,7 +236,7 @@ Other targets:
 | `make checks-bad` | each own check on its failing input |
 | `make check-mutant-tests` | unit tests at the counting limits and of the drain's skips and gated clocks, each against its mutants |
 | `make power-breakdown DESIGN=gap_port` | power of a signed-off level by group and by unit, into `build/power/` |
-| `make check-mutant-equiv` | equivalence runs of the survivors given as equivalent against the clean RTL, about 50 minutes |
+| `make check-mutant-equiv` | equivalence runs of the survivors given as equivalent against the clean RTL, about 40 minutes |
 | `make handoff-all` | GDS, LEF, Liberty, netlists, SPEF, SDC and reports of every revision, the whole block included |
 | `make handoff-bad-all` | each view check on its failing input, for the base and the derivative |
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
