@@ -162,6 +162,9 @@ module gap_histogram #(
     logic [63:0] memory_data;
     logic [63:0] write_data;
 
+    logic        s0_slot;
+    logic        s1_slot;
+    logic        s2_slot;
     logic        s0_valid;
     logic        s0_read;
     logic        s0_clear;
@@ -189,10 +192,12 @@ module gap_histogram #(
     // The pointer does not move in a read slot, so the read must also
     // keep clear of the next three pointer slots. A bin read back
     // within four slots of its last one would miss the write back.
+    // A skipped slot blocks the read as a drained one does, so that a
+    // read takes the same slot whether its bin was skipped or not.
     assign read_blocked = (read_ahead < 6'd3)
-                       || (s0_valid && (s0_address == read_address))
-                       || (s1_valid && (s1_address == read_address))
-                       || (s2_valid && (s2_address == read_address));
+                       || (s0_slot && (s0_address == read_address))
+                       || (s1_slot && (s1_address == read_address))
+                       || (s2_slot && (s2_address == read_address));
 
     assign read_issue[memory] = read_here && !read_blocked && !clear_busy && !clear_start;
     assign slot_clear         = clear_start || (clear_remaining != 7'd0);
@@ -235,6 +240,19 @@ module gap_histogram #(
         s0_valid <= !slot_skip;
         s0_read  <= read_issue[memory];
         s0_clear <= slot_clear && !read_issue[memory];
+      end
+    end
+
+    // Stages holding a slot, drained or skipped
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        s0_slot <= 1'b0;
+        s1_slot <= 1'b0;
+        s2_slot <= 1'b0;
+      end else begin
+        s0_slot <= 1'b1;
+        s1_slot <= s0_slot;
+        s2_slot <= s1_slot;
       end
     end
 
