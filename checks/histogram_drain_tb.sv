@@ -172,6 +172,7 @@ module histogram_drain_tb;
   bit          settled [BINS];
   int          last_access_edge [BINS];
   slot_kind_t  last_access_kind [BINS];
+  int          last_skip_edge [BINS];
   int          last_request_edge;
   bit          request_open;
   int          precount_overflows;
@@ -203,6 +204,8 @@ module histogram_drain_tb;
   int          exact_mismatches;
   int          read_exact_mismatches;
   int          read_slot_errors;
+  int          read_skip_errors;
+  int          reads_after_skip;
   int          reads_meeting;
   int          reads_behind [1:WRITE_DELAY];
   int          reads_skipped_behind;
@@ -230,6 +233,7 @@ module histogram_drain_tb;
       settled[bin] = 1'b0;
       last_access_edge[bin] = -100;
       last_access_kind[bin] = NONE;
+      last_skip_edge[bin] = -100;
     end
     watch_bin = -1;
     last_request_edge = -100;
@@ -481,6 +485,19 @@ module histogram_drain_tb;
       last_access_edge[bin] = edge_number;
       last_access_kind[bin] = kind;
     end
+
+    // A skipped slot must hold the read back as a drained one does, so
+    // that the read's slot does not show whether its bin was skipped.
+    if (kind == READ && last_skip_edge[bin] > edge_number - WRITE_DELAY) begin
+      if (read_skip_errors < 5)
+        $display("      edge %0d: read slot of bin %0d %0d edges after its skipped slot", edge_number, bin,
+                 edge_number - last_skip_edge[bin]);
+      read_skip_errors++;
+    end
+    if (kind == READ && last_skip_edge[bin] >= read_pending_edge - WRITE_DELAY)
+      reads_after_skip++;
+    if (kind == SKIPPED)
+      last_skip_edge[bin] = edge_number;
 
     if (sampled_request === 1'b1) begin
       int ahead;
@@ -944,6 +961,9 @@ module histogram_drain_tb;
     check(read_slot_errors == 0 && slots_read > 0, "reads/slot",
           $sformatf("%0d reads each took one slot at least %0d slots from other accesses of their bin; %0d near the pointer, of which %0d met an access of their bin and %0d waited up to %0d slots",
                     slots_read, WRITE_DELAY, reads_meeting, reads_met_drain, reads_waited, longest_wait));
+    check(read_skip_errors == 0 && reads_after_skip >= 10, "reads/skipped",
+          $sformatf("%0d reads met a skipped slot of their bin, %0d of them within %0d slots of it",
+                    reads_after_skip, read_skip_errors, WRITE_DELAY - 1));
     check(read_exact_mismatches == 0 && reads_returned == slots_read, "reads/exact",
           $sformatf("%0d of %0d reads returned the exact count of their bin at their slot",
                     reads_returned - read_exact_mismatches, slots_read));
