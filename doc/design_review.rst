@@ -1156,19 +1156,16 @@ table in the same form.
      - Covered by
    * - F5
      - A read of a bin waits while the bin is in flight in the drain
-       pipeline, and the wait looks at the stages' valid bits. A skipped
+       pipeline, and the wait looked at the stages' valid bits. A skipped
        slot leaves them low, so a read of a bin whose slot was skipped in
-       the last three cycles does not wait, and its ``csr_rvalid`` comes up
-       to three ``clk`` cycles sooner than in release 1.3 (read done after
+       the last three cycles did not wait, and its ``csr_rvalid`` came up to
+       three ``clk`` cycles sooner than in release 1.3 (read done after
        edge c + 4 against c + 7 for a bin chosen at edge c). No value
-       changes, and neither the partition's bus nor the register port fixes
-       the length of a read, but the plan asked that nothing change at a
-       port.
+       changed, but the cycle of a port did.
      - low
-     - None in release 1.4, whose layouts are signed off. The interface
-       specification, sections 7 and 8, now states the shorter read. The
-       fix for a later stepping lets the wait compare each stage's address
-       whether its slot was skipped or not, which gives the wait of release
-       1.3.
-     - ``check-mutant-tests``, test ``drain``, check ``reads/slot``, which
-       accepts either length and checks the value and the slot taken
+     - Three stage bits beside the valid bits mark every slot, drained or
+       skipped, and the read's wait looks at them, which gives the wait of
+       release 1.3 (specification, section 5.6; run r39).
+     - ``check-mutant-tests``, test ``drain``, check ``reads/skipped``,
+       which fails on the first build of release 1.4 (case
+       ``drain_read_skip_no_wait``)

@@ -447,15 +447,11 @@ The top's snapshot is cleared by the core reset.
 
 Register banks that load rarely are clock gated, and the test enable of each
 gate is ``scan_en``. The histogram memory's read and write clocks are gated in
-the slots that skip it (specification, section 5.6). No value at a port or
-register changes with this: every count, record, counter and read value is
-that of a drain that reads and writes in every slot. The length of a
-histogram read can change, which neither the partition's bus nor the
-register port fixes (sections 4.3 and 5). A skipped slot puts nothing in
-flight, so a read of that bin does not wait for it (section 8), and its
-``csr_rvalid`` can come up to three ``clk`` cycles sooner than with a drain
-that reads in every slot. At the register port the access can then end at most
-one ``reg_clk`` cycle sooner.
+the slots that skip it (specification, section 5.6). Nothing of this can be
+seen at a port or register: every count, record, counter and read value,
+and the cycle of every ``csr_rvalid``, is that of a drain that reads and
+writes in every slot. A skipped slot holds back a read of its bin exactly as
+a drained slot does (section 8).
 
 The partition has four scan chains and the top one chain for each clock.
 
@@ -478,9 +474,10 @@ address or resource, or states that the order is free.
        cycle are counted later, so none is lost or counted twice. If the bin
        is in flight in the drain pipeline, the read waits until it has left.
        Whether the drain skipped the bin's last slot (specification, section
-       5.6) cannot be seen in the value: the read adds the whole pre-count in
-       its own slot, so it returns the same value either way. A skipped slot
-       puts nothing in flight, so the read does not wait for it.
+       5.6) cannot be seen: the read adds the whole pre-count in its own
+       slot, so it returns the same value either way, and a skipped slot
+       holds the read back as a drained one does, so it also takes the same
+       slot.
    * - Register read of a bin against a clear round
      - The read waits until the round has ended and returns the gaps counted
        from the cut (section 8.1).

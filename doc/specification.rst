@@ -683,10 +683,10 @@ slots are at most 3/37 = 8.1% of cycles.
 A register read of a bin takes one drain slot of its memory. The bin is read,
 the pre-count is taken in that slot, and the sum is written back and returned.
 The round-robin pointer does not advance in a slot taken by a read. A read
-waits while its bin is in flight in the drain pipeline. A skipped slot puts
-nothing in flight, so a read does not wait for it. What a read returns when
-it meets the drain or a clear is given in the interface specification,
-section 8. Clears are described in section 6.5.
+waits while a slot of its bin is in the first three stages of the drain,
+whether that slot was drained or skipped, so it takes the same slot either
+way. What a read returns when it meets the drain or a clear is given in the
+interface specification, section 8. Clears are described in section 6.5.
 
 5.7 Port counters
 -----------------

@@ -81,11 +81,10 @@ release 1.3, and an access at the register port can end at most one
 ``reg_clk`` cycle sooner. No value changes, and neither bus fixes the length
 of a read (interface specification, sections 4.3 and 5), but the plan asked
 that nothing change at a port. The interface specification stated that
-every read latency stayed as before. It now states the shorter read
-(sections 7 and 8), and the design review gives the finding as F5 (section
-7). The fix lets the wait compare each stage's address whether its slot
-was skipped or not. It changes the RTL and every layout of release 1.4, so
-it is left to a later stepping.
+every read latency stayed as before, which the RTL did not meet. The design
+review gives the finding as F5 (section 7). The fix lets the wait look at
+every slot in the first three stages, drained or skipped. It changes the
+RTL and every layout, and is taken in run r39.
 
 3. Equivalence runs on the release 1.4 RTL
 ==========================================
