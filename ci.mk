@@ -17,8 +17,7 @@ ci: ci-model ci-function ci-eco ci-cases check-mutant-tests ci-place ci-floorpla
 ci-model:
 	python3 -B -m unittest discover -s model
 
-# Both levels run side by side. The top's mutant runs take about twice the
-# partition's, so the top gets twice the cores and both end together.
+# Both levels run side by side, the top's longer mutant runs on more cores.
 CI_FUNCTION_LEVELS = gap_port steatite_gap
 CI_FUNCTION_JOBS_gap_port     = 5
 CI_FUNCTION_JOBS_steatite_gap = 10
