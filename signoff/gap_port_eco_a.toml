@@ -184,10 +184,10 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_21731_", "_21732_", "_21735_", "_21737_", "_30828_", "_30829_",
-          "_30830_", "_30831_", "_30832_", "_30833_", "_30845_", "_30846_",
-          "_30847_", "_30848_", "_30849_", "_30850_", "_30851_", "_30852_",
-          "_30853_", "_30854_", "_30855_"]
+except = ["_19030_", "_19031_", "_19052_", "_19053_", "_19054_", "_29587_",
+          "_29588_", "_29589_", "_29590_", "_29591_", "_29592_", "_29593_",
+          "_29594_", "_29595_", "_29596_", "_29603_", "_29604_", "_29605_",
+          "_29606_", "_29607_", "_29613_", "_29614_"]
 reason = "gates of the base that the functional patch leaves without a load"
 
 # At most 1.5% of the partition's cells (fill, taps and memories left

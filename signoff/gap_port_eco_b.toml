@@ -179,11 +179,14 @@ reason = "gap and train measurement needs only each block's sync header and bloc
 # ------------------------------------------------------------------
 
 # The patch adds no register, so the clock tree and the scan chains are
-# those of the base.
+# those of the base. The cells listed are a base gate that drives nothing
+# once the patch is in, and is removed, and base cells that legalization
+# moved by one site beside the patch's cells.
 [frozen]
 start  = "build/gap_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the functional patch only adds cells; no base cell is removed, moved or resized"
+except = ["_30288_", "_30051_", "_30090_", "_30171_"]
+reason = "a gate of the base that the functional patch leaves without a load (_30288_), and cells of the base that legalization moved by one site beside the patch's cells (_30051_, _30090_, _30171_), counted among the cells moved"
 
 # At most 1.5% of the partition's cells (fill, taps and memories left
 # out) may be added or moved: 315 of the 21,016 before the spare cells,
