@@ -1267,27 +1267,29 @@ script finds the compares from the ``count_long_frames`` registers, takes
 the fewest free spare gates within 20 um of each place, and checks each
 patched slot against the netlist of the patched RTL over all 131,072 values
 of its bits and valid flag. The following table gives the mapping on the
-release 1.4 base (run r36). An exclamation mark stands for a bit's complement,
+release 1.4 base (run r39). An exclamation mark stands for a bit's complement,
 which the scan flops give at QN, and bits are numbered as in ``slot_length``,
 16 to a slot. Inputs are given in pin order (A1, A2, B1, B2 or A1, A2, B).
 
 ======  ==========================  ===================  ===============================================
 Slot    Spare                       Gate                 Inputs
 ======  ==========================  ===================  ===============================================
-0       ``spare_g12_oai22_0``       OAI22, first         !len[2], len[3], !len[1], !len[0]
-0       ``spare_g12_oai21_0``       OAI21, to B2 and B3  first, len[3], len[4]
-1       ``spare_length1_oai21_1``   OAI21, first         !len[17], !len[16], !len[18]
-1       ``spare_length1_oai21_0``   OAI21, to B2 and B3  first, len[19], len[20]
-2       ``spare_g02_oai22_0``       OAI22, first         !len[34], len[35], !len[33], !len[32]
-2       ``spare_g02_oai21_1``       OAI21, to B2 and B3  first, len[35], len[36]
+0       ``spare_g12_oai22_0``       OAI22, first         !len[4], !len[2], !len[1], !len[0]
+0       ``spare_g12_oai21_1``       OAI21, to B2 and B3  first, len[3], len[4]
+1       ``spare_g12_aoi21_1``       AOI21, first         len[16], len[17], len[18]
+1       ``spare_g12_aoi21_0``       AOI21, second        !len[19], first, !len[20]
+1       ``spare_g12_inv2``          INV, to B2 and B3    second
+2       ``spare_g12_oai21_0``       OAI21, first         !len[33], !len[32], !len[35]
+2       ``spare_g12_aoi22_0``       AOI22, to B2 and B3  len[36], first, len[34], len[36]
 ======  ==========================  ===================  ===============================================
 
-Six spares of three clusters serve the change, and 32 pins are connected
-again. The 30 nets whose pins changed are routed again, with every other
+Seven spares of one cluster serve the change, and 34 pins are connected
+again. The 29 nets whose pins changed are routed again, with every other
 wire within 10 um held, and no other net changes. The longest spare net is
-18.7 um and the slowest edge of a touched net 152.8 ps at SS, against the
-limit of 160 ps. On the release 1.3 base (run r31) the same search took
-seven spares of two clusters and connected 35 pins again.
+11.1 um and the slowest edge of a touched net 94.2 ps at SS, against the
+limit of 160 ps. On the first build of release 1.4 (run r36) the same search
+took six spares of three clusters and connected 32 pins again, and on the
+release 1.3 base (run r31) seven spares of two clusters and 35 pins.
 
 The directed case of ECO C ends frames of 1517 to 1524 octets in every block
 of a cycle, alone, with frames of one octet after them and with
