@@ -129,9 +129,11 @@ SPARE_CONE_DISTANCE  =
 # input selects and the fabric's registers meet, reached 103% of its
 # routing at global route with 0.50. Lower densities spread that edge's
 # cells: 0.35 gave 95% on the release 1.2 partitions but 100% on those
-# with spare cells and the setup margin, and 0.30 gives 95% (run r30).
+# with spare cells and the setup margin, and 0.30 gave 95% (run r30).
+# On the partitions of run r39, 0.30 gave 100% and 102% after repair,
+# with more repair buffers at that edge, and 0.25 gives 93%.
 # The spine holds the top's only rows, so nothing else moves far.
-PLACE_DENSITY = 0.30
+PLACE_DENSITY = 0.25
 CELL_PAD      = 0
 
 export PARTITIONS PARTITION_DIR PARTITION_COLUMNS CHANNEL_WIDTH EDGE_CHANNEL SPINE_HEIGHT
