@@ -117,6 +117,13 @@ r37_release (split)                gap_port   sign-off      +81.9    0        +8
 r37_release (split)                top        sign-off      +94.2    0        +14.8     0     90.35 mW, DRC 0
 r38_drain_reads_equivalence        gap_port   unit tests    n/a      n/a      n/a       n/a   38 of 38 mutants
 r38_drain_reads_equivalence        both       equivalence   n/a      n/a      n/a       n/a   15 of 22 proved
+r39_read_wait (base)               gap_port   record runs   +82.3    0        +8.7      0     9.86 mW, gcell 74%
+r39_read_wait (base)               top        record runs   +86.4    0        +16.7     0     80.78 mW, gcell 93%
+r39_read_wait (eco_a)              gap_port   record runs   +82.3    0        +8.7      0     51 added, 0 moved
+r39_read_wait (eco_b)              gap_port   record runs   +68.0    0        +8.7      0     76 added, 3 moved
+r39_read_wait (eco_c)              gap_port   record runs   +72.3    0        +8.7      0     0 added, 0 moved
+r39_read_wait (split)              gap_port   record runs   +81.5    0        +9.0      0     11.13 mW, gcell 99%
+r39_read_wait (split)              top        record runs   +71.0    0        +14.5     0     90.91 mW, gcell 94%
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.
