@@ -521,7 +521,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
        ``gap_histogram``), each of the three. The third gap of a cycle
        follows a terminate in the same cycle, so it is at most 48 octets, and
        a deviation is never larger than its gap.
-   * - ``gap_histogram.sv:261``
+   * - ``gap_histogram.sv:279``
      - ``s2_valid`` set by the reset
      - r12
      - Not proved: the equivalence tool gave no answer within 900 s on
@@ -529,7 +529,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
        Argument: its one extra write, in the first cycle after the reset,
        comes before the clear round that the reset starts, which rewrites
        every word.
-   * - ``gap_histogram.sv:230``
+   * - ``gap_histogram.sv:235``
      - ``s0_valid`` held at 1 in the reset
      - r12
      - Not proved: the equivalence tool gave no answer within 900 s on
@@ -576,7 +576,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
        ``port_counters``, with the gates of all twelve counters open). In a
        cycle in which the gate would stay shut, the counter loads its own
        value.
-   * - ``gap_histogram.sv:260``
+   * - ``gap_histogram.sv:278``
      - ``s3_clear`` stuck at 0
      - r12
      - ``check-mutant-tests``, case ``histogram_clear_end``. HIST_CLEAR_BUSY
@@ -701,7 +701,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
      - r19, top, seed 3
      - |hist_clear|, seven records a port while ``rec_ready`` is held low,
        so that both entries of every port's link buffer fill.
-   * - ``gap_histogram.sv:197``
+   * - ``gap_histogram.sv:202``
      - a bin read issued while its bin is in flight
      - r19, top, seed 4
      - |hist_read|, 32 reads of a counting bin on every port, then the bin
@@ -810,7 +810,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
      - r27, partition, seed 6
      - ``check-mutant-tests``, case ``histogram_read_bit48``, which the tests
        of r19 already catch. The bit is never set in a run.
-   * - ``gap_histogram.sv:304``
+   * - ``gap_histogram.sv:322``
      - HIST_CLEAR_BUSY held by the last two stages of the round alone
      - r27, partition, seed 6
      - ``check-mutant-tests``, case ``histogram_busy_round``, which the
@@ -864,7 +864,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
        the memory left unread in the slot of bin 43. Register reads still
        add the pre-count, so counts stay exact until 256 gaps wait in the
        pre-counter, which the locked workload never reaches in that bin.
-   * - ``gap_histogram.sv:305``
+   * - ``gap_histogram.sv:323``
      - ``s3_valid`` stuck at 1 in the read result's valid
      - r36, top
      - Proved equivalent by the equivalence tool (sequential from the
