@@ -489,7 +489,9 @@ project that starts near a counting limit (``make check-mutant-tests``).
 
 Each survivor given as equivalent was also run through the equivalence tool
 against the clean RTL (``make check-mutant-equiv``, run r29 on the release
-1.3 RTL and run r38 on the release 1.4 RTL), first at its
+1.3 RTL, run r38 on the first build of release 1.4, and run r39 for the six
+cases whose levels hold ``gap_histogram``, on the RTL with the read wait
+fix), first at its
 own module and then at the smallest set of neighbouring modules that its
 reason needs. A proof from the reset holds every reset for its least length
 (specification, section 7.3), compares the outputs outside the resets, and
@@ -839,7 +841,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
      - r27, top, seed 5
      - Proved equivalent on the release 1.4 RTL by the equivalence tool
        (sequential from the reset, ``gap_histogram`` with the count memory
-       built from its model, run r38). The write clock rises only in write
+       built from its model, runs r38 and r39). The write clock rises only in write
        slots outside scan, so the enable adds no write. On the release 1.3
        RTL the tool gave no answer within 900 s (run r29), and the reason
        was an argument: the extra writes fall into the reset and the first
@@ -868,8 +870,8 @@ RTL. Line numbers are those of the release 1.4 RTL.
      - ``s3_valid`` stuck at 1 in the read result's valid
      - r36, top
      - Proved equivalent by the equivalence tool (sequential from the
-       reset, ``gap_histogram`` with the memory compared at its pins, run
-       r38). ``s3_read`` is set only by a read slot, which is never skipped,
+       reset, ``gap_histogram`` with the memory compared at its pins, runs
+       r38 and r39). ``s3_read`` is set only by a read slot, which is never skipped,
        so ``s3_valid`` is 1 whenever ``s3_read`` is, and both are cleared by
        the reset.
    * - ``reg_port.sv:91``

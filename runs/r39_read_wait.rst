@@ -30,7 +30,11 @@ and fails on the first build of release 1.4, kept as case
 the read's wait from run r38 follow the new lines. ``make
 check-mutant-tests`` passes on the clean RTL and catches all 39 cases. With
 the fix, bin 20 (skipped at its choice) and bin 52 (drained) are both read at
-edge c + 4 from every earliest slot (check ``threshold/at_read``).
+edge c + 4 from every earliest slot (check ``threshold/at_read``). The
+six survivors given as equivalent whose levels hold ``gap_histogram`` were
+run through the equivalence tool again on the fixed RTL, and all six proved
+(``make check-mutant-equiv`` with their names, 5 minutes 24 s). The two
+that gave no answer in run r38 were not run again.
 
 2. Layouts
 ==========

@@ -200,7 +200,7 @@ Open and weaknesses:
   three new survivors of release 1.4 in the drain are among them (design
   review, section 4). Of the 22 survivors given as equivalent, the
   equivalence tool proved 15 on the release 1.4 RTL and gave no proof for
-  7, whose reasons stay arguments (run r38).
+  7, whose reasons stay arguments (runs r38 and r39).
 
 ## Building and testing
 
