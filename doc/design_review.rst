@@ -1128,8 +1128,8 @@ its fix and the run that covers it.
      - The derivative's partition goal is 12.4 mW (8 x 12.4 + 1.98 =
        101.2 mW). The base nests as it stands (8 x 11.6 + 1.90 = 94.7 mW
        against 95.0 mW).
-     - the power goals of sign-off at both levels of both products (runs r36
-       and r37)
+     - the power goals of sign-off at both levels of both products (runs r36,
+       r37 and r40)
    * - F4
      - The clock tree feeds both histogram memory pins from a tap above the
        nearest register leaf, which clocks the memory ahead of its registers
@@ -1141,7 +1141,7 @@ its fix and the run that covers it.
      - Both gates are placed beside their memory pins and fed from the same
        early tap, through the buffer that used to feed the pins.
      - hold at FF in sign-off, and the memory's clock slew in the project's
-       clock slew check (runs r36 and r37)
+       clock slew check (runs r36, r37 and r40)
 
 One further finding came from the drain unit test once its reads were aimed
 at the drain, after release run r37 (run r38). It is given in the following

@@ -673,8 +673,9 @@ given 34 mW at the top. The whole block draws 282 mW at TT with the default
 activity (run r21). Since release 1.4 the histogram memory's clocks run
 only in the slots that use it, so with the workload's activity each copy
 draws 5.9 mW by its views, 9.9 mW with the locked power, and the top's own
-cells 1.9 mW. The workload drops of release 1.4 are 0.14% in the partition
-and 0.72% (VDD) and 0.61% (VSS) at the top, 0.86% and 0.75% added (run r37).
+cells 2.0 mW. The workload drops of release 1.4 are 0.15% (VDD) and 0.14%
+(VSS) in the partition and 0.84% and 0.74% at the top, 0.99% and 0.88%
+added (run r40).
 
 =========
 6. Resets

@@ -89,6 +89,10 @@ steatite_gap_eco_c      +118.8 ps, 80.76 mW    +86.4 ps, 80.78 mW
 steatite_gap_split      +94.2 ps, 90.35 mW     +71.0 ps, 90.91 mW
 ======================  =====================  =====================
 
+In the derivative's top the worst paths are the scan input ``scan_in[15]``
+into ``u_port3`` (+71.0 ps) and ``rec_ready`` into the collector's
+priority mask (+76.1 ps), with the same density.
+
 Hold is +8.7 ps in every base-derived partition and +9.0 ps in the
 derivative's, and +16.7 ps at the tops (+14.5 ps in the derivative's), up
 from +7.7 ps. Setup at the tops fell by 32 ps, on the path that was already

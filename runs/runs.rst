@@ -124,6 +124,16 @@ r39_read_wait (eco_b)              gap_port   record runs   +68.0    0        +8
 r39_read_wait (eco_c)              gap_port   record runs   +72.3    0        +8.7      0     0 added, 0 moved
 r39_read_wait (split)              gap_port   record runs   +81.5    0        +9.0      0     11.13 mW, gcell 99%
 r39_read_wait (split)              top        record runs   +71.0    0        +14.5     0     90.91 mW, gcell 94%
+r40_release (base)                 gap_port   sign-off      +82.3    0        +8.7      0     9.86 mW, DRC 0
+r40_release (base)                 top        sign-off      +86.4    0        +16.7     0     80.78 mW, DRC 0
+r40_release (eco_a)                gap_port   sign-off      +82.3    0        +8.7      0     51 added, 0 moved
+r40_release (eco_a)                top        sign-off      +86.4    0        +16.7     0     80.65 mW, DRC 0
+r40_release (eco_b)                gap_port   sign-off      +68.0    0        +8.7      0     76 added, 3 moved
+r40_release (eco_b)                top        sign-off      +86.4    0        +16.7     0     80.78 mW, DRC 0
+r40_release (eco_c)                gap_port   sign-off      +72.3    0        +8.7      0     0 added, 0 moved
+r40_release (eco_c)                top        sign-off      +86.4    0        +16.7     0     80.78 mW, DRC 0
+r40_release (split)                gap_port   sign-off      +81.5    0        +9.0      0     11.13 mW, DRC 0
+r40_release (split)                top        sign-off      +71.0    0        +14.5     0     90.91 mW, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

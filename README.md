@@ -67,7 +67,7 @@ partitions.
 | Data transition at SS, partition / top | <= 160 ps | 95.2 / 128.4 ps | 96.3 / 128.4 ps | 106.2 / 128.4 ps | 95.2 / 128.4 ps | 117.1 / 115.5 ps | sign-off |
 | Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
 | Views of the top against its GDS and its own timing | within 5 ps (30 ps bounded) | pass | pass | pass | pass | pass | hand-off |
-| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 0.86 / 0.75% | 0.86 / 0.75% | 0.86 / 0.75% | 0.86 / 0.75% | 1.09 / 0.78% | hand-off |
+| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 0.99 / 0.88% | 0.99 / 0.88% | 0.99 / 0.88% | 0.99 / 0.88% | 1.08 / 1.03% | hand-off |
 | Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
 | PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | 8 | 8 | bench |
 | Partition utilization | 46% | 50.5% | 50.5% | 50.6% | 50.5% | 50.4% | own check |
@@ -251,7 +251,7 @@ Other targets:
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
 | `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, where an open item fails |
 
-`make signoff` took 180 minutes at `THREADS=8` (run r37); CI shared the
+`make signoff` took 163 minutes at `THREADS=8` (run r40); CI shared the
 machine for its first 20 minutes. Runs use eight
 threads; results repeat exactly only at the same thread count. Build output
 goes to `build/`, which may be a link to a scratch folder.
