@@ -41,7 +41,7 @@ TOP_UNITS = [
     ("relay stations", r"gen_link\["),
     ("register port", r"u_reg_port\."),
     ("fabric", r"u_reg_fabric\."),
-    ("reset synchronizers", r"(u_core_reset_sync\.|u_reg_reset_sync\.|core_reset(_dist)?\$)"),
+    ("reset synchronizers", r"(u_core_reset_sync\.|u_reg_reset_sync\.|u_core_ready_sync\.|core_reset(_dist)?\$)"),
     ("PCS port buffers", r"port_buffer_pcs"),
     ("spares", r"spare_"),
     ("clock tree", r"(clkbuf_|clock_tree_|clock_tap_|clock_trunk_)"),

@@ -6,6 +6,7 @@
 module reg_port (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
+  input  logic        core_ready,
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -88,8 +89,11 @@ module reg_port (
   // Handshake
   // ------------------------------------------------------------------
 
+  // An acknowledge is not taken from the fall of rst_n until the core has
+  // left reset, since the reset may have cut the access behind it. The
+  // request then stays up and the core executes it again.
   assign accept      = !xreq && !reg_ack && request_sample && !xack_sync && holdoff_done;
-  assign acknowledge = xreq && xack_sync;
+  assign acknowledge = xreq && xack_sync && core_ready;
   assign release_ack = reg_ack && !request_sample;
 
   // The internal request falls with the acknowledge, not with reg_req
@@ -98,7 +102,7 @@ module reg_port (
       xreq    <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      xreq    <= accept || (xreq && !xack_sync);
+      xreq    <= accept || (xreq && !acknowledge);
       reg_ack <= acknowledge || (reg_ack && request_sample);
     end
   end

@@ -83,6 +83,22 @@ module steatite_gap #(
   );
 
   // ------------------------------------------------------------------
+  // Core reset seen from the register port
+  // ------------------------------------------------------------------
+
+  // Low from the fall of rst_n, and high again two reg_clk edges after its
+  // rise, which is after E4 and after a cut acknowledge has left the
+  // acknowledge synchronizer.
+  logic core_ready;
+
+  reset_sync u_core_ready_sync (
+    .clk       (reg_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (core_ready)
+  );
+
+  // ------------------------------------------------------------------
   // Timebase
   // ------------------------------------------------------------------
 
@@ -110,6 +126,7 @@ module steatite_gap #(
   reg_port u_reg_port (
     .reg_clk      (reg_clk),
     .reg_reset_n  (reg_reset_n),
+    .core_ready   (core_ready),
     .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_write    (reg_write),

@@ -121,6 +121,13 @@ to     = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
 modes  = ["func"]
 reason = "asynchronous register port reset pin into its reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_ready_sync.stage1", "u_core_ready_sync.stage2"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into the register side's reset synchronizer, whose output holds off the acknowledge"
+
 # Synthesis maps the synchronizer's test bypass (test_mode ? rst_n : stage2)
 # to one OA222 gate whose consensus term (rst_n | stage2) keeps the pin in
 # the cone of core_reset_dist. With test_mode at 0 the output equals stage2

@@ -83,8 +83,8 @@ set_output_delay {*}$core -max 200 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # Core reset
-# The pin is asynchronous and enters through the reset synchronizer, so
-# its path is bounded instead of timed to a clock edge.
+# The pin is asynchronous and enters through the reset synchronizers of
+# both clocks, so its path is bounded instead of timed to a clock edge.
 set_max_delay 950 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

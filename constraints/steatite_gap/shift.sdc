@@ -71,11 +71,18 @@ set_output_delay {*}$core -max 3000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # Functional ports of the core clock
-set core_inputs [get_ports {rst_n pcs*_data[*] pcs*_valid rec_ready}]
+set core_inputs [get_ports {pcs*_data[*] pcs*_valid rec_ready}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 [get_ports {rec_valid rec_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {rec_valid rec_data[*]}]
+
+# Core reset
+# The pin is asynchronous and reaches the resets of both clocks directly
+# while test mode bypasses their synchronizers, so its path is bounded
+# instead.
+set_max_delay 950 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ==================================================================
 # Register port interface

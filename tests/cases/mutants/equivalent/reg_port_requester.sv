@@ -6,6 +6,7 @@
 module reg_port_requester (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
+  input  logic        core_ready,
   input  logic        scan_en,
   input  logic        request_start,
   input  logic        request_end,
@@ -44,6 +45,7 @@ module reg_port_requester (
   reg_port u_reg_port (
     .reg_clk      (reg_clk),
     .reg_reset_n  (reg_reset_n),
+    .core_ready   (core_ready),
     .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
