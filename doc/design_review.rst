@@ -240,12 +240,12 @@ ID. Two monitors watch the top's ports in every run. On the record stream,
 ``rec_valid`` must stay 1 with ``rec_data`` unchanged until the record is
 taken, and must be 0 from the third ``clk`` edge after ``rst_n`` falls until
 E4 after its release. On the register port, ``reg_ack`` must not rise without
-a request or later than 30 ns into a core reset, and must not fall while
-``reg_req`` is high. ``reg_rdata`` must hold while ``reg_ack`` is 1 and be 0
-for a write and while ``reg_ack`` is 0, and both must be 0 from the second
-``reg_clk`` edge of a register port reset. Accesses change address, data and
-direction at the ``reg_clk`` edge that raises ``reg_req`` and invert them
-when it falls, except those of |reg_reset| that are raised at the falling
+a request or from the fall of ``rst_n`` until E4 after its release, and must
+not fall while ``reg_req`` is high. ``reg_rdata`` must hold while ``reg_ack``
+is 1 and be 0 for a write and while ``reg_ack`` is 0, and both must be 0 from
+the second ``reg_clk`` edge of a register port reset. Accesses change address,
+data and direction at the ``reg_clk`` edge that raises ``reg_req`` and invert
+them when it falls, except those of |reg_reset| that are raised at the falling
 edge of ``reg_clk``.
 
 Records are compared with an expected queue for each port, one for one and

@@ -613,6 +613,7 @@ module steatite_gap_tb;
   int           reg_reset_low_edges;
   realtime      core_reset_fall;
   realtime      core_reset_rise;
+  bit           core_in_reset;
 
   int           traffic_mode;
   bit           model_on;
@@ -718,6 +719,7 @@ module steatite_gap_tb;
 
   initial begin
     core_edge = -1;
+    core_in_reset = 1;
     reset_low_edges = 0;
     last_transfer_edge = -1;
     offer_held = 0;
@@ -767,6 +769,8 @@ module steatite_gap_tb;
     end else begin
       core_edge++;
       reset_low_edges = 0;
+      if (core_edge == 4)
+        core_in_reset = 0;
     end
   end
 
@@ -835,8 +839,6 @@ module steatite_gap_tb;
         fail("reg_rdata not zero while reg_ack low");
       if (reg_ack === 1'b0 && previous_ack && previous_req)
         fail("reg_ack lowered while reg_req high");
-      if (reg_ack === 1'b1 && !previous_ack && !rst_n && $realtime - core_reset_fall > 30.0)
-        fail("reg_ack raised while the core is in reset");
     end
     if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reg_reset_low_edges == 0 && reg_edge > 8)
       fail("reg_ack unknown");
@@ -849,8 +851,19 @@ module steatite_gap_tb;
       reg_reset_low_edges = 0;
   end
 
-  always @(negedge rst_n)
+  // Timed at the rise itself, because rst_n falls between reg_clk edges
+  realtime acknowledge_rise;
+
+  always @(posedge reg_ack) begin
+    acknowledge_rise = $realtime;
+    if (core_in_reset)
+      fail($sformatf("reg_ack raised %0.3f ns after the fall of rst_n, before E4", $realtime - core_reset_fall));
+  end
+
+  always @(negedge rst_n) begin
     core_reset_fall = $realtime;
+    core_in_reset = 1;
+  end
 
   always @(posedge rst_n)
     core_reset_rise = $realtime;
@@ -987,8 +1000,8 @@ module steatite_gap_tb;
     reg_wdata = 32'h5A5A_5A5A;
   end
 
-  // Time of the last rise of reg_ack, which the reset sweep compares
-  // with the reset, since the handshake ends some reg_clk cycles later
+  // Edge at which the last access saw reg_ack high, one reg_clk edge
+  // after its rise
   realtime acknowledge_time;
 
   // Address, data and direction change on the same edge that raises the
@@ -2077,19 +2090,16 @@ module steatite_gap_tb;
     core_cycles = int'(core_edge - start);
   endtask
 
-  // A write acknowledged well after the core reset must hold, and one
-  // acknowledged before it must be gone. In between, either is allowed.
+  // A write acknowledged after the fall of rst_n must hold, and one
+  // acknowledged before it must be gone
   task automatic check_scratch_after(input logic [31:0] written, input realtime acknowledged, input string what);
     logic [31:0] value;
     reg_read_word(TOP_SCRATCH, value);
-    if (acknowledged > core_reset_rise + 10.0 * period_ns + 10.0) begin
+    if (acknowledged > core_reset_fall) begin
       if (value !== written)
-        fail($sformatf("%s: SCRATCH %h, write of %h acknowledged after the reset", what, value, written));
-    end else if (acknowledged < core_reset_fall) begin
-      if (value !== 32'd0)
-        fail($sformatf("%s: SCRATCH %h, write acknowledged before the reset", what, value));
-    end else if (value !== 32'd0 && value !== written) begin
-      fail($sformatf("%s: SCRATCH %h", what, value));
+        fail($sformatf("%s: SCRATCH %h, write of %h acknowledged after the fall of rst_n", what, value, written));
+    end else if (value !== 32'd0) begin
+      fail($sformatf("%s: SCRATCH %h, write acknowledged before the fall of rst_n", what, value));
     end
   endtask
 
@@ -2376,7 +2386,7 @@ module steatite_gap_tb;
       fork
         begin
           reg_access(1, TOP_SCRATCH, 32'(offset + 1), value, done);
-          acknowledged = acknowledge_time;
+          acknowledged = acknowledge_rise;
         end
         begin
           wait_core_edges(offset);
@@ -2408,6 +2418,93 @@ module steatite_gap_tb;
         fail($sformatf("write after both resets at %0d not done", offset));
       reg_expect(TOP_SCRATCH, 32'(offset) + 32'h6000_0000, "SCRATCH after both resets");
     end
+
+    // core reset over a write and over a bin read and ID read, at four
+    // phases of reg_clk
+    for (int quarter = 0; quarter < 4; quarter++)
+      core_reset_across_accesses(quarter);
+  endtask
+
+  // Returns at the reg_clk edge before the first one that falls in the
+  // given quarter of a clk cycle, counted from the rising edge of clk, so
+  // that an access started now raises reg_req at that phase. Each reg_clk
+  // cycle moves the phase by 240 ps, and a window of 250 ps is hit within
+  // two rounds of four cycles.
+  task automatic align_request(input int quarter);
+    longint period_ps;
+    longint phase_ps;
+    period_ps = longint'(period_ns * 1000.0);
+    forever begin
+      @(posedge reg_clk);
+      phase_ps = (longint'($realtime * 1000.0) + 5000 - period_ps / 2) % period_ps;
+      if (phase_ps >= quarter * period_ps / 4 && phase_ps < quarter * period_ps / 4 + 250)
+        break;
+    end
+  endtask
+
+  // Core reset of the shortest length, falling in each clk cycle from the
+  // request of an access until two cycles past the last acknowledge. A
+  // write to SCRATCH must hold if acknowledged after the fall. A bin read
+  // cut by the reset is followed at once by an ID read, which must not take
+  // the acknowledge of the read repeated after E4.
+  task automatic core_reset_across_accesses(input int quarter);
+    logic [31:0] value;
+    logic [31:0] written;
+    bit done;
+    realtime acknowledged;
+    int offset;
+    int past;
+
+    // SCRATCH write
+    past = 0;
+    for (offset = 0; past < 2 && offset < 200; offset++) begin
+      written = 32'hA500_0000 + 32'(quarter << 16) + 32'(offset);
+      align_request(quarter);
+      fork
+        begin
+          reg_access(1, TOP_SCRATCH, written, value, done);
+          acknowledged = acknowledge_rise;
+          if (!done)
+            fail($sformatf("write cut at %0d, quarter %0d, not done", offset, quarter));
+        end
+        begin
+          @(posedge reg_clk);
+          wait_core_edges(offset);
+          core_reset_pulse(8);
+        end
+      join
+      check_scratch_after(written, acknowledged, $sformatf("write cut at %0d, quarter %0d", offset, quarter));
+      if (acknowledged < core_reset_fall)
+        past++;
+    end
+    if (past < 2)
+      fail($sformatf("quarter %0d: write still cut after %0d offsets", quarter, offset));
+    note($sformatf("quarter %0d: write cut at %0d offsets", quarter, offset));
+
+    // bin read, then ID read at once
+    past = 0;
+    for (offset = 0; past < 2 && offset < 200; offset++) begin
+      align_request(quarter);
+      fork
+        begin
+          reg_access(0, port_address(7, BIN_BASE + 2 * 42), 32'd0, value, done);
+          if (!done || value !== 32'd0)
+            fail($sformatf("bin read cut at %0d, quarter %0d: %h", offset, quarter, value));
+          reg_expect(TOP_ID, 32'h5347_0000 + 32'(bin_total),
+                     $sformatf("ID after a bin read cut at %0d, quarter %0d", offset, quarter));
+        end
+        begin
+          @(posedge reg_clk);
+          wait_core_edges(offset);
+          core_reset_pulse(8);
+        end
+      join
+      if (acknowledge_rise < core_reset_fall)
+        past++;
+    end
+    if (past < 2)
+      fail($sformatf("quarter %0d: bin read and ID read still cut after %0d offsets", quarter, offset));
+    note($sformatf("quarter %0d: bin read and ID read cut at %0d offsets", quarter, offset));
   endtask
 
   // ------------------------------------------------------------------
