@@ -157,9 +157,12 @@ specification.
        until ``reg_req`` falls. A core reset then clears the acknowledge, so
        the register handshake stalls and the core executes the write again.
      - high
-     - The internal request is dropped when the acknowledge arrives, and the
-       register side holds ``reg_ack`` until ``reg_req`` falls. ``rst_n`` lasts
-       at least 8 ``clk`` cycles (section 7).
+     - The internal request is dropped when an acknowledge is taken, and the
+       register side holds ``reg_ack`` until ``reg_req`` falls. From the fall
+       of ``rst_n`` until the second ``reg_clk`` edge after its rise the
+       register side takes no acknowledge, so an access that the reset cut
+       stays requested and is executed again after E4. ``rst_n`` lasts at
+       least 8 ``clk`` cycles (sections 7.1 and 7.3).
      - |core_reset|, |reset_min|, |reset_sweep|
    * - S1
      - With the core 86.13 um high, the upright ring and its halo leave
@@ -238,8 +241,8 @@ level runs all twelve on the whole top.
 Every run starts with both resets from power-up and reads the bin count from
 ID. Two monitors watch the top's ports in every run. On the record stream,
 ``rec_valid`` must stay 1 with ``rec_data`` unchanged until the record is
-taken, and must be 0 from the third ``clk`` edge after ``rst_n`` falls until
-E4 after its release. On the register port, ``reg_ack`` must not rise without
+taken, and must be 0 at the fourth ``clk`` edge after ``rst_n`` falls and at
+every later edge until E4 after its release. On the register port, ``reg_ack`` must not rise without
 a request or from the fall of ``rst_n`` until E4 after its release, and must
 not fall while ``reg_req`` is high. ``reg_rdata`` must hold while ``reg_ack``
 is 1 and be 0 for a write and while ``reg_ack`` is 0, and both must be 0 from
@@ -329,8 +332,8 @@ what each run drives and checks.
        bins one gap of 48 octets a cycle into a bin of its own (bins 0 to
        47) while both clears and then ``rst_n`` meet the traffic.
      - SCRATCH reads its reset value, and the random traffic's records,
-       counters and every bin match the model. ``rec_valid`` falls by the
-       third edge of the reset, and the ID read completes only after it.
+       counters and every bin match the model. ``rec_valid`` is 0 from the
+       fourth edge of the reset, and the ID read completes only after it.
        Each bin equals GAPS after the clears and is empty after the reset.
    * - |reg_reset|
      - Random traffic throughout. ``reg_rst_n`` for its minimum of 4
@@ -356,12 +359,16 @@ what each run drives and checks.
        bin read and of a write, over the read's length plus 6, and
        ``reg_rst_n`` for 4 cycles from every ``reg_clk`` edge of the slow
        read, followed by a write. Both resets together from every second
-       ``clk`` edge of a write.
+       ``clk`` edge of a write. Then, with the request raised in each quarter
+       of a ``clk`` cycle, ``rst_n`` for 8 cycles from every ``clk`` edge
+       of a write of SCRATCH, and of a read of bin 42 of port 7 followed at
+       once by a read of ID, until two resets in a row fall after the
+       acknowledge.
      - The cut read completes after the reset and returns the empty bin. A
        write acknowledged before ``rst_n`` falls is cleared by the reset, and
-       one acknowledged more than 10 cycles after its release holds. Every
-       write after a register port reset or after both resets reads back,
-       and ID reads correctly after each reset of one clock.
+       one acknowledged after the fall holds. Every write after a register
+       port reset or after both resets reads back, and ID reads correctly
+       after each reset of one clock and after each cut bin read.
    * - |snapshot_carry|
      - No traffic. Reads and writes of the registers of the top and of
        each partition, of unmapped selects and addresses, and of values
@@ -722,7 +729,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
        900 s on the whole top. Argument: every answer of a partition or of
        the top's registers arrives while the access that asked for it is
        still busy.
-   * - ``reg_port.sv:93``
+   * - ``reg_port.sv:97``
      - ``reg_ack`` stuck at 1 in the release of the acknowledge
      - r19, top, seed 4
      - Proved equivalent by the equivalence tool (sequential from the reset,
@@ -874,7 +881,7 @@ RTL. Line numbers are those of the release 1.4 RTL.
        r38 and r39). ``s3_read`` is set only by a read slot, which is never skipped,
        so ``s3_valid`` is 1 whenever ``s3_read`` is, and both are cleared by
        the reset.
-   * - ``reg_port.sv:91``
+   * - ``reg_port.sv:95``
      - ``!xack_sync`` stuck at 1 in the acceptance of a request
      - r27, top, seed 5
      - Not distinguishable within the specification. ``xack`` falls within

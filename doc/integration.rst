@@ -187,7 +187,7 @@ named ``steatite_gap_<mode>_<corner>`` and holds the cell ``steatite_gap``.
 
 The partition's views leave ``scan_en`` free, because its shift paths are the
 scan chains alone. At the top the two modes have different paths. ``test_mode``
-bypasses both reset synchronizers, so that ``rst_n`` and ``reg_rst_n`` reach
+bypasses the reset synchronizers, so that ``rst_n`` and ``reg_rst_n`` reach
 the registers directly in ``shift``, and ``scan_en`` selects the chains. A
 view with both pins free would carry the shift mode's reset arcs into
 functional timing. Each view is therefore written with the case analysis of
@@ -417,7 +417,7 @@ and ``constraints/steatite_gap/``.
      - 0.95 ns to the first flop
      - none, asynchronous
      - BUFx2
-   * - ``reg_rst_n``
+   * - ``rst_n``, ``reg_rst_n``
      - shift
      - 0.95 ns to the first flop
      - none, asynchronous
@@ -700,8 +700,11 @@ edge at which ``rst_n`` is sampled high (specification, section 2). After
 ``reg_clk`` cycles (specification, section 7.2). No port accepts a transfer
 while the logic behind it is in reset. What each port does then is given in
 the specification, section 7.4, and what becomes of a register access that
-meets a reset in the interface specification, section 8. With ``test_mode``
-at 1 both synchronizers are bypassed, and each reset follows its pin.
+meets a reset in the interface specification, section 8. ``rst_n`` also
+enters ``reg_clk`` through a synchronizer of its own, so that the register
+port raises no ``reg_ack`` from the fall of ``rst_n`` until the core has
+left reset (specification, section 7.1). With ``test_mode`` at 1 the
+synchronizers are bypassed, and each reset follows its pin.
 
 =====================
 7. Test mode and scan
@@ -709,9 +712,9 @@ at 1 both synchronizers are bypassed, and each reset follows its pin.
 
 The chains shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at
 100 MHz, as the constraints of mode ``shift`` give. ``test_mode`` bypasses
-both reset synchronizers, and ``scan_en`` is also the test enable of every
+the reset synchronizers, and ``scan_en`` is also the test enable of every
 clock gate. Capture cycles are not timed in a mode of their own. Every flop
-except the four reset synchronizer stages of the top is a scan flop, and the
+except the six reset synchronizer stages of the top is a scan flop, and the
 memories are on no chain. The chains were stitched by location after the
 first global placement. Each scan flop shifts from ``SI`` to ``QN``, so a
 chain inverts once for each flop on it.

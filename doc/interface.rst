@@ -38,7 +38,7 @@ eight PCS ports, 0 to 7. The PCS ports and the record stream are timed on
      - in
      - 1
      - west, spine
-     - 1 bypasses both reset synchronizers, 0 in ``func``
+     - 1 bypasses the reset synchronizers, 0 in ``func``
    * - ``scan_en``
      - in
      - 1
@@ -396,7 +396,8 @@ reset.
    * - 0x011 + 2i
      - COUNTER_HI[i]
      - RO
-     - the snapshot in [15:0]
+     - the snapshot, which after the counter's own low-word read holds bits
+       [47:32] in [15:0] and 0 above
      -
    * - 0x100 + 2b
      - BIN_LO[b]
@@ -522,8 +523,10 @@ address or resource, or states that the order is free.
      - The collector sends one per cycle, round-robin. The order between
        ports is free, and the records of one port keep their closing order.
    * - Register access against ``rst_n``
-     - No ``reg_ack`` is given while the core is in reset. If ``reg_req`` is
-       still high when the core leaves reset, the access is executed then, so
+     - No ``reg_ack`` rises from the fall of ``rst_n`` until the core has
+       left reset at E4. A ``reg_ack`` that is already high when ``rst_n``
+       falls stays high until ``reg_req`` falls. If ``reg_req`` is still high
+       when the core leaves reset, the access is executed then, so
        an access cut by the reset is executed after it. A write can then take
        effect twice, but never zero times if the requester waits for
        ``reg_ack``. A write acknowledged before ``rst_n`` falls is not

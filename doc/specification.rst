@@ -79,16 +79,22 @@ Clock        ``func``      ``shift``     Logic
 ``reg_clk``  5.0 ns        10.0 ns       register side of the register port
 ===========  ============  ============  =============================================
 
+``reg_clk`` may run at any period of 5.0 ns or more, and its period may vary.
+
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps
-of setup uncertainty and 8 ps of hold uncertainty. In ``shift`` the scan enable
-is timed as a port, and ``test_mode`` at 1 bypasses both reset synchronizers,
-so each reset follows its pin.
+of setup uncertainty and 8 ps of hold uncertainty. In ``shift``, ``scan_en``
+and ``test_mode`` are held at 1 by case analysis, and ``test_mode`` at 1
+bypasses the reset synchronizers, so each reset follows its pin.
 
 The core reset ``rst_n`` passes through a two-flop reset synchronizer, then
-through one register to the top's logic and through one register to the
-``rst_n`` pin of each partition, which registers it once more at its north
-edge. Registers have a synchronous reset or none, because ASAP7 has no
-scan flop with an asynchronous reset.
+through one register to the ``rst_n`` pin of each partition, which registers
+it once more at its north edge. The top's logic takes its reset from two
+registers of the top, so both levels enter and leave reset at the same edges.
+The register side of the register port sees ``rst_n`` through a reset
+synchronizer of its own in ``reg_clk`` (section 7.1). Registers have a
+synchronous reset or none, because ASAP7 has no scan flop with an
+asynchronous reset. The flops of the three reset synchronizers are the
+exception.
 
 Cycles are numbered from the release of ``rst_n``. Let E0 be the first rising
 edge of ``clk`` at which the pin ``rst_n`` is sampled high. The synchronizer
@@ -793,15 +799,21 @@ do not locate the cut are given in the interface specification, section 8.1.
 
 A core reset (``rst_n`` low) resets all logic in ``clk``, that is the
 partitions, the timebase, the fabric, the relay stations, the collector and the
-core side of the register port. The assertion reaches the top's registers at
-the second ``clk`` edge and the partitions' registers at the third. The
-release follows the numbering of section 2. After a core reset the
+core side of the register port. The core registers of the top and of the
+partitions take their reset values at the third ``clk`` edge after ``rst_n``
+falls. The release follows the numbering of section 2. After a core reset the
 configuration registers and SCRATCH hold their reset values, the counters and
 TIMEBASE are 0, the ring is empty, records in the link, relays and collector
-are lost, and a clear round of the histogram starts. The register side of the
-register port is not reset and keeps its state. What becomes of a register
-access that meets either reset is given in the interface specification,
-section 8.
+are lost, and a clear round of the histogram starts.
+
+The register side of the register port is not reset and keeps its state. It
+takes ``rst_n`` through a reset synchronizer in ``reg_clk``, whose output
+``rst_n`` clears at once and which releases it at the second ``reg_clk`` edge
+after ``rst_n`` rises. While that output is low, the register side takes no
+acknowledge from the core and keeps its internal request high, so an access
+that the reset cut is executed again after E4 and acknowledged only then.
+What becomes of a register access that meets either reset is given in the
+interface specification, section 8.
 
 7.2 Register port reset
 -----------------------
@@ -832,10 +844,37 @@ Reset          Minimum low time        Reason
 ``reg_rst_n``  4 ``reg_clk`` cycles    holds all registers of the register side for at least 3 edges
 =============  ======================  ==================================================
 
-The 8 cycles also keep the core side of the register crossing idle for longer
-than the 3 edges that a dropped internal request takes through its
-synchronizer. A request that the register side dropped when its acknowledge
-arrived has therefore fallen before the core looks at it again.
+The register crossing needs no longer core reset. Let ``rst_n`` fall at t0
+and rise at t1, at least 8 x 0.952 = 7.62 ns later. Both synchronizers of the
+crossing and the register side's view of the core reset then give the
+following order.
+
+1. From t0 the register side takes no acknowledge, so its internal request
+   cannot fall. A request that fell before t0 had its acknowledge taken then.
+   It reaches the core's request synchronizer within 3 ``clk`` edges, at most
+   2.86 ns after t0, while the core looks at the request again only at E4,
+   at least 12 ``clk`` edges after t0. A write acknowledged before the fall
+   is therefore not executed again.
+2. The core's acknowledge is 0 from the third ``clk`` edge after t0, at most
+   2.86 ns after t0, and it stays 0 until an access executed after E4 has
+   completed. Its fall comes at least 7.62 - 2.86 = 4.76 ns before t1.
+3. The acknowledge synchronizer shows that fall after its second ``reg_clk``
+   edge, or after its third where the first stage samples it within its setup
+   and hold window. The register side's view of the core reset is released
+   after the second ``reg_clk`` edge after t1, and an acknowledge can be
+   taken at the third edge at the earliest. If the first edge after t1 is
+   also the first edge after the fall of the acknowledge, that edge comes at
+   least 4.76 ns after the fall and samples it cleanly. Otherwise it comes at
+   least one ``reg_clk`` edge later. Either way an acknowledge that the reset
+   cut has left the synchronizer before one can be taken.
+4. The first acknowledge is taken at least two ``reg_clk`` periods (10 ns)
+   after t1, while E4 is at most 4 ``clk`` cycles (3.81 ns) after t1. No
+   ``reg_ack`` rises from t0 until E4, and a request still high at t0 is
+   executed after E4 and acknowledged by that execution.
+
+A longer ``reg_clk`` period or longer resets only add margin to each step.
+The register port reset's minimum and the wait of section 7.2 are not
+involved, because the register port reset does not act on the core.
 
 7.4 Ports during reset
 ----------------------
@@ -857,7 +896,8 @@ table gives what each port does then.
      - ``rec_valid`` 0, ``rec_ready`` ignored
      - unaffected
    * - register port
-     - ``reg_ack`` stays 0, the request waits for the core
+     - no ``reg_ack`` rises until E4, one already high stays high until
+       ``reg_req`` falls, the request waits for the core
      - ``reg_ack`` and ``reg_rdata`` 0, request ignored
    * - partition register bus
      - ``csr_rvalid`` 0, ``csr_rdata`` 0, ``csr_valid`` ignored
@@ -866,9 +906,10 @@ table gives what each port does then.
      - ``rec_valid`` 0, ``rec_ready`` ignored
      - unaffected
 
-``rec_valid`` at the top is 0 from the third ``clk`` edge after ``rst_n``
-falls, so a stream transfer can still complete at the first two edges. The
-partition's ports follow one edge later.
+``rec_valid`` at the top is 0 at the fourth ``clk`` edge after ``rst_n``
+falls and at every later edge of the reset, so a stream transfer can still
+complete at the first three edges. The partition's ports do the same at the
+same edges.
 
 =====================
 8. Revisions and ECOs
