@@ -498,7 +498,8 @@ Each survivor given as equivalent was also run through the equivalence tool
 against the clean RTL (``make check-mutant-equiv``, run r29 on the release
 1.3 RTL, run r38 on the first build of release 1.4, and run r39 for the six
 cases whose levels hold ``gap_histogram``, on the RTL with the read wait
-fix), first at its
+fix, and run r41 for the case of the acknowledge release, on the RTL with
+the acknowledge held off through a core reset), first at its
 own module and then at the smallest set of neighbouring modules that its
 reason needs. A proof from the reset holds every reset for its least length
 (specification, section 7.3), compares the outputs outside the resets, and
@@ -510,8 +511,9 @@ The following table gives every survivor with the run record that found it:
 r12 for the draws of seeds 1 and 2 at both levels, r18 for the release draws
 of the ECO revisions, r19 for the draws of seeds 3 and 4, r27 for the
 draws of seeds 5 and 6 on the split-ring derivative, whose partition and top
-hold the base design's modules, and r36 for the draws on the release 1.4
-RTL. Line numbers are those of the release 1.4 RTL.
+hold the base design's modules, r36 for the draws on the release 1.4
+RTL, and r41 for the draws on the release 1.5 RTL. Line numbers are those
+of the release 1.5 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -644,6 +646,12 @@ RTL. Line numbers are those of the release 1.4 RTL.
      - |hist_clear|, a train of five frames of 64 octets closed by a start
        behind a gap above TRAIN_THRESHOLD. The ports run it 24 cycles apart,
        so the record latency of each is measured.
+   * - ``gap_measure.sv:236`` under ECO A
+     - ``break_later`` stuck at 0 in port 3
+     - r41, ECO A top
+     - Not caught, and no test written for it yet. The register carries
+       ECO A's break of a train by a short frame in the second or third slot
+       of a cycle. Why the ECO A runs miss it was not read.
    * - ``gap_histogram.sv:85``
      - the reset left out of every increment register
      - r19, partition, seed 3
