@@ -673,9 +673,9 @@ given 34 mW at the top. The whole block draws 282 mW at TT with the default
 activity (run r21). Since release 1.4 the histogram memory's clocks run
 only in the slots that use it, so with the workload's activity each copy
 draws 5.9 mW by its views, 9.9 mW with the locked power, and the top's own
-cells 2.0 mW. The workload drops of release 1.4 are 0.15% (VDD) and 0.14%
-(VSS) in the partition and 0.84% and 0.74% at the top, 0.99% and 0.88%
-added (run r40).
+cells 1.9 mW. The workload drops of release 1.5 are 0.15% (VDD) and 0.14%
+(VSS) in the partition and 0.83% and 0.82% at the top, 0.98% and 0.96%
+added (run r41).
 
 =========
 6. Resets

@@ -14,35 +14,38 @@ after the masks.
 
 ![steatite_gap after routing](doc/images/steatite_gap.png)
 
-The routed top of release 1.4: eight partitions in two rows, the spine
+The routed top of release 1.5: eight partitions in two rows, the spine
 between them with the top's own logic and spare clusters, PCS delay cells
 along the south and north edges. The picture is written by
 `make doc/images/steatite_gap.png DESIGN=steatite_gap`.
 
-Release 1.4 is the next stepping of the base. The histogram drain skips a
-slot whose bin holds a pre-count of 36 or less, and the histogram memory's
-read and write clocks are gated, so that each partition draws 9.86 mW
-with the sustained workload against 15.52 mW in release 1.3, and the block
-80.78 mW against 126.07 mW. Nothing changes at a port or register. A first
-build signed off in run r37 (commit f82c189), but a later unit test found
-that in it a read of a bin whose slot had just been skipped ended up to
-three cycles sooner than in release 1.3 (design review, F5). Release 1.4 is
-the build with that fixed. It was judged by one `make signoff` in release
-mode from a clean checkout of commit 2ea3cb5 with an empty build folder
-(run r40, `runs/r40_release.rst`), over the partitions and tops of `base`,
-`eco_a`, `eco_b`, `eco_c` and `split`. In that run the sign-off command gave
-SIGNOFF PASS with the release bars at all ten levels, power goals
-included. The project's own checks passed for each revision apart from the
-two listed misses, one in each product option: the base revisions'
-partition outline is 1.29:1 against near 2:1, and the derivative holds 24
-memory macros against 16 (section "Status"); for these two the run's last
-line reads PROJECT SIGNOFF OPEN, as the release bars count listed items as
-open. The hand-off views of every revision passed, and each own check and
-view check failed on its bad input.
+Release 1.5 is release 1.4 with one fault of the register port mended. In
+release 1.4 a core reset that fell while the core's acknowledge of an access
+was on its way to `reg_clk` let `reg_ack` rise before the core had left
+reset, so that a write could be acknowledged and then lost, or the next
+access could take the acknowledge of a repeated one. The register side now
+takes no acknowledge from the fall of `rst_n` until the core has left reset,
+and executes the access that the reset cut once it has (interface
+specification, section 8). The partitions are those of release 1.4, and both
+tops were laid out again. Release 1.4's power recovery stands: each
+partition draws 9.86 mW with the sustained workload against 15.52 mW in
+release 1.3, and the block 80.68 mW against 126.07 mW. Every level of the
+five revisions (`base`, `eco_a`, `eco_b`, `eco_c` and `split`) was signed
+off again on the rebuilt layouts in run r41 (`runs/r41_register_crossing.rst`):
+the sign-off command gave SIGNOFF PASS with the release bars at the five
+tops, and SIGNOFF PASS at the five partitions, whose layouts and figures are
+those of release 1.4. The project's own checks passed for each revision
+apart from the two listed misses, one in each product option: the base
+revisions' partition outline is 1.29:1 against near 2:1, and the derivative
+holds 24 memory macros against 16 (section "Status"). The hand-off views of
+every revision passed, and each own check and view check failed on its bad
+input. Unlike release 1.4, release 1.5 was not judged
+by one `make signoff` from a clean checkout: the runs were made level by
+level in the build folder of the working checkout, on commit 8e7438b.
 
 ## Targets and results
 
-Every figure below comes from the release run r40 (`runs/r40_release.rst`)
+Every figure below comes from run r41 (`runs/r41_register_crossing.rst`)
 unless its source names another run: "sign-off" from the `signoff` command,
 "own check" from `make checks`, "hand-off" from `make handoff-all`, "bench"
 from the testbench inside sign-off, and "layout" from the flow's own logs.
@@ -52,38 +55,38 @@ partitions.
 
 | Target | Limit | base | eco_a | eco_b | eco_c | split | Source |
 |---|---|---|---|---|---|---|---|
-| Power with the workload, partition / top, release 1.4 | <= 11.6 / 95.0 mW (split 12.4 / 101.7) | 9.86 / 80.78 mW | 9.84 / 80.65 mW | 9.86 / 80.78 mW | 9.86 / 80.78 mW | 11.13 / 90.91 mW | sign-off |
+| Power with the workload, partition / top | <= 11.6 / 95.0 mW (split 12.4 / 101.7) | 9.86 / 80.68 mW | 9.84 / 80.55 mW | 9.86 / 80.68 mW | 9.86 / 80.68 mW | 11.13 / 90.93 mW | sign-off |
 | Power with the workload, partition / top, release 1.3 | none then | 15.52 / 126.07 mW | 15.52 / 126.00 mW | 15.52 / 126.07 mW | 15.52 / 126.07 mW | 16.70 / 135.60 mW | sign-off (run r34) |
 | Partition setup / hold slack at 0.952 ns | >= 0 | +82.3 / +8.7 ps | +82.3 / +8.7 ps | +68.0 / +8.7 ps | +72.3 / +8.7 ps | +81.5 / +9.0 ps | sign-off |
-| Top setup / hold slack | >= 0 | +86.4 / +16.7 ps | +86.4 / +16.7 ps | +86.4 / +16.7 ps | +86.4 / +16.7 ps | +71.0 / +14.5 ps | sign-off |
-| Flat setup / hold, top reference | >= 0 | +80.15 / +8.71 ps | +79.96 / +8.71 ps | +67.83 / +8.71 ps | +72.30 / +8.71 ps | +71.27 / +8.99 ps | own check |
-| Flat setup / hold, PCS from its capturing registers | >= 0 | +80.15 / +8.71 ps | +79.96 / +8.71 ps | +67.83 / +8.71 ps | +72.30 / +8.71 ps | +71.27 / +8.99 ps | own check |
-| PCS launch window at FF, around the reference | opens >= 15 ps early | -40.0 to +387.0 ps | -40.0 to +387.1 ps | -40.0 to +387.0 ps | -40.0 to +387.0 ps | -37.2 to +378.3 ps | own check |
-| Insertion from the top clock pin | <= 590 ps | 423.4 ps (SS) | 423.4 ps (SS) | 423.4 ps (SS) | 423.4 ps (SS) | 441.1 ps (SS) | own check |
-| Skew across the hierarchy | <= 100 ps | 63.6 ps (SS) | 63.5 ps (SS) | 63.5 ps (SS) | 63.6 ps (SS) | 58.8 ps (SS) | own check |
+| Top setup / hold slack | >= 0 | +117.4 / +8.1 ps | +117.4 / +8.1 ps | +117.4 / +8.1 ps | +117.4 / +8.1 ps | +95.2 / +15.5 ps | sign-off |
+| Flat setup / hold, top reference | >= 0 | +80.15 / +7.78 ps | +79.97 / +7.78 ps | +67.83 / +7.78 ps | +72.30 / +7.78 ps | +81.42 / +8.99 ps | own check |
+| Flat setup / hold, PCS from its capturing registers | >= 0 | +80.15 / +7.78 ps | +79.97 / +7.78 ps | +67.83 / +7.78 ps | +72.30 / +7.78 ps | +81.42 / +8.99 ps | own check |
+| PCS launch window at FF, around the reference | opens >= 15 ps early | -31.1 to +392.9 ps | -31.0 to +393.0 ps | -31.0 to +393.0 ps | -31.1 to +392.9 ps | -36.7 to +378.7 ps | own check |
+| Insertion from the top clock pin | <= 590 ps | 398.8 ps (SS) | 398.8 ps (SS) | 398.8 ps (SS) | 398.8 ps (SS) | 447.4 ps (SS) | own check |
+| Skew across the hierarchy | <= 100 ps | 40.4 ps (SS) | 40.3 ps (SS) | 40.3 ps (SS) | 40.4 ps (SS) | 61.9 ps (SS) | own check |
 | Insertion, skew within a partition | <= 350, <= 80 ps | 172.8, 19.2 ps (SS) | 172.8, 19.2 ps (SS) | 172.8, 19.2 ps (SS) | 172.8, 19.2 ps (SS) | 171.1, 18.5 ps (SS) | own check |
 | Clock slew, every clock pin, SS (whole block) | <= 90 ps | 68.8 ps | 68.8 ps | 68.8 ps | 68.8 ps | 80.6 ps | own check |
-| Clock slew at register pins (TT) | <= 60 ps | 37.7 ps partition, 39.2 ps top | 37.7 ps partition, 39.2 ps top | 37.7 ps partition, 39.2 ps top | 37.7 ps partition, 39.2 ps top | 34.4 ps partition, 48.7 ps top | sign-off |
-| Data transition at SS, partition / top | <= 160 ps | 95.2 / 128.4 ps | 96.3 / 128.4 ps | 106.2 / 128.4 ps | 95.2 / 128.4 ps | 117.1 / 115.5 ps | sign-off |
+| Clock slew at register pins (TT) | <= 60 ps | 37.7 ps partition, 38.9 ps top | 37.7 ps partition, 38.9 ps top | 37.7 ps partition, 38.9 ps top | 37.7 ps partition, 38.9 ps top | 34.4 ps partition, 44.2 ps top | sign-off |
+| Data transition at SS, partition / top | <= 160 ps | 95.2 / 134.4 ps | 96.3 / 134.4 ps | 106.2 / 134.4 ps | 95.2 / 134.4 ps | 117.1 / 149.0 ps | sign-off |
 | Fanout, partition / top | <= 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | 32 / 32 | sign-off |
 | Views of the top against its GDS and its own timing | within 5 ps (30 ps bounded) | pass | pass | pass | pass | pass | hand-off |
-| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 0.99 / 0.88% | 0.99 / 0.88% | 0.99 / 0.88% | 0.99 / 0.88% | 1.08 / 1.03% | hand-off |
+| Hand-off IR drop with the workload, both levels (VDD / VSS) | <= 3% per rail | 0.98 / 0.96% | 0.98 / 0.96% | 0.98 / 0.96% | 0.98 / 0.96% | 1.07 / 0.77% | hand-off |
 | Line rate, three boundaries a cycle | >= 400.04 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | 403.36 Gb/s | bench |
 | PCS pins to ring write | <= 10 cycles | 8 | 8 | 8 | 8 | 8 | bench |
 | Partition utilization | 46% | 50.5% | 50.5% | 50.6% | 50.5% | 50.4% | own check |
 | Partition outline | near 2:1 | 1.29:1 | 1.29:1 | 1.29:1 | 1.29:1 | 1.97:1 | own check (base open) |
 | Memory macros in the block | 16 | 16 | 16 | 16 | 16 | 24 | own check (split open) |
 | Top channels | <= 12 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | 4.32 to 5.40 um | own check |
-| SLVT share of cells, whole block | <= 35% | 3.3% | 3.3% | 3.3% | 3.3% | 6.4% | own check |
+| SLVT share of cells, whole block | <= 35% | 3.3% | 3.4% | 3.3% | 3.3% | 6.4% | own check |
 | Static IR drop, partition (VDD / VSS) | <= 1.0% | 0.11 / 0.12% | 0.11 / 0.12% | 0.11 / 0.12% | 0.11 / 0.12% | 0.12 / 0.11% | sign-off |
 | Static IR drop, top (VDD / VSS) | <= 2.0% | 0.77 / 1.01% | 0.77 / 1.01% | 0.77 / 1.01% | 0.77 / 1.01% | 1.19 / 1.25% | sign-off |
 | Static IR drop, both levels added | <= 3% per rail | 0.88 / 1.13% | 0.88 / 1.13% | 0.88 / 1.13% | 0.88 / 1.13% | 1.31 / 1.36% | sum of the two |
 | Routing overflow, router violations, DRC | 0 | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | sign-off |
 | Scan chains shifted through | all 34 | 34 | 34 | 34 | 34 | 34 | own check |
-| Mutants caught, all / control | >= 85% / 70% | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | 97 / 90% partition, 90 / 95% top | 93 / 90% partition, 90 / 95% top | 93 / 90% partition, 90 / 90% top | sign-off |
-| Tightest gcell at global route, partition / top (before, after repair) | <= 100% | 74, 74% / 93, 93% | 74, 74% / 93, 93% | 74, 74% / 93, 93% | 74, 74% / 93, 93% | 99, 99% / 94, 94% | layout (run r39) |
+| Mutants caught, all / control | >= 85% / 70% | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 85% top | 97 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | sign-off |
+| Tightest gcell at global route, partition / top | <= 100% | 74% / 87% | 74% / 87% | 74% / 87% | 74% / 87% | 99% / 89% | layout |
 | ECO cells added plus moved | <= 315 | | 51 + 0 | 76 + 3 | 0 + 0 | | sign-off |
-| Spare cells, clusters and cells | every level | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 7 taken: 2 OAI21, 1 OAI22, 2 AOI21, 1 AOI22, 1 INV | 24, 432 partition; 8, 144 top | layout (runs r28, r39) |
+| Spare cells, clusters and cells | every level | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 7 taken: 2 OAI21, 1 OAI22, 2 AOI21, 1 AOI22, 1 INV | 24, 432 partition; 8, 144 top | layout (runs r28, r39, r41) |
 
 ECO A added 51 cells and removed 22, ECO B added 76, removed one and moved
 three by one site in legalization, against 315 (1.5% of the 21,016 cells
@@ -93,7 +96,35 @@ wires of 29 nets. Memory timing views are typical
 only, so every figure that rests on a memory path, and the memory power, is
 an estimate.
 
-## Changes from release 1.3
+## Changes from release 1.4
+
+- The register side of the register port takes `rst_n` through a reset
+  synchronizer of its own in `reg_clk` (`u_core_ready_sync`), which `rst_n`
+  clears at once and which releases at the second `reg_clk` edge after its
+  rise. While it is low no acknowledge is taken and the internal request
+  stays high, so the core executes the access that the reset cut after E4
+  and that execution acknowledges it. A `reg_ack` already high holds until
+  `reg_req` falls, and a write acknowledged before the fall is not executed
+  again (specification, sections 7.1 and 7.3).
+- In mode `shift` `rst_n` reaches `reg_clk` flops through the test bypass,
+  so it is bounded by `set_max_delay` as `reg_rst_n` is. The crossing
+  configuration of every top names the new synchronizer.
+- The testbench's register port monitor fails every rise of `reg_ack` from
+  the fall of `rst_n` until E4, and a write acknowledged after the fall
+  must hold after the reset. The `reset_sweep` run adds 8-cycle core
+  resets falling in every `clk` cycle of a write of SCRATCH, and of a bin
+  read followed at once by a read of ID, with the request in each quarter
+  of a `clk` cycle. On the release 1.4 RTL that run fails with 179 errors:
+  123 early acknowledges, 52 lost writes and 4 reads of ID that returned 0
+  (run r41).
+- Both tops were laid out again from the same scripts. The base top's
+  setup reads +117.4 ps against +86.4 ps, its hold +8.1 ps against
+  +16.7 ps, skew across the hierarchy 40.4 ps against 63.6 ps, and its
+  tightest gcell at global route 87% against 93% (run r41).
+- Documents: the reset edges of both levels, COUNTER_HI, the range of the
+  `reg_clk` period and the case analysis of mode `shift`.
+
+## Changes in release 1.4
 
 - The drain offers its slots as before, and skips the memory in a slot
   whose bin holds a pre-count of 36 or less when the slot is chosen,
@@ -153,11 +184,13 @@ Closed:
   at every level; hand-off views of every level and revision, the whole
   block included (`make handoff-all`).
 - No gcell above 100% at global route at any level (run r39).
-- Power goals of release 1.4 met at both levels of every revision (run r40).
+- Power goals of release 1.4 met at both levels of every revision (runs r40
+  and r41).
+- Release 1.5: SIGNOFF PASS at both levels of all five revisions, power
+  goals included, the tops with the release bars (run r41).
 - Release 1.4: SIGNOFF PASS at both levels of all five revisions, power
   goals included, in one `make signoff SIGNOFF_ARGS=--release` from a clean
-  checkout of commit 2ea3cb5 (run r40). The first build, commit f82c189,
-  signed off in the same way in run r37.
+  checkout of commit 2ea3cb5 (run r40).
 
 Open and weaknesses:
 
@@ -171,15 +204,24 @@ Open and weaknesses:
   partition from +94.8 to +81.5 ps, where the worst path is the third bin
   decoder's deviation as mapped on the changed netlist, and setup repair
   stops at its 60 ps margin wherever placement leaves it (run r36). The
-  tops fell from +97.2 to +86.4 ps and from +111.6 to +71.0 ps (derivative),
-  on scan inputs into the east partitions (`scan_in[30]` into `u_port7`,
-  `scan_in[15]` into `u_port3`), strings of repair buffers along the spine
-  that sign-off times in the functional mode, and in the derivative also
-  on `rec_ready` into the collector (+76.1 ps) (run r39).
-- Skew across the hierarchy rose from 36.6 ps in release 1.3 to 63.6 ps
-  at SS (limit 100 ps). In run r36 the east column's tap tree came out one
-  level deeper, and the tap balancing can only add delay. The top of run
-  r40 was not read again for the cause.
+  derivative's top reads +95.2 ps against +111.6 ps in release 1.3, on
+  `rec_ready` into the collector's priority mask, the base top's worst path
+  too (+117.4 ps) (run r41).
+- Skew across the hierarchy is 40.4 ps at SS (limit 100 ps) on the tops
+  laid out again in run r41, against 63.6 ps in release 1.4 and 36.6 ps in
+  release 1.3. The tops of run r41 were not read for the cause of the
+  change.
+- The register crossing's rule acts at the fall of `rst_n`, which is
+  asynchronous to `reg_clk`. A fall within the setup and hold window of
+  the `reg_clk` edge at which an acknowledge is taken can leave `reg_ack`
+  and the internal request resolved apart, and then the access is executed
+  again after E4 and the next access can take that acknowledge. No test
+  reaches that window (run r41).
+- The testbench's sweep of core resets over register accesses raises the
+  request in four windows of 250 ps of the phase between the clocks, not
+  at every phase. On the release 1.4 RTL it reached the case of an ID read
+  taking a repeated read's acknowledge four times, and its bin read
+  returns 0 whichever way the crossing behaves (run r41).
 - The derivative's partition reads 99% at its tightest gcell at global
   route, with M6 derated by its supply straps (runs r36 and r39).
 - Behind its clock gates the histogram memory is clocked 22 ps later at SS
@@ -208,7 +250,14 @@ Open and weaknesses:
   three new survivors of release 1.4 in the drain are among them (design
   review, section 4). Of the 22 survivors given as equivalent, the
   equivalence tool proved 15 on the release 1.4 RTL and gave no proof for
-  7, whose reasons stay arguments (runs r38 and r39).
+  7, whose reasons stay arguments (runs r38 and r39). The one of them in
+  the register port was proved again on the release 1.5 RTL (run r41).
+- A new survivor came up in the draw of the ECO A top on the rebuilt top:
+  `break_later` stuck at 0 in port 3 (`gap_measure.sv:236` under ECO A),
+  which carries ECO A's break of a train by a short frame in a later slot
+  of a cycle. No test catches it yet, and why the ECO A runs miss it was
+  not read (design review, section 4; run r41). The top still passes its
+  bars (90% of all, 85% of control mutants).
 
 ## Building and testing
 
@@ -226,9 +275,10 @@ floorplan check (and its failing case); equivalence of the placed netlist
 with the RTL; the early sign-off of both levels; and for the derivative,
 its partition through placement with the same checks, the early sign-off
 of both of its levels and the equivalence of its placed netlist. It passed
-in 18.3 minutes on a clean clone of commit 9d77215 with an empty home
-folder and the machine otherwise idle, and in 20.3 minutes on commit
-2ea3cb5 while the layouts of release run r40 shared the machine. The equivalence of ECO C's
+in 28.1 minutes on a clean clone of commit 8e7438b with an empty home
+folder, while sign-off runs and the hand-off views of run r41 shared the
+machine (18.3 minutes with the machine idle, on commit 9d77215). The
+equivalence of ECO C's
 mapped netlist needs the routed base partition, which CI does not build,
 so it runs in `make eco REVISION=eco_c` and in `make signoff` only.
 
@@ -251,8 +301,11 @@ Other targets:
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
 | `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, where an open item fails |
 
-`make signoff` took 163 minutes at `THREADS=8` (run r40); CI shared the
-machine for its first 20 minutes. Runs use eight
+`make signoff` took 163 minutes at `THREADS=8` in run r40, the last time
+it ran whole; CI shared the machine for its first 20 minutes. In run r41
+five sign-off runs of tops side by side, with CI, used up the machine's
+47 GB of memory and the kernel stopped two of them, which were run again.
+`make signoff` runs two tops at a time. Runs use eight
 threads; results repeat exactly only at the same thread count. Build output
 goes to `build/`, which may be a link to a scratch folder.
 
