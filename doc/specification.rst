@@ -868,7 +868,7 @@ following order.
    least one ``reg_clk`` edge later. Either way an acknowledge that the reset
    cut has left the synchronizer before one can be taken.
 4. The first acknowledge is taken at least two ``reg_clk`` periods (10 ns)
-   after t1, while E4 is at most 4 ``clk`` cycles (3.81 ns) after t1. No
+   after t1, while E4 is at most 5 ``clk`` cycles (4.76 ns) after t1. No
    ``reg_ack`` rises from t0 until E4, and a request still high at t0 is
    executed after E4 and acknowledged by that execution.
 
