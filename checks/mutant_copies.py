@@ -129,7 +129,7 @@ def read_case(path):
         for line in text:
             if line.startswith("--- "):
                 break
-            match = re.match(r"^(Mutant|Found|Levels|Proof|Expect):\s*(.*\S)", line)
+            match = re.match(r"^(Mutant|Found|Levels|Proof|Expect|Revision):\s*(.*\S)", line)
             if match:
                 fields[match.group(1)] = match.group(2)
     return fields
@@ -222,8 +222,8 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\s*\((.*)\),?$")
 # partition. Its inputs are what the chain reads and does not drive, its
 # outputs what the chain drives and the rest of the partition reads. An
 # input connected to an expression becomes an input of the port's name.
-def chain_wrapper(units, out):
-    with open(os.path.join(ROOT, "rtl", "gap_port.sv")) as text:
+def chain_wrapper(units, out, golden=ROOT):
+    with open(os.path.join(golden, "rtl", "gap_port.sv")) as text:
         partition = text.read()
     prologue = units[0] == "input"
     modules = units[1:] if prologue else units
@@ -249,14 +249,14 @@ def chain_wrapper(units, out):
         start = partition.index("  // The timebase pin lags")
         end = partition.index("  // ----------------------------------------------------------------\n  // Configuration")
         body += partition[start:end].replace("  assign scan_out = '0;\n\n", "").rstrip("\n").splitlines() + [""]
-        kinds.update({port: kind for _, kind, port in port_lines(os.path.join(ROOT, "rtl", "gap_port.sv"), "gap_port")})
+        kinds.update({port: kind for _, kind, port in port_lines(os.path.join(golden, "rtl", "gap_port.sv"), "gap_port")})
         read += ["clk", "rst_n", "pcs_data", "pcs_valid", "timebase"]
         driven += ["reset", "live", "input_valid", "input_data", "stamp_line"]
 
     for match in blocks:
         module = match.group(1)
         directions = {port: (direction, kind)
-                      for direction, kind, port in port_lines(os.path.join(ROOT, "rtl", f"{module}.sv"), module)}
+                      for direction, kind, port in port_lines(os.path.join(golden, "rtl", f"{module}.sv"), module)}
         lines = match.group(0)[:match.start(3) - match.start(0)].rstrip("\n").splitlines()
         for line in match.group(3).splitlines():
             connection = CONNECTION.match(line)
@@ -304,10 +304,10 @@ def chain_wrapper(units, out):
     return name, path, inputs
 
 
-def level_entry(spec, copy, proof, out):
+def level_entry(spec, copy, proof, out, golden=ROOT):
     name, _, option = spec.partition("+")
     if "-" in name:
-        return chain_entry(name.split("-"), copy, proof, out)
+        return chain_entry(name.split("-"), copy, proof, out, golden)
     if name not in LEVELS or option not in ("", "models"):
         return None
     level = LEVELS[name]
@@ -324,7 +324,7 @@ def level_entry(spec, copy, proof, out):
     entry = {
         "name": spec,
         "top": name,
-        "golden": [place(ROOT, file) for file in files],
+        "golden": [place(golden, file) for file in files],
         "candidate": [place(copy, file) for file in files],
         "boxes": boxes,
         "clocks": level["clocks"],
@@ -336,7 +336,7 @@ def level_entry(spec, copy, proof, out):
     # From the reset, every later reset is held as long as the
     # specification asks, so the proof sees no shorter pulse.
     if proof == "reset":
-        held, path = held_wrapper(name, place(ROOT, files[-1]), level["resets"], out)
+        held, path = held_wrapper(name, place(golden, files[-1]), level["resets"], out)
         entry["top"] = held
         entry["golden"].append(path)
         entry["candidate"].append(path)
@@ -345,8 +345,8 @@ def level_entry(spec, copy, proof, out):
     return entry
 
 
-def chain_entry(units, copy, proof, out):
-    name, path, inputs = chain_wrapper(units, out)
+def chain_entry(units, copy, proof, out, golden=ROOT):
+    name, path, inputs = chain_wrapper(units, out, golden)
     if name is None:
         return None
     LEVELS[name] = {
@@ -355,9 +355,21 @@ def chain_entry(units, copy, proof, out):
         "macros": PARTITION_MACROS,
         "constants": {"scan_en": 0} if "scan_en" in inputs else {},
     }
-    entry = level_entry(name, copy, proof, out)
+    entry = level_entry(name, copy, proof, out, golden)
     entry["name"] = "-".join(units)
     return entry
+
+
+def patched_copy(copy, patches):
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
+    for path in patches:
+        with open(path) as patch:
+            applied = subprocess.run(["patch", "-p1", "-s", "-d", copy], stdin=patch, capture_output=True,
+                                     text=True)
+        if applied.returncode != 0:
+            return f"patch {os.path.basename(path)} does not apply: {applied.stdout.strip()} {applied.stderr.strip()}"
+    return ""
 
 
 def prepare(path, out, expect=None, levels=None, proof=None, label=None):
@@ -375,22 +387,36 @@ def prepare(path, out, expect=None, levels=None, proof=None, label=None):
         return case
     case["proof"] = match.group(1)
 
+    # A case of an ECO revision is proved against that revision's RTL:
+    # both copies take the revision's RTL patch, and the mutant's patch
+    # counts its lines from the revision's RTL.
+    revision = fields.get("Revision", "")
+    patches = []
+    golden = ROOT
+    if revision:
+        revision_patch = os.path.join(ROOT, "eco", revision, "rtl.patch")
+        if not os.path.isfile(revision_patch):
+            case["error"] = f"no RTL patch of revision {revision}"
+            return case
+        case["revision"] = revision
+        patches.append(revision_patch)
+        golden = os.path.join(out, f"{label}.golden")
+        error = patched_copy(golden, patches)
+        if error:
+            case["error"] = f"revision {revision}: {error}"
+            return case
+
     # patched copy of the RTL
     copy = os.path.join(out, label)
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    if path:
-        with open(path) as patch:
-            applied = subprocess.run(["patch", "-p1", "-s", "-d", copy], stdin=patch, capture_output=True,
-                                     text=True)
-        if applied.returncode != 0:
-            case["error"] = f"patch does not apply: {applied.stdout.strip()} {applied.stderr.strip()}"
-            return case
+    error = patched_copy(copy, patches + ([path] if path else []))
+    if error:
+        case["error"] = error
+        return case
 
     # levels, in the order given
     case["levels"] = []
     for spec in levels.split():
-        entry = level_entry(spec, copy, case["proof"], out)
+        entry = level_entry(spec, copy, case["proof"], out, golden)
         if entry is None:
             case["error"] = f"unknown level {spec}"
             return case
