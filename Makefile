@@ -301,6 +301,32 @@ check-read-snapshot-bad:
 	@echo "pass  $@: fails on its bad input, as it must"
 
 # ==================================================================
+# Proof of the ECO A break survivor
+# ==================================================================
+
+# break_later stuck at 0 under ECO A, proved to change no record by
+# temporal induction, about 20 minutes on one core. The bad input is the
+# base RTL, where a long gap breaks a train with no close: the two copies
+# must part there.
+BREAK_LATER_DIR = $(BUILD)/break_later
+
+.PHONY: check-break-later check-break-later-bad
+
+check-break-later:
+	python3 checks/break_later_proof.py --out $(BREAK_LATER_DIR)/eco_a --revision eco_a
+
+check-break-later-bad:
+	@mkdir -p $(BREAK_LATER_DIR)
+	@if python3 checks/break_later_proof.py --out $(BREAK_LATER_DIR)/base --revision base \
+	    > $(BREAK_LATER_DIR)/bad.log 2>&1; then \
+	    cat $(BREAK_LATER_DIR)/bad.log; echo "FAIL  $@: its bad input passed"; exit 1; \
+	fi
+	@grep -q "^FAIL  break_later/base: the two copies part in cycle" $(BREAK_LATER_DIR)/bad.log \
+	    || { cat $(BREAK_LATER_DIR)/bad.log; echo "FAIL  $@: failed, but not on its target"; exit 1; }
+	@cat $(BREAK_LATER_DIR)/bad.log
+	@echo "pass  $@: fails on its bad input, as it must"
+
+# ==================================================================
 # Top level floorplan and placement
 # ==================================================================
 
