@@ -505,7 +505,10 @@ reason needs. A proof from the reset holds every reset for its least length
 (specification, section 7.3), compares the outputs outside the resets, and
 shows that each run of the mutant is a run of the clean RTL. A row that was
 proved names the kind of proof and the level. A row that was not proved
-gives what the tool returned, and its reason stays an argument.
+gives what the tool returned, and its reason stays an argument, unless the
+row names a proof of the project's own: the ECO A survivor of run r41, on
+which the equivalence tool gave no answer, is proved by temporal induction
+with the open tools (``make check-break-later``, run r42).
 
 The following table gives every survivor with the run record that found it:
 r12 for the draws of seeds 1 and 2 at both levels, r18 for the release draws
@@ -649,9 +652,25 @@ of the release 1.5 RTL.
    * - ``gap_measure.sv:236`` under ECO A
      - ``break_later`` stuck at 0 in port 3
      - r41, ECO A top
-     - Not caught, and no test written for it yet. The register carries
-       ECO A's break of a train by a short frame in the second or third slot
-       of a cycle. Why the ECO A runs miss it was not read.
+     - Equivalent under ECO A, proved by temporal induction
+       (``make check-break-later``, run r42); the equivalence tool gave no
+       answer within 900 s at the chains from ``frame_tracker`` through
+       ``record_former``, from the partition's input registers through
+       ``record_former``, and at ``gap_front``. A frame that ends in the
+       second or third slot of a cycle started within that cycle, so it is
+       shorter than the 48 octets of a cycle, and under ECO A it is a short
+       frame. A cycle
+       that sets ``break_later`` therefore ends on a short frame and also
+       sets ``close_end``, which closes the train whatever the restart
+       does, and the train state that the restart would load is read only
+       after the next restart loads it again. The proof holds the frame
+       tracker, the boundary encoder and the gap measure once and the train
+       tracker and record former twice, one reading ``break_later`` and one
+       reading 0, with every input free; it shows the two record formers'
+       outputs equal in every cycle. On the base RTL, where a long gap breaks
+       a train in those slots without a close, the same pair parts
+       (``make check-break-later-bad``), so no test can catch the mutant
+       under ECO A and none was written.
    * - ``gap_histogram.sv:85``
      - the reset left out of every increment register
      - r19, partition, seed 3

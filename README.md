@@ -252,12 +252,17 @@ Open and weaknesses:
   equivalence tool proved 15 on the release 1.4 RTL and gave no proof for
   7, whose reasons stay arguments (runs r38 and r39). The one of them in
   the register port was proved again on the release 1.5 RTL (run r41).
-- A new survivor came up in the draw of the ECO A top on the rebuilt top:
-  `break_later` stuck at 0 in port 3 (`gap_measure.sv:236` under ECO A),
-  which carries ECO A's break of a train by a short frame in a later slot
-  of a cycle. No test catches it yet, and why the ECO A runs miss it was
-  not read (design review, section 4; run r41). The top still passes its
-  bars (90% of all, 85% of control mutants).
+- The survivor of the ECO A top's draw in run r41, `break_later` stuck at
+  0 in port 3 (`gap_measure.sv:236` under ECO A), is equivalent under ECO A
+  and no test can catch it: a frame that ends in a later slot of a cycle is
+  short, so the cycle that breaks the train there also closes it. The
+  equivalence tool gave no answer on it within 900 s at three levels; a
+  proof by temporal induction with the open tools shows the record
+  former's outputs unchanged in every cycle (`make check-break-later`, and
+  `make check-break-later-bad` on the base RTL, where the copies part;
+  design review, section 4; run r42). The sign-off command still counts it
+  as a survivor: the ECO A top passes its bars at 90% of all and 85% of
+  control mutants.
 
 ## Building and testing
 
@@ -296,6 +301,7 @@ Other targets:
 | `make check-mutant-tests` | unit tests at the counting limits and of the drain's skips and gated clocks, each against its mutants |
 | `make power-breakdown DESIGN=gap_port` | power of a signed-off level by group and by unit, into `build/power/` |
 | `make check-mutant-equiv` | equivalence runs of the survivors given as equivalent against the clean RTL, about 40 minutes |
+| `make check-break-later` | proof by temporal induction that the ECO A survivor `break_later` stuck at 0 changes no record, about 3 minutes; `check-break-later-bad` runs it on the base RTL, where it must fail |
 | `make handoff-all` | GDS, LEF, Liberty, netlists, SPEF, SDC and reports of every revision, the whole block included |
 | `make handoff-bad-all` | each view check on its failing input, for the base and the derivative |
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
