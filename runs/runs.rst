@@ -144,6 +144,16 @@ r41_register_crossing (eco_c)      gap_port   sign-off      +72.3    0        +8
 r41_register_crossing (eco_c)      top        sign-off      +117.4   0        +8.1      0     80.68 mW, DRC 0
 r41_register_crossing (split)      gap_port   sign-off      +81.5    0        +9.0      0     11.13 mW, DRC 0
 r41_register_crossing (split)      top        sign-off      +95.2    0        +15.5     0     90.93 mW, DRC 0
+r42_release (base)                 gap_port   sign-off      +82.3    0        +8.7      0     9.86 mW, DRC 0
+r42_release (base)                 top        sign-off      +117.4   0        +8.1      0     80.68 mW, DRC 0
+r42_release (eco_a)                gap_port   sign-off      +82.3    0        +8.7      0     51 added, 0 moved
+r42_release (eco_a)                top        sign-off      +117.4   0        +8.1      0     80.55 mW, DRC 0
+r42_release (eco_b)                gap_port   sign-off      +68.0    0        +8.7      0     76 added, 3 moved
+r42_release (eco_b)                top        sign-off      +117.4   0        +8.1      0     80.68 mW, DRC 0
+r42_release (eco_c)                gap_port   sign-off      +72.3    0        +8.7      0     0 added, 0 moved
+r42_release (eco_c)                top        sign-off      +117.4   0        +8.1      0     80.68 mW, DRC 0
+r42_release (split)                gap_port   sign-off      +81.5    0        +9.0      0     11.13 mW, DRC 0
+r42_release (split)                top        sign-off      +95.2    0        +15.5     0     90.93 mW, DRC 0
 =================================  =========  ============  =======  =======  ========  ====  ================
 
 Sign-off runs of the command have records of their own, from r05 on.

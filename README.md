@@ -39,9 +39,11 @@ apart from the two listed misses, one in each product option: the base
 revisions' partition outline is 1.29:1 against near 2:1, and the derivative
 holds 24 memory macros against 16 (section "Status"). The hand-off views of
 every revision passed, and each own check and view check failed on its bad
-input. Unlike release 1.4, release 1.5 was not judged
-by one `make signoff` from a clean checkout: the runs were made level by
-level in the build folder of the working checkout, on commit 8e7438b.
+input. Release 1.5 was then judged by one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+110c630 (run r42, `runs/r42_release.rst`): SIGNOFF PASS at all ten levels,
+with every final layout byte for byte that of run r41, and the project
+verdict OPEN on the two pending rows alone.
 
 ## Targets and results
 
@@ -83,7 +85,7 @@ partitions.
 | Static IR drop, both levels added | <= 3% per rail | 0.88 / 1.13% | 0.88 / 1.13% | 0.88 / 1.13% | 0.88 / 1.13% | 1.31 / 1.36% | sum of the two |
 | Routing overflow, router violations, DRC | 0 | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | 0, 0, 0 at both levels | sign-off |
 | Scan chains shifted through | all 34 | 34 | 34 | 34 | 34 | 34 | own check |
-| Mutants caught, all / control | >= 85% / 70% | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 85% top | 97 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | sign-off |
+| Mutants caught, all / control | >= 85% / 70% | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top (run r42; 85% in run r41) | 97 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | 93 / 90% partition, 90 / 90% top | sign-off |
 | Tightest gcell at global route, partition / top | <= 100% | 74% / 87% | 74% / 87% | 74% / 87% | 74% / 87% | 99% / 89% | layout |
 | ECO cells added plus moved | <= 315 | | 51 + 0 | 76 + 3 | 0 + 0 | | sign-off |
 | Spare cells, clusters and cells | every level | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 24, 432 partition; 7, 126 top | 7 taken: 2 OAI21, 1 OAI22, 2 AOI21, 1 AOI22, 1 INV | 24, 432 partition; 8, 144 top | layout (runs r28, r39, r41) |
@@ -187,7 +189,8 @@ Closed:
 - Power goals of release 1.4 met at both levels of every revision (runs r40
   and r41).
 - Release 1.5: SIGNOFF PASS at both levels of all five revisions, power
-  goals included, the tops with the release bars (run r41).
+  goals included, in one `make signoff SIGNOFF_ARGS=--release` from a clean
+  checkout of commit 110c630 (run r42), on the layouts of run r41.
 - Release 1.4: SIGNOFF PASS at both levels of all five revisions, power
   goals included, in one `make signoff SIGNOFF_ARGS=--release` from a clean
   checkout of commit 2ea3cb5 (run r40).
@@ -260,9 +263,9 @@ Open and weaknesses:
   proof by temporal induction with the open tools shows the record
   former's outputs unchanged in every cycle (`make check-break-later`, and
   `make check-break-later-bad` on the base RTL, where the copies part;
-  design review, section 4; run r42). The sign-off command still counts it
-  as a survivor: the ECO A top passes its bars at 90% of all and 85% of
-  control mutants.
+  design review, section 4; run r42). The sign-off command counted it as a
+  survivor in run r41 (85% of control mutants at the ECO A top) and set it
+  aside by its own rule, without proof, in run r42 (90%).
 
 ## Building and testing
 
@@ -280,9 +283,8 @@ floorplan check (and its failing case); equivalence of the placed netlist
 with the RTL; the early sign-off of both levels; and for the derivative,
 its partition through placement with the same checks, the early sign-off
 of both of its levels and the equivalence of its placed netlist. It passed
-in 28.1 minutes on a clean clone of commit 8e7438b with an empty home
-folder, while sign-off runs and the hand-off views of run r41 shared the
-machine (18.3 minutes with the machine idle, on commit 9d77215). The
+in 30.5 minutes on a clean clone of commit 5c2ad33 with an empty home
+folder, while the release run r42 shared the machine (18.3 minutes with the machine idle, on commit 9d77215). The
 equivalence of ECO C's
 mapped netlist needs the routed base partition, which CI does not build,
 so it runs in `make eco REVISION=eco_c` and in `make signoff` only.
@@ -307,8 +309,9 @@ Other targets:
 | `make signoff` | every level of every revision from a clean checkout, sign-off, own checks, hand-off |
 | `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, where an open item fails |
 
-`make signoff` took 163 minutes at `THREADS=8` in run r40, the last time
-it ran whole; CI shared the machine for its first 20 minutes. In run r41
+`make signoff` took 163 minutes at `THREADS=8` in run r40, with CI
+sharing the machine for its first 20 minutes, and 259 minutes in run r42,
+with CI, equivalence runs and proofs sharing it for its first two hours. In run r41
 five sign-off runs of tops side by side, with CI, used up the machine's
 47 GB of memory and the kernel stopped two of them, which were run again.
 `make signoff` runs two tops at a time. Runs use eight
